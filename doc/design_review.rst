@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, by working concrete cases through it. Each row
+gives the failing case found, its severity, the fix that the plan and the specification now carry, and the test or run that
+covers it. Bench runs are named by their ``+test`` argument. A second reading of the plan found the cases SR-1 to SR-5, and the
+protocol models found the cases listed as PM rows.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A miss followed by a hit on one port: the hit is decided a cycle later but returns first, and the port has no
+       response ID.
+     - serious
+     - A port issues its next access only after the previous one is decided.
+     - ``latency``: miss then back-to-back hits, data checked in order
+   * - DR-2
+     - Two writes to one 128-bit word on consecutive cycles: the second reads the bank before the first is written back. A
+       read right behind a write returns old bytes.
+     - serious
+     - Merge in the bank channel; later reads and writes take the newest pending copy.
+     - ``merge``: write-write and write-read at spacings 0 to 4
+   * - DR-3
+     - A quarter lands while the waiting access's decision is between T3 and T5, and the port, watching landing pulses, never
+       wakes.
+     - serious
+     - The port watches the level of its quarter bit.
+     - ``arrival``: landing in each cycle around a waiting access
+   * - DR-4
+     - The write fence held inside a tracker stretches its lifetime to about 370 ns and cuts the fill rate.
+     - serious
+     - The fence is waited on at the queue head; a tracker is taken only when its AR can issue.
+     - ``fence``: fill rate with interleaved writes; message model
+   * - DR-5
+     - With all ports busy, prefetch probes get no pipeline slot and streams fall back to demand misses.
+     - serious
+     - The candidate queue is a ninth round-robin requester.
+     - ``prefetch``: eight streaming ports
+   * - DR-6
+     - A read and a write of one tag RAM address meet at one edge; a one-deep bypass misses the write two accesses back and a
+       page gets two frames.
+     - serious for tags
+     - The RAM model returns old data at a shared edge; the tag bypass covers two writes, the stream bypass likewise.
+     - ``arrival``: same set at spacings 1 to 3; assertion that no page has two valid frames
+   * - DR-7
+     - Sizing trackers to the cell count can pick a count that misses the fill rate at long board latency.
+     - serious
+     - Fill rate is measured at 120 ns, which every accepted count covers; the chosen count's coverage is tested apart.
+     - ``workload`` figure ``fill_mem_cycles_per_frame``; ``coverage``
+   * - DR-8
+     - A port reading one bank every cycle holds a fill beat, and every fill behind it, indefinitely.
+     - minor
+     - A pending beat or merged word that waited four cycles takes the bank.
+     - ``arrival``: single-bank read storm during a fill
+   * - DR-9
+     - A memory reset alone leaves the board controller's port mid-burst, and a reused ID receives the old burst's beats.
+     - serious
+     - ``rst_mem_n`` is the AXI ARESETn of both ends; the core invalidates every busy frame.
+     - ``reset_mem``: reset in mid-burst on each channel
+   * - DR-10
+     - A core reset alone with writes awaiting B: the memory side's B count either hangs a later fill or lets it pass a newer
+       write.
+     - serious
+     - Sequence counts restart only once no older B can return; ports stay not ready until then.
+     - ``fence``: core reset with writes outstanding; message model
+   * - DR-11
+     - Valid bits in the tag RAMs survive a reset, so a stale tag hits after reset. Same for stream entries.
+     - serious
+     - Frame and stream valid bits are flops cleared by reset.
+     - ``reset_both``: random RAM contents at start
+   * - DR-12
+     - Clock groups in test mode cut the live path from the count register to the pulse counter, and a capture false path
+       removes the crossing bound.
+     - serious
+     - Generated clocks per live leg, only those exclusive; raw-clock paths bounded; capture keeps the crossing bounds.
+     - ``signoff run --early`` in every mode in CI
+   * - DR-13
+     - A stream near its window limit probes past it, and an error response has no stated outcome.
+     - minor
+     - Candidates are clipped to the window; error data reads as zero.
+     - ``prefetch`` at the limit; ``axi_error``
+   * - DR-14
+     - The RVT clock path costs about 380 ps against 350 of insertion, and a fishbone trunk puts the bank groups 110 to
+       170 ps apart.
+     - serious
+     - LVT and SLVT clock cells; trunk to the middle, then symmetric branches.
+     - insertion and skew script on the routed layout
+   * - DR-15
+     - The outline from synthesized area gives a core lower than a bank plus its halos.
+     - minor
+     - Banks may sit flush with the north and south core edges.
+     - floorplan check in CI; outline at RTL freeze
+   * - DR-16
+     - Port writes sharing the fill bus get 0.2 slots per cycle at full fill rate.
+     - minor
+     - A 72-bit write bus to each bank group, one pending fill beat per bank.
+     - ``merge``: port writes during a full-rate fill
+   * - DR-17
+     - Tag compare after the RAM's derated clock-to-output does not fit one cycle in RVT.
+     - note
+     - T2 registers only the equality bits; way select and arrival check move to T3.
+     - placed timing at SS
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - An access one cycle behind a miss in its set reads the replaced page's quarter bits (it returns the old page's data),
+       or picks the same victim (two fills into one frame).
+     - serious
+     - State bits are flops read at T3, current after the access ahead; the tag of the access ahead is folded in at T3.
+     - ``arrival``; pipeline model
+   * - SR-2
+     - A quarter is marked landed while one of its beats still waits for a busy bank; a read then returns the replaced page.
+     - serious
+     - A quarter lands only when all four beats are written to their banks.
+     - ``arrival``: bank held busy during a fill; pipeline model
+   * - SR-3
+     - A reset of one domain clears one pointer of an empty crossing queue first, and the other side pops stale entries.
+     - serious
+     - Each side sees the other's reset asserted asynchronously and stops before a pointer change can arrive; both sides
+       clear before either uses the queue again.
+     - ``reset_both``: reset in each cycle of a transfer; message model
+   * - SR-4
+     - A memory reset leaves a port waiting on an abandoned fill stalled for ever, since its frame is pinned.
+     - serious
+     - The invalidation clears busy and pin; a waiting port wakes on busy falling and replays.
+     - ``reset_mem``; message model
+   * - SR-5
+     - Selecting the stream entry by low page bits splits a stride-1 stream across entries (it learns stride 8); high bits
+       merge interleaved streams.
+     - serious
+     - Streams are chosen by nearest last page, held in flops; stride and confidence stay in the RAM.
+     - ``prefetch``: stride 1 and two interleaved streams

@@ -1,0 +1,324 @@
+Interface specification
+=======================
+
+This page states what is seen at every port of ``pfc`` and at its configuration registers, in enough detail to verify the
+block from. The plan (``plan.rst``) explains how the behaviour is built. Where two requests can meet on one address or one
+resource, the outcome is given here, or it is stated that the order is free.
+
+Ports
+-----
+
+Clocks, resets and test pins enter at the west edge. The memory ports sit on the north edge, port 0 at the west end, and the
+AXI4 master on the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 14 50
+
+   * - Port
+     - Dir
+     - Clock
+     - Use
+   * - ``clk_core``
+     - in
+     -
+     - Core clock from the chip PLL, 1.0 GHz
+   * - ``clk_mem``
+     - in
+     -
+     - Memory clock from the memory PLL, 800 MHz, asynchronous to ``clk_core``
+   * - ``scan_clk``
+     - in
+     -
+     - Test clock, 100 MHz
+   * - ``rst_core_n``
+     - in
+     - async
+     - Core domain reset, active low
+   * - ``rst_mem_n``
+     - in
+     - async
+     - Memory domain reset, active low; also ARESETn of the AXI interface
+   * - ``test_mode``, ``scan_en``
+     - in
+     - static / ``scan_clk``
+     - Test mode select and scan enable
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in / out
+     - ``scan_clk``
+     - Sixteen scan chains
+   * - ``pN_req_valid``, ``pN_req_ready``
+     - in / out
+     - ``clk_core``
+     - Request handshake of port N (N = 0 to 7)
+   * - ``pN_req_op[1:0]``
+     - in
+     - ``clk_core``
+     - 0 read, 1 write, 3 configuration (port 0 only), 2 reserved
+   * - ``pN_req_addr[31:0]``
+     - in
+     - ``clk_core``
+     - Byte address in the port's window; bits 2:0 are ignored
+   * - ``pN_req_wdata[63:0]``, ``pN_req_wstrb[7:0]``
+     - in
+     - ``clk_core``
+     - Write data and byte strobes
+   * - ``pN_rsp_valid``, ``pN_rsp_rdata[63:0]``
+     - out
+     - ``clk_core``
+     - Read response, one cycle per read
+   * - ``pN_stall``
+     - out
+     - ``clk_core``
+     - High while the port's current access waits; stops the emulation clock
+   * - ``axi_ar*``
+     - out / in
+     - ``clk_mem``
+     - ``arvalid``, ``arready``, ``araddr[39:0]``, ``arid[4:0]``, ``arburst[1:0]``
+   * - ``axi_r*``
+     - in / out
+     - ``clk_mem``
+     - ``rvalid``, ``rready``, ``rdata[127:0]``, ``rid[4:0]``, ``rresp[1:0]``, ``rlast``
+   * - ``axi_aw*``, ``axi_w*``
+     - out / in
+     - ``clk_mem``
+     - ``awvalid``, ``awready``, ``awaddr[39:0]``; ``wvalid``, ``wready``, ``wdata[127:0]``, ``wstrb[15:0]``
+   * - ``axi_b*``
+     - in / out
+     - ``clk_mem``
+     - ``bvalid``, ``bready``, ``bresp[1:0]``
+
+Every output is driven from a register. The AXI signals that would be constant are not ports; ``integration.rst`` lists their
+values.
+
+Memory ports
+------------
+
+Requests
+~~~~~~~~
+
+A request is transferred on a rising edge of ``clk_core`` where ``pN_req_valid`` and ``pN_req_ready`` are both high. Ready
+never depends on valid. Each port holds two requests in a skid buffer in front of its head register, and ready is high while
+the buffer has room, the core domain is out of reset and the reset handshake with the memory domain is complete.
+
+A request enters the port's head register in the cycle after it is transferred, when the buffer is empty, or as soon as the
+request ahead of it leaves. This is cycle 0 of the access. On entry the board page and the window check are computed from the
+port's registers as they stand in that cycle:
+
+* board page = base + ``addr[31:8]`` (modulo 2\ :sup:`32`), so the board address is {board page, ``addr[7:0]``} (40 bits);
+* the access is in the window when ``addr[31:8]`` is below the port's limit.
+
+Reads and writes move one aligned 64-bit word. ``addr[2:0]`` is ignored. A write changes the bytes whose strobe bit is set.
+
+Responses and order
+~~~~~~~~~~~~~~~~~~~
+
+Every read gets exactly one response: ``pN_rsp_valid`` is high for one cycle with the data in ``pN_rsp_rdata``. Writes and
+configuration packets get no response. A port has at most one access in the pipeline at a time, so responses on a port return
+in request order. Requests with op 2, and op 3 on ports 1 to 7, are accepted and dropped without a response or stall.
+
+A read outside the window returns zero and does not reach board memory. A write outside the window is dropped.
+
+Latency
+~~~~~~~
+
+With the page present and no other traffic, an access issued from the head register in cycle 0 is decided in cycle 4. The
+latencies below are measured from cycle 0 and hold without contention from other ports or from fills on the same bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+     - Limit
+   * - Read hit: ``pN_rsp_valid`` high
+     - 7
+     - 8
+   * - Miss or wait: ``pN_stall`` high
+     - 6
+     - 6
+   * - Earliest next access of the same port in its head register issued
+     - 5
+     -
+
+A port may issue again once the decision of its previous access has been registered, so a port that hits all the time issues at
+most every fifth cycle and eight such ports keep the pipeline full.
+
+Stall
+~~~~~
+
+``pN_stall`` rises two cycles after an access is decided to wait (cycle 6 for a first decision) and stays high until the access
+completes. For a read it falls in the cycle in which ``pN_rsp_valid`` is high. For a write it falls two cycles after the final
+decision. A hit never raises it. While the stall is high the port's next requests may still be transferred into its buffer.
+
+An access waits in these cases, and replays through the whole pipeline when the condition clears.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Wakes when
+   * - Read miss, frame allocated
+     - the requested quarter has landed, or the fill ended without it
+   * - Read or write to a page whose quarter has not landed
+     - as above
+   * - No free way in the set, demand queue full, write queue full, memory domain not ready, bank reserved for a fill beat,
+       merge slot of the bank taken by another word
+     - four cycles have passed
+
+A replay is decided afresh, so a frame that was replaced or invalidated in the meantime is seen as a miss.
+
+Configuration
+-------------
+
+A request with op 3 on port 0 is a configuration packet. ``addr[6:4]`` selects the port and ``addr[3:2]`` the register. The
+value is in ``wdata``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``addr[3:2]``
+     - Register
+     - Bits
+     - Reset
+     - Meaning
+   * - 0
+     - base
+     - ``wdata[31:0]``
+     - 0
+     - board page of the port's address 0
+   * - 1
+     - limit
+     - ``wdata[24:0]``
+     - 2\ :sup:`24`
+     - window size in pages; 2\ :sup:`24` and more give the whole 4 GB
+   * - 2
+     - depth
+     - ``wdata[2:0]``
+     - 0
+     - pages fetched ahead of a confirmed stream; 0 turns prefetch off and 5 to 7 act as 4
+   * - 3
+     - none
+     -
+     -
+     - ignored
+
+The registers are write-only. A packet takes effect from its second cycle in port 0's head register, and port 0 holds its head
+for that cycle, so the next request of port 0 always sees the new value. A request of another port that enters its head register
+in the same or the next cycle may see the old or the new value. The order is free there. Frames are tagged by board page, so a
+change of base or limit flushes nothing, and a page that two ports map to is shared.
+
+Prefetch
+--------
+
+Each port has eight streams. An in-window read or write to a page other than the stream's last page trains the stream whose last
+page lies within 16 pages of the new one, the nearest if several do; otherwise the port's least recently used stream restarts
+there. A stream is confirmed when two successive page differences are equal and not zero. On confirmation the pages
+last + k x stride for k = 1 to depth are queued as candidates, and on each later access that continues the stream the one new
+page last + depth x stride. Candidates outside the port's window are dropped, and so are candidates that find the eight-entry
+candidate queue full. A candidate that finds its page present or in flight, or no free way, is dropped in the pipeline;
+otherwise it allocates a frame and fetches the page from quarter 0.
+
+Two streams interleaved on one port in regions more than 16 pages apart are both confirmed. A stream of stride 1 fetches pages
+p + 1 to p + depth.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - Two accesses to one page, any ports, any spacing
+     - At most one frame holds the page. The second access hits the tag and waits for the quarter if it has not landed.
+   * - Access one or two cycles behind an allocation in its set
+     - It sees the allocation: it hits the new tag (and waits for its quarter), or misses and takes another way.
+   * - Write then read or write of one word, one port or two, any spacing
+     - Each access sees every write decided before it in pipeline order. Between two ports the pipeline order is the order
+       of arbitration, which is free.
+   * - Fill landing and an access to that quarter
+     - An access decided in the cycle the quarter lands, or later, sees it. A quarter lands only when its four beats are
+       written to their banks.
+   * - Port write and a fill of the same page
+     - A write to a quarter that has not landed waits for it, then merges.
+   * - Port write and a fill for a later page of the same frame
+     - A merged word of the replaced page that has not reached its bank is dropped when the new page's beat for that word
+       arrives.
+   * - Port writes and fills to board memory
+     - A fill's read is issued only after every write queued before it has its write response, so a fill never passes an older
+       write.
+   * - Reads of one bank at every cycle against a waiting fill beat or merged word
+     - A pending beat or word that has waited four cycles takes the bank's next cycle. The access that needed the bank then
+       waits four cycles and replays.
+   * - One stream entry trained by two accesses one or two cycles apart
+     - Each update sees the one before it.
+   * - Configuration packet and traffic on other ports
+     - Order free within two cycles, as above.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a synchronizer in its own domain. The minimum length of either
+reset, alone or with the other, is 8 cycles of ``clk_core`` and 8 cycles of ``clk_mem`` (10 ns with both clocks running).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Reset
+     - Effect
+   * - Both together
+     - Every frame and stream is invalid, every queue is empty and AXI is idle. Ports become ready once both domains are out
+       of reset and the handshake between them has completed.
+   * - ``rst_core_n`` alone
+     - The core domain restarts empty: all frames and streams invalid, all ports not ready. The memory domain stops taking
+       entries from the queues, completes every AXI transaction already issued, discards read data of fills issued before the
+       reset, and waits for every outstanding write response. Writes that were still queued on the core side are lost. Ports
+       become ready once the memory domain reports that it is idle.
+   * - ``rst_mem_n`` alone
+     - Both ends of AXI reset. Every fill in flight is abandoned: its frame becomes invalid and ports waiting on it wake and
+       replay, so their reads miss and fetch the page again. Writes that had not received their response may or may not have
+       reached board memory. Other frames stay valid. While the memory domain is in reset or its handshake is incomplete,
+       hits complete, misses and writes wait, and ports are not ready.
+
+No port accepts a transfer while the logic behind it is in reset. The first access after a reset is accepted in the first cycle
+in which ready is high, and is decided exactly as in normal operation. Both crossing directions are emptied from both sides
+before either side uses them again, so a reset never brings back an old queue entry.
+
+AXI4 master
+-----------
+
+Fills
+~~~~~
+
+A fill reads one page as one burst of sixteen 16-byte beats with ``arid`` set to the tracker that owns it. A demand fill is a
+WRAP burst that starts at the requested quarter (``araddr`` = {page, quarter, 6'b0}). A prefetch fill is an INCR burst from
+quarter 0. ``rready`` is low only while the fill data queue is full. Beats of one ID arrive in order, and ``rlast`` ends the
+fill.
+
+Board latency is the time from the AR handshake to the first R beat. A tracker's lifetime runs from its AR handshake to its
+last beat. One tracker can stream one frame per 16 ``clk_mem`` cycles, so with 16 trackers a steady stream of fills runs at
+full rate while the lifetime stays at or below 256 ``clk_mem`` cycles (320 ns).
+
+Writes
+~~~~~~
+
+Each port write that is in the window becomes one AXI write: one beat at ``awaddr`` = {address bits 39:4, 4'b0}, with the
+64-bit data in its half of ``wdata`` and its strobes in the matching half of ``wstrb``. AW and W are presented together. At most
+eight writes wait for their response.
+
+Error responses
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Response
+     - Outcome
+   * - ``rresp`` SLVERR or DECERR on a beat
+     - The beat's 16 bytes are written as zero and the fill completes normally, so the error reads as zero data.
+   * - ``bresp`` SLVERR or DECERR
+     - The write counts as complete for the fill order rule; nothing else happens.

@@ -1,0 +1,332 @@
+Badenite-PFC design plan
+========================
+
+Badenite-PFC is one slice of the emulator chip's page cache for emulated DRAM. Eight emulation ports read and write board
+memory through one tag pipeline. Pages of 256 bytes are held in 128 frames of on-block SRAM and are filled over a 128-bit AXI4
+master. A stride detector per port fetches up to four pages ahead of a confirmed stream. The block is built flat in ASAP7, so
+there is one sign-off level, ``pfc``, whose top module is also ``pfc``. What is seen at the ports is specified in
+``interface.rst``; this page explains how it is built.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Derivation
+   * - Board address
+     - 40 bits
+     - 32-bit board page and 8-bit page offset
+   * - Frames
+     - 128 of 256 bytes
+     - 32 KB frame store in eight 256 x 128 banks (8 x 256 x 16 bytes)
+   * - Sets and ways
+     - 32 x 4
+     - set = page bits 4:0, tag = page bits 31:5 (27 bits)
+   * - Frame number
+     - {set, way}, 7 bits
+     -
+   * - Bank word
+     - w = offset bits 7:4
+     - bank = w bits 2:0, row = {frame, w bit 3}
+   * - Quarter
+     - 64 bytes, offset bits 7:6
+     - 4 beats of a fill, one per bank of a bank group half
+   * - Trackers
+     - ``TRACKERS`` = 16
+     - set after the first synthesis (see Sizing)
+
+A fill's 16 beats walk across all eight banks twice, and a port reading a page sequentially moves to another bank every
+16 bytes, so the banks share the load evenly.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Reaches
+   * - ``clk_core``
+     - chip PLL through controller A
+     - 1.000 ns
+     - ports, pipeline, tags, stride table, scoreboard, banks, fill writer, core sides of the queues
+   * - ``clk_mem``
+     - memory PLL through controller B
+     - 1.250 ns
+     - trackers, AXI master, memory sides of the queues
+   * - ``scan_clk``
+     - test pin
+     - 10 ns
+     - every flop in shift, through both controllers; the pulse count registers in every mode
+
+Each controller selects its PLL clock, ``scan_clk`` or nothing, without glitches. It is built from two kit clock gates, one
+on each source, whose outputs are ORed. In functional mode (``test_mode`` = 0) the PLL gate is always open. In test mode
+``scan_en`` = 1 opens the ``scan_clk`` gate for shift. When ``scan_en`` falls, the controller synchronizes the edge into its
+PLL domain, opens the PLL gate for exactly the number of pulses held in its 2-bit count register, and closes it. The count
+register is clocked by ``scan_clk`` and sits at the head of scan chain 0 (controller A) or chain 8 (controller B), so it is
+loaded by the shift that precedes each capture. Launch-on-capture uses a count of 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Clocks timed
+   * - ``func``
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - ``clk_core`` at 1.0 ns and ``clk_mem`` at 1.25 ns
+   * - ``shift``
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - ``scan_clk`` at 10 ns through both controllers
+   * - ``capture``
+     - ``test_mode`` = 1, ``scan_en`` = 0
+     - ``clk_core`` and ``clk_mem`` at speed
+
+The gate enables are flops, so case analysis alone does not remove a leg of a controller. Each controller output therefore
+carries one generated clock per live leg, named after its master (``clk_core_pll``, ``scan_clk_core``, ``clk_mem_pll``,
+``scan_clk_mem``). They are created once the tree is built, and only these are declared physically exclusive. Paths between the
+raw clocks inside a controller, from the count register on ``scan_clk`` to the pulse counter on the PLL clock, are crossings
+with a ``set_max_delay`` bound. Paths between ``clk_core`` and ``clk_mem`` are crossings in ``func``. In ``capture`` the two pulse
+trains have no fixed phase, so those paths are not timed as synchronous paths there either, and they keep the same
+``set_max_delay -ignore_clock_latency`` bound with ``set_false_path -hold``.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_mem_n`` are active low, asserted asynchronously and released through two-flop reset synchronizers
+in their own domain. These synchronizers are the only flops with an asynchronous clear, because ASAP7 has no scan flop with
+one. Every other flop uses the synchronized reset synchronously. In test mode the synchronizers are bypassed so that the tester
+controls reset directly.
+
+Each domain also synchronizes the other domain's reset with an asynchronously asserted synchronizer of its own: the memory
+domain sees ``core_down`` and the core domain sees ``mem_down``. These assert before any pointer change from the other side
+can pass its two-flop synchronizer, so neither side moves a crossing queue while the other side is, or has just been, in reset.
+After a core reset the core holds a request level until the memory side, having drained every outstanding AXI transaction
+and cleared its ends of the queues, answers with an acknowledge. The ports open only then. ``rst_mem_n`` is also the AXI
+interface's ARESETn, so the board-memory controller's port is reset with it and no transaction survives a memory reset on
+either side. The outcome of each reset is given in ``interface.rst``.
+
+The minimum reset length is 8 cycles of each clock. Two cycles release the synchronizer of the reset's own domain, two more
+pass the other domain's ``core_down`` or ``mem_down``, and the rest cover the flush of the queue pointers on each side.
+
+No state that a reset must clear lives only in a RAM. Frame valid bits (128) and stream valid bits (64) are flops.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Unit
+     - Clock
+     - Contents
+   * - Port front end (x8)
+     - core
+     - two-entry skid buffer, head register with board page and window check, replay of a waiting access, stall register
+   * - Configuration
+     - core
+     - decode of packets on port 0; base, limit and depth per port
+   * - Arbiter
+     - core
+     - round robin over the eight ports and the prefetch candidate queue
+   * - Tag pipeline
+     - core
+     - four tag RAMs, compare, two-deep tag bypass, way select, victim choice, decision, allocation
+   * - Scoreboard
+     - core
+     - valid, busy and pin bits per frame, four quarter bits per frame, pseudo-LRU per set
+   * - Stride detector
+     - core
+     - stream table RAM, last-page fields in flops, stride confirmation, candidate queue
+   * - Frame store
+     - core
+     - eight banks, a channel per bank with a pending fill beat and a pending merged word, fill writer, read crossbar
+   * - Fill request
+     - core
+     - core sides of the demand, prefetch and write queues; write count for the fill order rule
+   * - Trackers (x ``TRACKERS``)
+     - mem
+     - one fill each: page, frame, start quarter, kind, beat count, discard flag
+   * - AXI master
+     - mem
+     - AR and R for fills (ARID = tracker), AW, W and B for write-through
+   * - Crossings
+     - both
+     - prefetch queue RAM with Gray pointers, demand and write queues and the fill data queue as register FIFOs with Gray
+       pointers, reset handshake
+
+Core pipeline
+-------------
+
+One access enters the pipeline per core cycle. Cycles count from the port's head register (cycle 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 84
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 1
+     - A
+     - arbitration of the port heads and the candidate queue, stage register
+   * - 2
+     - T1
+     - set index to the four tag RAMs
+   * - 3
+     - T2
+     - four tag compares, with the tag written two accesses ahead substituted for the RAM's stale word; only the equality bits
+       are registered
+   * - 4
+     - T3
+     - way select with the allocation of the access one ahead folded in; victim choice and arrival check from the state
+       flops, including a quarter that lands in this cycle; decision; tag, state and queue updates
+   * - 5
+     - T4
+     - bank read, address registered at the bank; decision registered for the port
+   * - 6
+     - T5
+     - bank data, newest pending merged copy of the word, half select, registered in the channel
+   * - 7
+     - T6
+     - read crossbar into the port's response register
+
+The tag path sets the clock. The tag RAMs' clock-to-output is about 240 ps at the slow corner after the 10% derate on their
+typical-only view (an estimate), and a 27-bit compare, way select and bypass do not fit behind it. T2 therefore registers only
+the four equality bits. The state bits (valid, busy, pin, quarter, LRU) are flops updated at the end of every T3, so T3 reads
+them current for its set and needs no bypass of its own. The tag RAM lags by two writes: the write of the access one ahead is
+still in flight during our T2, and the write of the access two ahead is captured at the same edge as our read. T2 substitutes
+the second, and T3 substitutes the first from the registered outcome of the access one ahead.
+
+A port issues its next access once the decision of the previous one is registered, so responses on a port stay in order.
+
+Frame store
+-----------
+
+Each bank has a channel that holds its address and data registers, one pending fill beat and one pending merged word. In a
+cycle the bank serves the pipeline's T4 read, otherwise the older of its pending items. An item that has waited four cycles
+reserves the bank for the next cycle, and T3 sends an access that needs a reserved bank to replay. A port write reads its word
+at T4, merges data and strobes into the newest copy at T5 (the pending merged word if it holds that row), and leaves the result
+in the pending slot until the bank is free. A read at T5 takes the pending copy of its word.
+
+The fill writer moves one beat per cycle from the fill data queue into the target bank's fill slot. It keeps, per tracker,
+the frame and a mask of the beats written to their banks. A quarter lands when all four of its beats are written, never when
+they are merely queued, and the fill completes when all sixteen are written. A port that waits for a quarter watches the level
+of its quarter bit, so a landing in any cycle after its check wakes it.
+
+Fill engine
+-----------
+
+A demand miss allocates a frame at T3, in pipeline order: tag written, valid and busy set, quarter bits cleared, request pushed
+into the demand queue. A later access to that page hits the tag and waits for the quarter, so no second fill is sent. Busy or
+pinned frames are never chosen for replacement.
+
+On the memory side the demand queue is served before the prefetch queue. A tracker is taken only when its AR can issue. Every
+fill request carries the number of writes queued before it, and its AR waits until the memory side has counted that many write
+responses, so a fill never passes an older write to board memory. Waiting at the head of the queue keeps the tracker's
+lifetime free of the write latency.
+
+Floorplan
+---------
+
+The block is a 4.5:1 strip between the emulation fabric (north) and the board-memory controller (south), at 52% starting
+utilization counting cells, taps and macros over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area
+   * - Eight frame banks, 16.72 x 84.00 um
+     - 11,236 um\ :sup:`2`
+   * - Five 32 x 46 register files, 6.08 x 16.80 um
+     - 511 um\ :sup:`2`
+   * - One 64 x 64 register file, 8.36 x 28.00 um
+     - 234 um\ :sup:`2`
+   * - Macros in total
+     - 11,981 um\ :sup:`2`
+
+With about 7,000 um\ :sup:`2` of standard cells the core is (7,000 + 11,981) / 0.52 = 36,500 um\ :sup:`2`, which at 4.5:1 gives
+405 x 90 um. The bank height of 84 um sets the least core height. Banks may sit flush with the north and south core edges, so
+the core can be as low as 84.3 um. The outline is fixed at RTL freeze from the synthesized area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - x (approx.)
+     - Region
+     - Contents
+   * - 0 to 12
+     - west edge
+     - clock controllers beside their pins, reset synchronizers, test control
+   * - 12 to 110
+     - west bank group
+     - banks 0 to 3 as two facing pairs
+   * - 110 to 300
+     - logic
+     - north band: port front ends under their pins; middle: arbiter, tag RAMs, stream RAM, tag pipeline, scoreboard; south
+       band: fill writer, queues, prefetch queue RAM, trackers and AXI master over the AXI pins
+   * - 300 to 405
+     - east bank group
+     - banks 4 to 7 as two facing pairs
+
+A bank pair faces pin edge to pin edge across a channel of about 14 um that holds the pair's registers and read mux. Read data
+reaches the logic region as one registered 64-bit bus per channel. Fill data leaves as one 128-bit bus and port write data as
+one 72-bit bus. Both cross the banks on M5 to M7 above the macros' M1 to M4 blockage, with repeaters only in channels.
+
+Clock structure
+---------------
+
+Each controller output drives a designed trunk with placed repeaters and a non-default rule. The ``clk_core`` trunk runs from
+the west edge to the middle of the strip and then branches east and west symmetrically, so every tap sees the same trunk delay.
+A trunk tapped along its length would put the two bank groups about 340 um of trunk apart, far beyond 80 ps of skew.
+``clk_mem`` runs only to the logic region's south band. The tree builder builds only the leaf level from the trunk taps, and the
+banks' clock pins join the register tree. Every clock-path cell is LVT or SLVT, since in RVT the leaf alone through a clock gate
+costs about 130 ps at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Insertion budget at SS
+     - ps
+   * - Controller
+     - 60
+   * - Trunk, about 400 um
+     - 140
+   * - Leaf level with clock gate
+     - 110
+   * - Late derate
+     - 40
+   * - Total, against the specification's 350
+     - 350
+
+Power
+-----
+
+M1 rails and M2 follow pins carry the cells' supply. Vertical M5 and horizontal M6 straps carry it across the block, with macro
+grids over the banks' M4 pins, and M8 and M9 straps carry the block's supply pins. The feed points that chip integration connects
+are listed in ``integration.rst``, and static IR drop is judged against them with 3.0 mW per bank and 0.6 mW per other macro.
+Signals route on M1 to M7 only.
+
+Test
+----
+
+Scan uses sixteen chains, eight per domain. A chain stays inside one controller's tree, is stitched by placement, and never
+ends on a synchronizer's first stage. ASAP7's scan flop (SDFHx1) has only an inverted output, so chains invert. Clock gates are
+RTL instances of a wrapper around the kit's ICG with ``scan_en`` on the test enable, so gated registers shift. Functional
+outputs are registered, so in shift they toggle on ``scan_clk`` and are constrained in that mode too.
+
+Sizing
+------
+
+``TRACKERS`` is the parameter that moves size most. It is set once, after the first synthesis, to come nearest 50,000 cells,
+within 8 to 24. Each tracker covers 16 ``clk_mem`` cycles of lifetime at full fill rate, so ``TRACKERS`` trackers cover a tracker
+lifetime of ``TRACKERS`` x 16 cycles (320 ns at 16). The fill rate goal is one frame per 16 ``clk_mem`` cycles at 120 ns of board
+latency, which every accepted count covers.
