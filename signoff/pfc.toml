@@ -1,0 +1,81 @@
+# Sign-off configuration of level pfc
+include = "signoff/pfc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/pfc/synth/pfc.v"
+odb = "build/pfc/final/pfc.odb"
+gds = "build/pfc/final/pfc.gds"
+
+# Macros
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["sim/macros/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/macros/fakeregfile_64x64.v"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and the 16 chains are stitched by location after global placement, so the RTL has only the scan ports and the two count registers at the heads of chains 0 and 8"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_mem_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, asserted at once and released through a two-flop reset synchronizer on each clock that they reach"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_mem_n"]
+modes = ["shift", "capture"]
+reason = "in test mode every reset synchronizer is bypassed so that the tester drives the synchronous resets from the pins, and it changes them only with the clocks stopped"
+
+# Test pins
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "scan_en"]
+reason = "test_mode is set before any clock runs and scan_en changes only while scan_clk is stopped. Every mode holds both by case analysis, and the controllers take the falling scan_en into their PLL domain through u_sync_scan_en"
+
+[[crossing]]
+scheme = "static"
+from = ["u_clock_ctrl_core.count", "u_clock_ctrl_mem.count"]
+reason = "the count register on scan_clk holds still from the fall of scan_en until the next shift, and the PLL side loads it only after that fall has passed u_sync_scan_en, at least two PLL cycles later"
+
+# Core and memory clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fill.*.wr_gray", "u_fill.*.rd_gray"]
+reason = "Gray pointers of the demand, write, fill data and prefetch queues, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fill.*.g_entry*"]
+reason = "FIFO entries, read only once the Gray write pointer that covers them has passed its synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fill.u_reset_handshake.request", "u_fill.u_reset_handshake.acknowledge"]
+reason = "level handshake that opens the ports after a reset of either domain, each side through a two-flop synchronizer"
