@@ -1,5 +1,6 @@
-// Each bank has a channel that owns the bank's single port and holds a pending fill beat, a pending merged word and
-// the T5 read register. A pipeline access at T4 always gets the bank, and otherwise the older pending item is written.
+// Each bank has a channel that owns the bank's single port and holds a pending fill beat and a pending merged word. A
+// pipeline access at T4 always gets the bank, and otherwise the older pending item is written. At T5 the read half of
+// the newest copy of the word goes straight to the read crossbar.
 // An item that has waited BANK_WAIT_LIMIT cycles raises the registered reservation, so T3 keeps the next cycle free.
 // Port writes merge at T5 into the newest copy of their word and wait in the merged slot for write-back.
 module pfc_bank_channel
@@ -59,7 +60,6 @@ module pfc_bank_channel
   logic [7:0] merge_slot_row;
   logic [127:0] merge_slot_data;
 
-  logic t5_read;
   logic t5_write;
   logic [7:0] t5_row;
   logic t5_half;
@@ -93,10 +93,8 @@ module pfc_bank_channel
   // T5 access
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      t5_read <= 1'b0;
       t5_write <= 1'b0;
     end else begin
-      t5_read <= t4_hit && !t4_write;
       t5_write <= t4_hit && t4_write;
     end
   end
@@ -110,7 +108,6 @@ module pfc_bank_channel
   logic forward;
   logic [127:0] word;
 
-  assign forward = merge_pending && (merge_slot_row == t5_row);
   assign word = forward ? merge_slot_data : ram_rdata;
 
   // merge into one half
@@ -139,6 +136,16 @@ module pfc_bank_channel
   // discarded rather than written back over the new data.
   assign merge_drop = fill_load && (fill_row == merge_row_next);
   assign merge_valid_next = (t5_write || merge_keep) && !merge_drop;
+
+  // The next T5 forwards when the merged slot, as it will stand then, holds the T4 row. We compare here a
+  // cycle ahead to keep the row compare off the path from the RAM to the response registers.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      forward <= 1'b0;
+    end else begin
+      forward <= merge_valid_next && (merge_row_next == t4_row);
+    end
+  end
 
   // A merge into a word that is still pending keeps its age, so a write stream to one word cannot hold it off forever.
   always_comb begin
@@ -236,17 +243,6 @@ module pfc_bank_channel
   end
 
   // T5 half select
-  logic read_clock;
-
-  pfc_clock_gate u_gate_read (
-    .clk     (clk),
-    .enable  (t5_read),
-    .scan_en (scan_en),
-    .gclk    (read_clock)
-  );
-
-  always_ff @(posedge read_clock) begin
-    rd_data <= t5_half ? word[127:64] : word[63:0];
-  end
+  assign rd_data = t5_half ? word[127:64] : word[63:0];
 
 endmodule

@@ -1,8 +1,9 @@
 // Memory side of the fill path: queue heads, fence, tracker allocation and read data routing.
 // A fill request at the head of the demand or prefetch queue issues once every write queued before it
 // has its B and both a tracker and the AR register are free; demand requests go first. Writes leave the
-// write queue head into the AW and W registers. Each R beat is registered, looked up by RID in its
-// tracker for frame and word index, and pushed into the fill data FIFO unless the fill was discarded.
+// write queue head into the AW and W registers. Each R beat is looked up by RID in its tracker for frame
+// and word index as it is taken, registered, and pushed into the fill data FIFO unless the fill was
+// discarded.
 module pfc_fill_engine
   import pfc_pkg::*;
 (
@@ -123,27 +124,37 @@ module pfc_fill_engine
   logic [TRACKERS-1:0] free_map;
   logic free_valid;
   logic [TRACKER_BITS-1:0] free_index;
-  logic [TRACKER_BITS-1:0] free_lowest;
 
-  assign free_map = ~tracker_busy & ~tracker_load;
+  // The map is registered ahead of the encoder, so that a load decided late in the cycle by a last
+  // beat only has to reach one flop per tracker.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_map <= '0;
+    end else begin
+      free_map <= ~tracker_busy & ~tracker_load;
+    end
+  end
+
+  assign free_valid = |free_map;
 
   always_comb begin
-    free_lowest = '0;
+    free_index = '0;
     for (int t = TRACKERS - 1; t >= 0; t--) begin
       if (free_map[t]) begin
-        free_lowest = TRACKER_BITS'(t);
+        free_index = TRACKER_BITS'(t);
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      free_valid <= 1'b0;
-    end else begin
-      free_valid <= |free_map;
-    end
-    free_index <= free_lowest;
-  end
+  // tracker finishing now
+  // When no tracker is free, the tracker whose last beat is being taken at this edge gets the next
+  // fill at the same edge, so its AR can follow that beat by one cycle. An RID beyond the trackers
+  // breaks the protocol and frees nothing.
+  logic finishing;
+  logic [TRACKER_BITS-1:0] load_id;
+
+  assign finishing = axi_rvalid && axi_rready && axi_rlast && axi_rid < TRACKER_BITS'(TRACKERS);
+  assign load_id = free_valid ? free_index : axi_rid;
 
   // fill issue
   // The drain flag, not core_down, stops issue: core_down is asserted asynchronously and would split
@@ -154,12 +165,12 @@ module pfc_fill_engine
 
   assign dq_pick = dq_valid && dq_ready && !(pq_first && pq_ready);
   assign pq_pick = pq_valid && pq_ready && !dq_pick;
-  assign issue = !mem_drain && ar_free && free_valid && (dq_pick || pq_pick);
+  assign issue = !mem_drain && ar_free && (free_valid || finishing) && (dq_pick || pq_pick);
 
   assign dq_pop = issue && dq_pick;
   assign pq_pop = issue && pq_pick;
   assign ar_load = issue;
-  assign ar_id = free_index;
+  assign ar_id = load_id;
   assign ar_addr = dq_pick ? {dq_page, dq_quarter, 6'b0} : {pq_page, 8'b0};
   assign ar_burst = dq_pick ? AXI_BURST_WRAP : AXI_BURST_INCR;
   assign load_frame = dq_pick ? dq_frame : pq_frame;
@@ -168,7 +179,7 @@ module pfc_fill_engine
   always_comb begin
     tracker_load = '0;
     for (int t = 0; t < TRACKERS; t++) begin
-      tracker_load[t] = issue && free_index == TRACKER_BITS'(t);
+      tracker_load[t] = issue && load_id == TRACKER_BITS'(t);
     end
   end
 
@@ -177,13 +188,47 @@ module pfc_fill_engine
   assign wq_pop = aw_load;
   assign {aw_addr, aw_data, aw_strb} = wq_data;
 
+  // beat lookup
+  // The tracker is read and advanced as the beat is taken, ahead of the R register, since a tracker
+  // that takes a new fill on its last beat no longer holds that beat's frame and word.
+  logic arrival_busy;
+  logic arrival_discard;
+  logic [6:0] arrival_frame;
+  logic [3:0] arrival_word;
+  logic arrival_first;
+
+  always_comb begin
+    arrival_busy = 1'b0;
+    arrival_discard = 1'b0;
+    arrival_frame = '0;
+    arrival_word = '0;
+    arrival_first = 1'b0;
+    tracker_beat = '0;
+    for (int t = 0; t < TRACKERS; t++) begin
+      if (axi_rid == TRACKER_BITS'(t)) begin
+        arrival_busy = tracker_busy[t];
+        arrival_discard = tracker_discard[t];
+        arrival_frame = tracker_frame[t*7 +: 7];
+        arrival_word = tracker_word[t*4 +: 4];
+        arrival_first = tracker_first[t];
+        tracker_beat[t] = axi_rvalid && axi_rready;
+      end
+    end
+  end
+
+  assign beat_last = axi_rlast;
+
   // R beat register
   logic r_clk;
   logic r_valid;
   logic [TRACKER_BITS-1:0] r_id;
-  logic r_last;
   logic r_error;
   logic [127:0] r_data;
+  logic r_busy;
+  logic r_discard;
+  logic [6:0] r_frame;
+  logic [3:0] r_word;
+  logic r_first;
 
   pfc_clock_gate u_r_gate (
     .clk     (clk),
@@ -194,9 +239,13 @@ module pfc_fill_engine
 
   always_ff @(posedge r_clk) begin
     r_id <= axi_rid;
-    r_last <= axi_rlast;
     r_error <= axi_rresp[1];
     r_data <= axi_rdata;
+    r_busy <= arrival_busy;
+    r_discard <= arrival_discard || discard_all;
+    r_frame <= arrival_frame;
+    r_word <= arrival_word;
+    r_first <= arrival_first;
   end
 
   always_ff @(posedge clk) begin
@@ -207,36 +256,9 @@ module pfc_fill_engine
     end
   end
 
-  // beat routing
-  logic beat_busy;
-  logic beat_discard;
-  logic [6:0] beat_frame;
-  logic [3:0] beat_word;
-  logic beat_first;
-
-  always_comb begin
-    beat_busy = 1'b0;
-    beat_discard = 1'b0;
-    beat_frame = '0;
-    beat_word = '0;
-    beat_first = 1'b0;
-    tracker_beat = '0;
-    for (int t = 0; t < TRACKERS; t++) begin
-      if (r_id == TRACKER_BITS'(t)) begin
-        beat_busy = tracker_busy[t];
-        beat_discard = tracker_discard[t];
-        beat_frame = tracker_frame[t*7 +: 7];
-        beat_word = tracker_word[t*4 +: 4];
-        beat_first = tracker_first[t];
-        tracker_beat[t] = r_valid;
-      end
-    end
-  end
-
   // A beat for a tracker that is not busy breaks the protocol of the other end and is dropped.
-  assign beat_last = r_last;
-  assign fd_wr_en = r_valid && beat_busy && !beat_discard && !core_down;
-  assign fd_wr_data = {r_id, beat_frame, beat_word, r_error, beat_first, r_data};
+  assign fd_wr_en = r_valid && r_busy && !r_discard && !core_down;
+  assign fd_wr_data = {r_id, r_frame, r_word, r_error, r_first, r_data};
 
   // RREADY
   // The beat now in the register and the beat taken at this edge both still need a FIFO entry.

@@ -2,7 +2,7 @@
 package pfc_pkg;
 
   // sizing
-  localparam int TRACKERS = 16;
+  localparam int TRACKERS = 8;
   localparam int TRACKER_BITS = 5;
   localparam int PORTS = 8;
   localparam int FRAMES = 128;

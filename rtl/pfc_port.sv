@@ -1,8 +1,7 @@
 // Front end of one memory port. Requests pass through a two-entry skid buffer into the head
-// register, where the board page and window check are computed on entry, and the head is issued
-// to the arbiter and kept until its access is finally decided. A WAIT decision parks the head
-// until its quarter lands or its fill ends, a RETRY backs off for a few cycles, and both replay
-// the head and raise the registered stall until the final decision.
+// register, which is issued to the arbiter and kept until its access is finally decided. A WAIT
+// decision parks the head until its quarter lands or its fill ends, a RETRY backs off for a few
+// cycles, and both replay the head and raise the registered stall until the final decision.
 module pfc_port
   import pfc_pkg::*;
 #(
@@ -66,6 +65,8 @@ module pfc_port
     HEAD_HOLD
   } head_state_t;
 
+  localparam int BLOCKS = 6;
+
   // The decision reaches us one cycle after T3, so three more idle cycles put the replay four
   // cycles after the RETRY arrived.
   localparam logic [1:0] BACKOFF_CYCLES = 2'd3;
@@ -88,8 +89,10 @@ module pfc_port
   logic        take;
   logic        head_load;
   logic        head_clk;
-  logic [31:0] entry_page;
-  logic        entry_in_window;
+
+  logic [BLOCKS-1:0][4:0] entry_sum;
+  logic [BLOCKS-1:0]      entry_below;
+  logic [BLOCKS-1:0]      entry_equal;
 
   head_state_t state;
   head_state_t state_next;
@@ -101,8 +104,11 @@ module pfc_port
 
   logic [1:0]  head_op;
   logic [7:0]  head_offset;
-  logic [31:0] head_page;
-  logic        head_in_window;
+  logic [BLOCKS-1:0][4:0] head_sum;
+  logic [BLOCKS-1:0]      head_below;
+  logic [BLOCKS-1:0]      head_equal;
+  logic [7:0]  head_base_high;
+  logic        head_whole_space;
   logic [63:0] head_wdata;
   logic [7:0]  head_wstrb;
 
@@ -111,6 +117,9 @@ module pfc_port
   logic        wake;
   logic [1:0]  backoff_count;
   logic        read_done;
+
+  logic [BLOCKS:0] page_carry;
+  logic [BLOCKS:0] window_below;
 
   // request handshake
   assign incoming = {req_op, req_addr, req_wdata, req_wstrb};
@@ -169,9 +178,18 @@ module pfc_port
     end
   end
 
-  // board page and window
-  assign entry_page = base_page + {8'd0, candidate.addr[31:8]};
-  assign entry_in_window = {1'b0, candidate.addr[31:8]} < limit;
+  // board page and window, by blocks
+  // We add the base to addr[31:8] and compare it with the limit four bits at a time on entry, and
+  // leave only the carries between blocks to the issue path. A full 24-bit carry chain fits neither
+  // behind the 400 ps input delay nor in front of the arbiter's mux.
+  for (genvar b = 0; b < BLOCKS; b++) begin : g_entry_block
+    logic [3:0] address_bits;
+
+    assign address_bits = candidate.addr[8 + b*4 +: 4];
+    assign entry_sum[b] = {1'b0, base_page[b*4 +: 4]} + {1'b0, address_bits};
+    assign entry_below[b] = address_bits < limit[b*4 +: 4];
+    assign entry_equal[b] = address_bits == limit[b*4 +: 4];
+  end
 
   // head register
   pfc_clock_gate u_head_gate (
@@ -184,8 +202,11 @@ module pfc_port
   always_ff @(posedge head_clk) begin
     head_op <= candidate.op;
     head_offset <= candidate.addr[7:0];
-    head_page <= entry_page;
-    head_in_window <= entry_in_window;
+    head_sum <= entry_sum;
+    head_below <= entry_below;
+    head_equal <= entry_equal;
+    head_base_high <= base_page[31:24];
+    head_whole_space <= limit[24];
     head_wdata <= candidate.wdata;
     head_wstrb <= candidate.wstrb;
   end
@@ -287,14 +308,25 @@ module pfc_port
     end
   end
 
+  // carries between blocks
+  assign page_carry[0] = 1'b0;
+  assign window_below[0] = 1'b0;
+
+  for (genvar b = 0; b < BLOCKS; b++) begin : g_issue_block
+    assign issue_page[b*4 +: 4] = head_sum[b][3:0] + 4'(page_carry[b]);
+    assign page_carry[b+1] = head_sum[b][4] | (&head_sum[b][3:0] & page_carry[b]);
+    assign window_below[b+1] = head_below[b] | (head_equal[b] & window_below[b]);
+  end
+
+  assign issue_page[31:24] = head_base_high + 8'(page_carry[BLOCKS]);
+  assign issue_in_window = head_whole_space | window_below[BLOCKS];
+
   // issue to the arbiter
   assign issue_valid = state == HEAD_ISSUE;
   assign issue_op = head_op;
-  assign issue_page = head_page;
   assign issue_offset = head_offset;
   assign issue_wdata = head_wdata;
   assign issue_wstrb = head_wstrb;
-  assign issue_in_window = head_in_window;
 
   // configuration packets
   if (PORT == 0) begin : g_config

@@ -1,4 +1,4 @@
-// Read crossbar from the bank channels' T5 registers to the port response registers
+// Read crossbar from the bank channels' T5 read data to the port response registers
 module pfc_read_xbar
   import pfc_pkg::*;
 (
@@ -18,23 +18,19 @@ module pfc_read_xbar
   output logic [PORTS*64-1:0]  p_rsp_rdata
 );
 
-  // read tags at T5 and T6
+  // read tags at T5
+  // We take the bank data from the RAM output through the crossbar into the response registers in one
+  // cycle, so hit data shows in cycle 7. This path crosses the strip after the RAM's clock-to-output.
   logic t5_valid;
   logic t5_zero;
   logic [2:0] t5_port;
   logic [2:0] t5_bank;
-  logic t6_valid;
-  logic t6_zero;
-  logic [2:0] t6_port;
-  logic [2:0] t6_bank;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       t5_valid <= 1'b0;
-      t6_valid <= 1'b0;
     end else begin
       t5_valid <= t4_valid && !t4_write;
-      t6_valid <= t5_valid;
     end
   end
 
@@ -42,9 +38,6 @@ module pfc_read_xbar
     t5_zero <= t4_zero;
     t5_port <= t4_port;
     t5_bank <= t4_bank;
-    t6_zero <= t5_zero;
-    t6_port <= t5_port;
-    t6_bank <= t5_bank;
   end
 
   // bank select
@@ -53,7 +46,7 @@ module pfc_read_xbar
   always_comb begin
     rsp_data = '0;
     for (int b = 0; b < BANKS; b++) begin
-      if (!t6_zero && (t6_bank == 3'(b))) begin
+      if (!t5_zero && (t5_bank == 3'(b))) begin
         rsp_data = rsp_data | bank_rd_data[b*64 +: 64];
       end
     end
@@ -65,7 +58,7 @@ module pfc_read_xbar
     logic rsp_clock;
     logic [63:0] rdata;
 
-    assign deliver = t6_valid && (t6_port == 3'(p));
+    assign deliver = t5_valid && (t5_port == 3'(p));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
