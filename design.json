@@ -33,30 +33,89 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_mem", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_mem",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_mem_n", "active": "low", "sync": false}
+    {
+      "port": "rst_mem_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "pfc_tb",
-    "files": ["tb/pfc_tb_axi_slave.sv", "tb/pfc_tb_port.sv", "tb/pfc_tb.sv"],
+    "files": [
+      "tb/pfc_tb_axi_slave.sv",
+      "tb/pfc_tb_port.sv",
+      "tb/pfc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "plusargs": []
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=vectors",
+      "+test=latency",
+      "+test=merge",
+      "+test=arrival",
+      "+test=fence",
+      "+test=prefetch",
+      "+test=reset_core",
+      "+test=reset_mem",
+      "+test=reset_both",
+      "+test=axi_error",
+      "+test=coverage +trackers=8"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/pfc_model.py",
   "macros": [
-    {"name": "fakeram_256x128", "model": "sim/macros/fakeram_256x128.v"},
-    {"name": "fakeregfile_32x46", "model": "sim/macros/fakeregfile_32x46.v"},
-    {"name": "fakeregfile_64x64", "model": "sim/macros/fakeregfile_64x64.v"}
+    {
+      "name": "fakeram_256x128",
+      "model": "sim/macros/fakeram_256x128.v"
+    },
+    {
+      "name": "fakeregfile_32x46",
+      "model": "sim/macros/fakeregfile_32x46.v"
+    },
+    {
+      "name": "fakeregfile_64x64",
+      "model": "sim/macros/fakeregfile_64x64.v"
+    }
   ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_accesses_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_accesses_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
