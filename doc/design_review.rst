@@ -151,3 +151,35 @@ Second reading
      - serious
      - Streams are chosen by nearest last page, held in flops; stride and confidence stay in the RAM.
      - ``prefetch``: stride 1 and two interleaved streams
+
+Protocol models
+---------------
+
+The message model (ports, queues, trackers, board memory) and the pipeline model (stages A to T5 with their tables, two ports,
+one set of two ways) are run by ``make model``. Each broken variant listed under ``make model-faults`` is caught.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PM-1
+     - A prefetch request waits while 32 writes complete; with 6-bit counts it then reads as not yet due for ever, its frame
+       stays busy and a waiting port hangs.
+     - serious
+     - Writes pause while a queue head is 24 or more writes old; an old prefetch head goes ahead of demand.
+     - message model (fault 3 deadlocks); ``fence``
+   * - PM-2
+     - A write lost to a reset leaves its word at either value, and after a memory reset the frame and board memory disagree.
+     - minor
+     - Stated as the outcome; tests do not read such a word first.
+     - ``reset_core``, ``reset_mem``
+   * - PM-3
+     - Zeroing the response count at a core reset, or issuing AR without the fence, lets a fill pass an older write.
+     - serious
+     - The count restarts only once no write response is outstanding.
+     - message model (faults 1 and 2); ``fence``

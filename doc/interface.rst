@@ -137,12 +137,12 @@ latencies below are measured from cycle 0 and hold without contention from other
    * - Miss or wait: ``pN_stall`` high
      - 6
      - 6
-   * - Earliest next access of the same port in its head register issued
-     - 5
+   * - Earliest issue of the same port's next access
+     - 6
      -
 
 A port may issue again once the decision of its previous access has been registered, so a port that hits all the time issues at
-most every fifth cycle and eight such ports keep the pipeline full.
+most every sixth cycle and eight such ports keep the pipeline full.
 
 Stall
 ~~~~~
@@ -284,6 +284,9 @@ reset, alone or with the other, is 8 cycles of ``clk_core`` and 8 cycles of ``cl
        reached board memory. Other frames stay valid. While the memory domain is in reset or its handshake is incomplete,
        hits complete, misses and writes wait, and ports are not ready.
 
+A word whose write was lost to a reset reads as its old or its new value until it is written again. After a memory reset
+the frame and board memory can disagree on such a word, and a later fill of the page brings back board memory's value.
+
 No port accepts a transfer while the logic behind it is in reset. The first access after a reset is accepted in the first cycle
 in which ready is high, and is decided exactly as in normal operation. Both crossing directions are emptied from both sides
 before either side uses them again, so a reset never brings back an old queue entry.
@@ -299,9 +302,11 @@ WRAP burst that starts at the requested quarter (``araddr`` = {page, quarter, 6'
 quarter 0. ``rready`` is low only while the fill data queue is full. Beats of one ID arrive in order, and ``rlast`` ends the
 fill.
 
-Board latency is the time from the AR handshake to the first R beat. A tracker's lifetime runs from its AR handshake to its
-last beat. One tracker can stream one frame per 16 ``clk_mem`` cycles, so with 16 trackers a steady stream of fills runs at
-full rate while the lifetime stays at or below 256 ``clk_mem`` cycles (320 ns).
+Board latency is the time from the AR handshake to the first R beat. A tracker's lifetime runs from its AR handshake to the
+first cycle in which it can hand over its next AR, which is the cycle after its last beat, so the lifetime is the board
+latency plus 16 ``clk_mem`` cycles. The block has 8 trackers, so a steady stream of fills runs at full rate (one frame per
+16 ``clk_mem`` cycles) while the lifetime stays at or below 8 x 16 = 128 cycles, that is up to 112 cycles (140 ns) of board
+latency.
 
 Writes
 ~~~~~~

@@ -35,7 +35,7 @@ Sizes
      - 64 bytes, offset bits 7:6
      - 4 beats of a fill, one per bank of a bank group half
    * - Trackers
-     - ``TRACKERS`` = 16
+     - ``TRACKERS`` = 8
      - set after the first synthesis (see Sizing)
 
 A fill's 16 beats walk across all eight banks twice, and a port reading a page sequentially moves to another bank every
@@ -232,6 +232,17 @@ fill request carries the number of writes queued before it, and its AR waits unt
 responses, so a fill never passes an older write to board memory. Waiting at the head of the queue keeps the tracker's
 lifetime free of the write latency.
 
+The write count and the response count are 6 bits wide, so a fill request can only be judged while it is fewer than 32
+writes behind the response count. A prefetch request can wait behind 31 others while writes keep completing, and the message
+model showed that it then reads as not yet due for ever: its frame stays busy and a port waiting on it hangs. The memory side
+therefore issues no write while the head of either queue is 24 or more writes old, and a prefetch head that is 16 or more
+writes old takes the next tracker ahead of the demand queue. With at most 8 writes queued and 8 awaiting a response, every
+difference of the counts then has one meaning.
+
+A fill's first beat cannot reach a bank channel within two core cycles of its allocation, because the request and the data
+each pass a two-flop synchronizer and the board latency lies between. The pipeline relies on this when an old page's merged
+word for the same row is still at T4.
+
 Floorplan
 ---------
 
@@ -326,7 +337,14 @@ outputs are registered, so in shift they toggle on ``scan_clk`` and are constrai
 Sizing
 ------
 
-``TRACKERS`` is the parameter that moves size most. It is set once, after the first synthesis, to come nearest 50,000 cells,
-within 8 to 24. Each tracker covers 16 ``clk_mem`` cycles of lifetime at full fill rate, so ``TRACKERS`` trackers cover a tracker
-lifetime of ``TRACKERS`` x 16 cycles (320 ns at 16). The fill rate goal is one frame per 16 ``clk_mem`` cycles at 120 ns of board
-latency, which every accepted count covers.
+``TRACKERS`` was to be the parameter that moves size most, set once after the first synthesis to come nearest 50,000 cells
+within 8 to 24. The first synthesis of the full RTL gave 65,118 cells at 16 trackers and 63,722 at 8, so a tracker costs
+about 175 cells (it holds about 15 flops, since the page and kind of a fill need not be kept once its AR is out) and no
+accepted count comes near 50,000. We chose 8, the count nearest, and the planned size of the block is corrected to about
+64,000 cells. The flops are mostly elsewhere: 512 quarter bits and the per-port wake selection, the eight ports' skid and
+head registers, the 64 last-page fields of the stride detector, the bank channels' slots and the queues.
+
+Each tracker covers 16 ``clk_mem`` cycles of lifetime at full fill rate, so 8 trackers cover a lifetime of 128 cycles, or
+112 cycles (140 ns) of board latency. The fill rate goal is one frame per 16 ``clk_mem`` cycles at 120 ns of board latency,
+which this count covers. A board-memory controller whose latency exceeds 140 ns will see fills slow in proportion, by
+(latency + 16) / 128 frames per 16 cycles.
