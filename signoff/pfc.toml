@@ -61,21 +61,59 @@ reason = "test_mode is set before any clock runs and scan_en changes only while 
 
 [[crossing]]
 scheme = "static"
-from = ["u_clock_ctrl_core.count", "u_clock_ctrl_mem.count"]
+from = ["u_clock_ctrl_core/count_reg*", "u_clock_ctrl_mem/count_reg*", "core_count_out_reg", "mem_count_out_reg"]
 reason = "the count register on scan_clk holds still from the fall of scan_en until the next shift, and the PLL side loads it only after that fall has passed u_sync_scan_en, at least two PLL cycles later"
 
 # Core and memory clocks
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fill.*.wr_gray", "u_fill.*.rd_gray"]
+from = ["u_fill/*/wr_gray_reg*", "u_fill/*/rd_gray_reg*"]
 reason = "Gray pointers of the demand, write, fill data and prefetch queues, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_fill.*.g_entry*"]
+from = ["u_fill/*/entry_reg*"]
 reason = "FIFO entries, read only once the Gray write pointer that covers them has passed its synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fill.u_reset_handshake.request", "u_fill.u_reset_handshake.acknowledge"]
+from = ["u_fill/u_reset_handshake/request_reg", "u_fill/u_reset_handshake/acknowledge_reg"]
 reason = "level handshake that opens the ports after a reset of either domain, each side through a two-flop synchronizer"
+
+# Port budgets in the modes that the specification leaves open
+# The functional ports toggle in shift too, since their registers shift, and the scan pins are
+# held in the functional modes, so each keeps its own budget in every mode.
+[[timing.port]]
+name = "p*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_in"
+modes = ["func", "capture"]
+input_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out"
+modes = ["func", "capture"]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5

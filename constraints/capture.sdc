@@ -1,0 +1,16 @@
+# At-speed capture, launch on capture
+
+set mode capture
+set constraints [file dirname [info script]]
+
+source $constraints/clocks.sdc
+
+# Test pins
+# test_mode is high in both test modes
+set_case_analysis 1 [get_ports test_mode]
+# scan_en is low, so the controllers pass the loaded count of PLL pulses
+set_case_analysis 0 [get_ports scan_en]
+
+source $constraints/derates.sdc
+source $constraints/ports.sdc
+source $constraints/crossings.sdc

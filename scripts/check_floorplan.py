@@ -1,0 +1,257 @@
+"""Floorplan and scan targets for the placed pfc and its flow settings (run by openroad -python)."""
+
+import fnmatch
+import os
+import re
+import sys
+
+import odb
+
+UTILIZATION = 52.0
+UTILIZATION_TOLERANCE = 1.0
+PLACED_GROWTH = 6.0
+ASPECT = 4.5
+ASPECT_TOLERANCE = 0.15
+HALO_UM = 2.0
+SIGNAL_TOP = "M7"
+SIDES = {
+    "north": ["p*"],
+    "south": ["axi_*"],
+    "west": ["clk_core", "clk_mem", "scan_clk", "rst_core_n", "rst_mem_n", "test_mode", "scan_en",
+             "scan_in*", "scan_out*"],
+}
+RAW_CLOCKS = {"clk_core", "clk_mem", "scan_clk"}
+
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+    print(f"FAIL: {message}")
+
+
+def settings(path):
+    values = {}
+    for line in open(path):
+        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+        if match:
+            values[match.group(1)] = match.group(2)
+    return values
+
+
+def load(path):
+    database = odb.dbDatabase.create()
+    odb.read_db(database, path)
+    return database.getChip().getBlock()
+
+
+def microns(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def area(block, master):
+    return microns(block, master.getWidth()) * microns(block, master.getHeight())
+
+
+def utilization(block):
+    core = block.getCoreArea()
+    used = sum(area(block, inst.getMaster()) for inst in block.getInsts())
+    return 100.0 * used / (microns(block, core.dx()) * microns(block, core.dy()))
+
+
+def side_of(name, sides):
+    found = [side for side, patterns in sides.items() if any(fnmatch.fnmatchcase(name, p) for p in patterns)]
+    return found
+
+
+# Flow settings
+flow = settings(os.environ["FLOW_SETTINGS"])
+if float(flow.get("CORE_UTILIZATION", 0)) != UTILIZATION:
+    fail(f"CORE_UTILIZATION is {flow.get('CORE_UTILIZATION')}, the floorplan target is {UTILIZATION}")
+if float(flow.get("CORE_ASPECT", 0)) != ASPECT:
+    fail(f"CORE_ASPECT is {flow.get('CORE_ASPECT')}, the floorplan target is {ASPECT}")
+if float(flow.get("MACRO_HALO_UM", 0)) < HALO_UM:
+    fail(f"MACRO_HALO_UM is {flow.get('MACRO_HALO_UM')}, below the {HALO_UM} um keep-out")
+for side, patterns in SIDES.items():
+    given = flow.get(f"PINS_{side.upper()}", "").split()
+    if sorted(given) != sorted(patterns):
+        fail(f"PINS_{side.upper()} is '{' '.join(given)}', the {side} edge takes '{' '.join(patterns)}'")
+for key in ("SIGNAL_LAYERS", "CLOCK_LAYERS"):
+    top = flow.get(key, "").split("-")[-1]
+    if top != SIGNAL_TOP:
+        fail(f"{key} ends on '{top}', signals route up to {SIGNAL_TOP} only")
+for key in ("PIN_LAYER_HORIZONTAL", "PIN_LAYER_VERTICAL"):
+    layer = flow.get(key, "")
+    if not re.fullmatch(r"M[1-7]", layer):
+        fail(f"{key} is '{layer}', outside M1 to {SIGNAL_TOP}")
+
+# Floorplan
+floorplan = load(os.environ["FLOORPLAN_DB"])
+start = utilization(floorplan)
+print(f"floorplan utilization {start:.1f}%")
+if abs(start - UTILIZATION) > UTILIZATION_TOLERANCE:
+    fail(f"floorplan utilization is {start:.1f}%, target {UTILIZATION}% within {UTILIZATION_TOLERANCE}")
+
+# Placed design
+block = load(os.environ["PLACED_DB"])
+core = block.getCoreArea()
+die = block.getDieArea()
+placed = utilization(block)
+aspect = core.dx() / core.dy()
+print(f"placed utilization {placed:.1f}%, core {microns(block, core.dx()):.1f} x {microns(block, core.dy()):.1f} um")
+if placed > start + PLACED_GROWTH:
+    fail(f"placement grew utilization from {start:.1f}% to {placed:.1f}%, more than {PLACED_GROWTH} points")
+if abs(aspect - ASPECT) > ASPECT_TOLERANCE:
+    fail(f"core aspect ratio is {aspect:.2f}, target {ASPECT}")
+
+# Macros
+macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+banks = {}
+tags = {}
+others = []
+for inst in macros:
+    name = inst.getName().replace("\\", "")
+    master = inst.getMaster().getName()
+    if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
+        fail(f"{name} is {inst.getPlacementStatus()}, not fixed")
+    box = inst.getBBox()
+    if box.xMin() < core.xMin() or box.yMin() < core.yMin() or box.xMax() > core.xMax() or box.yMax() > core.yMax():
+        fail(f"{name} lies outside the core")
+    bank = re.search(r"bank\[(\d+)\]", name)
+    tag = re.search(r"tag_pipe.*\[(\d+)\]", name)
+    if master == "fakeram_256x128" and bank:
+        banks[int(bank.group(1))] = inst
+    elif master == "fakeregfile_32x46" and tag:
+        tags[int(tag.group(1))] = inst
+    else:
+        others.append(inst)
+if len(banks) != 8 or len(tags) != 4 or len(others) != 2:
+    fail(f"expected 8 banks, 4 tag RAMs and 2 other RAMs, found {len(banks)}, {len(tags)} and {len(others)}")
+
+reach = int(2 * HALO_UM * block.getDbUnitsPerMicron())
+for first in macros:
+    for second in macros:
+        if first is second or first.getName() >= second.getName():
+            continue
+        a, b = first.getBBox(), second.getBBox()
+        gap_x = max(b.xMin() - a.xMax(), a.xMin() - b.xMax())
+        gap_y = max(b.yMin() - a.yMax(), a.yMin() - b.yMax())
+        if gap_x < reach and gap_y < reach:
+            fail(f"{first.getName()} and {second.getName()} are closer than two halos")
+
+
+def pin_centre(inst, pin):
+    box = inst.findITerm(pin).getBBox()
+    return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+
+
+def faces(inst):
+    signals = [iterm for iterm in inst.getITerms() if iterm.getSigType() == "SIGNAL"]
+    x = sum(pin_centre(inst, iterm.getMTerm().getName())[0] for iterm in signals) / len(signals)
+    box = inst.getBBox()
+    return "east" if abs(x - box.xMax()) < abs(x - box.xMin()) else "west"
+
+
+# Banks: facing pairs, pins towards the channel, rd_out on the north half
+for index, inst in sorted(banks.items()):
+    box = inst.getBBox()
+    wanted = "east" if index % 2 == 0 else "west"
+    if faces(inst) != wanted:
+        fail(f"bank {index} has its pins on the {faces(inst)} edge, its pair's channel is to the {wanted}")
+    _, read_y = pin_centre(inst, "rd_out[0]")
+    if read_y < (box.yMin() + box.yMax()) / 2:
+        fail(f"bank {index} has rd_out on the south half")
+west_end = max(banks[i].getBBox().xMax() for i in range(4)) if len(banks) == 8 else core.xMin()
+east_start = min(banks[i].getBBox().xMin() for i in range(4, 8)) if len(banks) == 8 else core.xMax()
+for index, inst in banks.items():
+    if (index < 4) != (inst.getBBox().xMax() <= west_end):
+        fail(f"bank {index} is in the wrong group")
+
+# Tag, stream and prefetch RAMs in the logic region, tag pins facing their channel
+for inst in list(tags.values()) + others:
+    box = inst.getBBox()
+    if box.xMin() < west_end or box.xMax() > east_start:
+        fail(f"{inst.getName()} is outside the logic region")
+if len(tags) == 4:
+    middle = sum(t.getBBox().xMin() + t.getBBox().xMax() for t in tags.values()) / 8
+    for index, inst in tags.items():
+        box = inst.getBBox()
+        wanted = "east" if (box.xMin() + box.xMax()) / 2 < middle else "west"
+        if faces(inst) != wanted:
+            fail(f"tag RAM {index} has its pins on the {faces(inst)} edge, away from the compare channel")
+
+# Keep-outs: no standard cell inside a macro's halo
+halo = int(HALO_UM * block.getDbUnitsPerMicron())
+crowded = 0
+for inst in block.getInsts():
+    if inst.getMaster().isBlock():
+        continue
+    box = inst.getBBox()
+    for macro in macros:
+        other = macro.getBBox()
+        if (box.xMin() < other.xMax() + halo and other.xMin() - halo < box.xMax() and
+                box.yMin() < other.yMax() + halo and other.yMin() - halo < box.yMax()):
+            crowded += 1
+            break
+if crowded:
+    fail(f"{crowded} standard cells sit inside a macro's halo")
+
+# Pins: sides, order and layers
+die_box = (die.xMin(), die.yMin(), die.xMax(), die.yMax())
+north_x = {}
+for bterm in block.getBTerms():
+    name = bterm.getName()
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    pins = bterm.getBPins()
+    if not pins:
+        fail(f"pin {name} is not placed")
+        continue
+    box = pins[0].getBBox()
+    layer = pins[0].getBoxes()[0].getTechLayer().getName()
+    if layer not in [f"M{i}" for i in range(1, 8)]:
+        fail(f"pin {name} is on {layer}, above {SIGNAL_TOP}")
+    edge = ("north" if box.yMax() >= die_box[3] else "south" if box.yMin() <= die_box[1]
+            else "west" if box.xMin() <= die_box[0] else "east")
+    wanted = side_of(name, SIDES)
+    if len(wanted) != 1:
+        fail(f"pin {name} matches {len(wanted)} interfaces")
+    elif edge != wanted[0]:
+        fail(f"pin {name} is on the {edge} edge, its interface belongs on the {wanted[0]} edge")
+    if edge in ("north", "south") and not (west_end <= box.xMin() and box.xMax() <= east_start):
+        fail(f"pin {name} is outside the logic region's span")
+    port = re.match(r"p(\d)_", name)
+    if port:
+        north_x.setdefault(int(port.group(1)), []).append(box.xMin())
+for port in range(7):
+    if port in north_x and port + 1 in north_x and max(north_x[port]) >= min(north_x[port + 1]):
+        fail(f"pins of ports {port} and {port + 1} overlap; ports run west to east")
+
+# Scan: every flop off the raw controller clocks is a scan flop on scan_en
+scan_enable = block.findBTerm("scan_en").getNet()
+raw = {block.findBTerm(port).getNet().getName() for port in RAW_CLOCKS}
+plain = []
+scan_flops = 0
+stitched = 0
+for inst in block.getInsts():
+    master = inst.getMaster().getName()
+    if master.startswith("SDFH"):
+        scan_flops += 1
+        if inst.findITerm("SE").getNet() != scan_enable:
+            fail(f"{inst.getName()} has SE off scan_en")
+        if inst.findITerm("SI").getNet() is not None:
+            stitched += 1
+    elif master.startswith("DFFHQN"):
+        clock = inst.findITerm("CLK").getNet()
+        if clock is None or clock.getName() not in raw:
+            plain.append(inst.getName())
+if plain:
+    fail(f"{len(plain)} flops are not scan flops, first {plain[:5]}")
+if 0 < stitched < scan_flops:
+    fail(f"only {stitched} of {scan_flops} scan flops are stitched")
+print(f"scan flops {scan_flops}, stitched {stitched}")
+
+if failures:
+    print(f"check_floorplan: {len(failures)} failures")
+    sys.exit(1)
+print("check_floorplan: floorplan, pins, keep-outs and scan flops meet their targets")
