@@ -171,8 +171,9 @@ one set of two ways) are run by ``make model``. Each broken variant listed under
      - A prefetch request waits while 32 writes complete; with 6-bit counts it then reads as not yet due for ever, its frame
        stays busy and a waiting port hangs.
      - serious
-     - Writes pause while a queue head is 24 or more writes old; an old prefetch head goes ahead of demand.
-     - message model (fault 3 deadlocks); ``fence``
+     - Counts of 12 bits; writes pause while a queue head is 1536 or more writes old, and an old prefetch head goes ahead
+       of demand. A 6-bit first version held writes back at full fill rate.
+     - message model (fault 3 deadlocks); ``fence``; ``merge`` (write rate beside a full-rate fill)
    * - PM-2
      - A write lost to a reset leaves its word at either value, and after a memory reset the frame and board memory disagree.
      - minor

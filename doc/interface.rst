@@ -304,7 +304,7 @@ fill.
 
 Board latency is the time from the AR handshake to the first R beat. A tracker's lifetime runs from its AR handshake to the
 first cycle in which it can hand over its next AR, which is the cycle after its last beat, so the lifetime is the board
-latency plus 16 ``clk_mem`` cycles. The block has 8 trackers, so a steady stream of fills runs at full rate (one frame per
+latency plus 16 ``clk_mem`` cycles, provided ``arready`` is high when the next AR is presented. The block has 8 trackers, so a steady stream of fills runs at full rate (one frame per
 16 ``clk_mem`` cycles) while the lifetime stays at or below 8 x 16 = 128 cycles, that is up to 112 cycles (140 ns) of board
 latency.
 

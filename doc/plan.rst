@@ -232,12 +232,15 @@ fill request carries the number of writes queued before it, and its AR waits unt
 responses, so a fill never passes an older write to board memory. Waiting at the head of the queue keeps the tracker's
 lifetime free of the write latency.
 
-The write count and the response count are 6 bits wide, so a fill request can only be judged while it is fewer than 32
+The write count and the response count are 12 bits wide, so a fill request can only be judged while it is fewer than 2048
 writes behind the response count. A prefetch request can wait behind 31 others while writes keep completing, and the message
-model showed that it then reads as not yet due for ever: its frame stays busy and a port waiting on it hangs. The memory side
-therefore issues no write while the head of either queue is 24 or more writes old, and a prefetch head that is 16 or more
-writes old takes the next tracker ahead of the demand queue. With at most 8 writes queued and 8 awaiting a response, every
-difference of the counts then has one meaning.
+model showed that, with counts too narrow, it then reads as not yet due for ever: its frame stays busy and a port waiting on
+it hangs. The memory side therefore issues no write while the head of either queue is 1536 or more writes old, and a
+prefetch head that is 1024 or more writes old takes the next tracker ahead of the demand queue. With at most 8 writes queued
+and 8 awaiting a response, every difference of the counts then has one meaning. The first design had 6-bit counts with the
+hold at 24 writes, and the hold then set the write rate beside a full-rate fill (80.7 writes per 1,000 core cycles in the
+bench's merge run). The prefetch queue entry makes room for the wider count by keeping only the way of its frame, since the
+set is the page's low five bits.
 
 A fill's first beat cannot reach a bank channel within two core cycles of its allocation, because the request and the data
 each pass a two-flop synchronizer and the board latency lies between. The pipeline relies on this when an old page's merged

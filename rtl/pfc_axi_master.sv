@@ -3,7 +3,9 @@
 // W registers together when both are empty and fewer than eight writes await their B. Every output is a
 // flop. Two counters number the writes issued and the B responses seen, and the fill fence compares
 // against the second.
-module pfc_axi_master (
+module pfc_axi_master
+  import pfc_pkg::*;
+(
   input  logic          clk,
   input  logic          rst_n,
   input  logic          scan_en,
@@ -21,8 +23,8 @@ module pfc_axi_master (
   output logic          aw_free,
 
   input  logic          count_clear,
-  output logic [5:0]    write_count,
-  output logic [5:0]    b_count,
+  output logic [WSEQ_BITS-1:0] write_count,
+  output logic [WSEQ_BITS-1:0] b_count,
   output logic          write_idle,
 
   output logic          axi_arvalid,
@@ -74,7 +76,7 @@ module pfc_axi_master (
 
   // write address and data
   logic aw_clk;
-  logic [5:0] awaiting;
+  logic [WSEQ_BITS-1:0] awaiting;
 
   pfc_clock_gate u_aw_gate (
     .clk     (clk),
@@ -109,7 +111,7 @@ module pfc_axi_master (
 
   // A write counts as awaiting from its load until its B is counted, one cycle after the handshake.
   assign awaiting = write_count - b_count;
-  assign aw_free = !axi_awvalid && !axi_wvalid && awaiting < 6'(MAX_WRITES);
+  assign aw_free = !axi_awvalid && !axi_wvalid && awaiting < WSEQ_BITS'(MAX_WRITES);
 
   // write response
   logic b_seen;

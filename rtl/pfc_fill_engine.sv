@@ -70,17 +70,23 @@ module pfc_fill_engine
   logic [1:0] dq_quarter;
   logic [WSEQ_BITS-1:0] dq_wseq;
   logic [31:0] pq_page;
+  logic [1:0] pq_way;
   logic [6:0] pq_frame;
   logic [WSEQ_BITS-1:0] pq_wseq;
 
   assign {dq_page, dq_frame, dq_quarter, dq_wseq} = dq_data;
-  assign pq_page = pq_data[44:13];
-  assign pq_frame = pq_data[12:6];
-  assign pq_wseq = pq_data[5:0];
+  assign {pq_page, pq_way, pq_wseq} = pq_data;
+  assign pq_frame = {pq_page[4:0], pq_way};
 
-  // A request is fenced while its write count is 1 to 31 ahead of the B count. Requests that wait long
-  // at a head must not let the counts lap them, so writes pause while a head is 24 or more writes old
-  // and an old prefetch head goes before demand.
+  // A request is fenced while its write count is 1 to 2047 ahead of the B count. Requests that wait long
+  // at a head must not let the counts lap them, so writes pause while a head is 1536 or more writes old
+  // and a prefetch head of 1024 or more goes before demand. At the rates the ports can reach neither
+  // limit binds.
+  localparam int AGE_HALF = 2 ** (WSEQ_BITS - 1);
+  localparam logic [WSEQ_BITS-1:0] AGE_FIRST = WSEQ_BITS'(AGE_HALF / 2);
+  localparam logic [WSEQ_BITS-1:0] AGE_PAUSE = WSEQ_BITS'(AGE_HALF * 3 / 4);
+  localparam logic [WSEQ_BITS-1:0] AGE_LIMIT = WSEQ_BITS'(AGE_HALF);
+
   function automatic logic fence_open(input logic [WSEQ_BITS-1:0] wseq, input logic [WSEQ_BITS-1:0] b_seen);
     logic [WSEQ_BITS-1:0] ahead;
     ahead = wseq - b_seen;
@@ -95,9 +101,9 @@ module pfc_fill_engine
 
   assign dq_age = write_count - dq_wseq;
   assign pq_age = write_count - pq_wseq;
-  assign dq_very_old = dq_age >= 6'd24 && dq_age < 6'd32;
-  assign pq_old = pq_age >= 6'd16 && pq_age < 6'd32;
-  assign pq_very_old = pq_age >= 6'd24 && pq_age < 6'd32;
+  assign dq_very_old = dq_age >= AGE_PAUSE && dq_age < AGE_LIMIT;
+  assign pq_old = pq_age >= AGE_FIRST && pq_age < AGE_LIMIT;
+  assign pq_very_old = pq_age >= AGE_PAUSE && pq_age < AGE_LIMIT;
 
   // Fence state is registered a cycle late, which is safe because the B count only grows and a new
   // head starts out not ready.

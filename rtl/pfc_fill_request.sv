@@ -54,7 +54,7 @@ module pfc_fill_request
   logic [6:0] dq_stage_frame;
   logic [1:0] dq_stage_quarter;
   logic [31:0] pq_stage_page;
-  logic [6:0] pq_stage_frame;
+  logic [1:0] pq_stage_way;
   logic [WSEQ_BITS-1:0] stage_wseq;
 
   always_ff @(posedge clk) begin
@@ -65,7 +65,7 @@ module pfc_fill_request
     dq_stage_frame <= dq_frame;
     dq_stage_quarter <= dq_quarter;
     pq_stage_page <= pq_page;
-    pq_stage_frame <= pq_frame;
+    pq_stage_way <= pq_frame[1:0];
     stage_wseq <= wseq;
   end
 
@@ -101,8 +101,16 @@ module pfc_fill_request
   end
 
   // queue entries
+  // A prefetch entry keeps only the way of its frame, since the set is page[4:0]. That leaves room for
+  // the full write count in the 46-bit prefetch queue word.
   assign wq_wr_data = {wq_stage_addr, wq_stage_wdata, wq_stage_wstrb};
   assign dq_wr_data = {dq_stage_page, dq_stage_frame, dq_stage_quarter, stage_wseq};
-  assign pq_wr_data = {1'b0, pq_stage_page, pq_stage_frame, stage_wseq};
+  assign pq_wr_data = {pq_stage_page, pq_stage_way, stage_wseq};
+
+  always_ff @(posedge clk) begin
+    if (rst_n && pq_accept) begin
+      assert (pq_frame[6:2] == pq_page[4:0]);
+    end
+  end
 
 endmodule

@@ -9,7 +9,7 @@ package pfc_pkg;
   localparam int SETS = 32;
   localparam int WAYS = 4;
   localparam int BANKS = 8;
-  localparam int WSEQ_BITS = 6;
+  localparam int WSEQ_BITS = 12;
 
   // request opcodes
   localparam logic [1:0] OP_READ = 2'b00;
@@ -39,7 +39,7 @@ package pfc_pkg;
   localparam int DQ_DEPTH = 4;
   localparam int WQ_DEPTH = 8;
   localparam int FD_DEPTH = 8;
-  localparam int DQ_ENTRY_BITS = 47;
+  localparam int DQ_ENTRY_BITS = 53;
   localparam int WQ_ENTRY_BITS = 109;
   localparam int PQ_ENTRY_BITS = 46;
   localparam int FD_ENTRY_BITS = 146;
