@@ -4,7 +4,7 @@ include flow/config.mk
 SHELL := /bin/bash
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place reports check-floorplan check-floorplan-fault early bench ci FORCE
+.PHONY: synth floorplan place reports picture check-floorplan check-floorplan-fault early bench ci FORCE
 
 BUILD := build/$(DESIGN)
 export FLOW_HOME ?= /opt/orfs/flow
@@ -82,6 +82,11 @@ floorplan: $(BUILD)/grid/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
 reports: $(BUILD)/reports/summary.rpt
 
+# Layout picture for runs/
+picture: $(BUILD)/place/$(DESIGN).odb
+	LAYOUT_DB=$< LAYOUT_PNG=runs/placed.png LAYOUT_WIDTH_PX=1000 \
+	  openroad -python -no_splash -exit scripts/layout_png.py
+
 # Floorplan and scan targets
 check-floorplan: $(BUILD)/place/$(DESIGN).odb
 	FLOORPLAN_DB=$(BUILD)/floorplan/$(DESIGN).odb PLACED_DB=$< FLOW_SETTINGS=flow/config.mk \
@@ -100,7 +105,7 @@ early: $(BUILD)/place/$(DESIGN).odb
 	$(SIGNOFF) --early $<
 
 bench:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff/$(DESIGN).bench
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/$(DESIGN).bench
 
 ci:
 	$(MAKE) bench

@@ -1,0 +1,55 @@
+Runs
+====
+
+Every run is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainties, four threads, and
+placement parasitics with ideal clocks unless its record says otherwise. Worst slack is that of ``clk_core`` in ``func``;
+``clk_mem`` is in the records. Figures on the SRAM paths rest on the macros' typical-only views with a 10% derate and are
+estimates. No run has reached clock tree synthesis, routing or DRC yet, so hold, overflow and DRC have no figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Utilization
+     - Record
+   * - r1
+     - before 54fe064
+     - detailed placement
+     - -224.2
+     - -10,272.6
+     - not run
+     - not run
+     - not run
+     - 64,821
+     - 53.4%
+     - ``r1-trial-placement.rst``
+   * - r2
+     - 54fe064
+     - detailed placement
+     - +21.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - 63,252
+     - 52.7%
+     - ``r1-trial-placement.rst``
+   * - r3
+     - d331103
+     - detailed placement
+     - +22.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 63,351
+     - 52.7%
+     - ``r3-placement.rst``
