@@ -160,6 +160,27 @@ one set of two ways) are run by ``make model``. Each broken variant listed under
 
 .. list-table::
    :header-rows: 1
+
+   * - Model
+     - States
+     - Time
+     - Result
+   * - messages
+     - 2,199,628
+     - about 100 s
+     - no error, no deadlock, drain property holds
+   * - pipeline
+     - 1,164,743
+     - about 70 s
+     - no error, drain property holds, all four second-reading cases reached
+
+Both were cut to fit five minutes. The pipeline model has no prefetch probes, runs at most three requests and one reset per
+run, and reserves a bank after one cycle of waiting instead of four. The message model has one frame and one tracker, with
+sequence counts modulo 4. Neither covers configuration packets, the stride detector or AXI error responses, which the bench
+covers instead.
+
+.. list-table::
+   :header-rows: 1
    :widths: 7 30 9 30 24
 
    * - ID
