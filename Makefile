@@ -39,10 +39,10 @@ place_settings := FLOW_SDC DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS SETUP_MARGI
 reports_inputs := flow/report.tcl flow/parasitics.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) \
   $(BUILD)/place/$(DESIGN).odb
 reports_settings := SIGNAL_LAYERS CLOCK_LAYERS
-cts_inputs := flow/cts.tcl flow/clock_trunk.tcl flow/parasitics.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) \
-  $(BUILD)/place/$(DESIGN).odb
+cts_inputs := flow/cts.tcl flow/clock_trunk.tcl flow/scan_reorder.tcl flow/parasitics.tcl $(OPENROAD_COMMON) \
+  $(CONSTRAINTS) $(BUILD)/place/$(DESIGN).odb $(BUILD)/stitch/chains.txt
 cts_settings := FLOW_SDC DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS SETUP_MARGIN_PS HOLD_MARGIN_PS CLOCK_TRUNK_CELL CLOCK_TAP_CELL CLOCK_LEAF_CELLS \
-  CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER_UM CLOCK_GATE_FANOUT CLOCK_PAD_CELL CLOCK_PAD_PS
+  CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER_UM CLOCK_GATE_FANOUT CLOCK_PAD_CELL CLOCK_PAD_PS SCAN_FLOP SCAN_CHAINS
 groute_inputs := flow/groute.tcl flow/parasitics.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) $(BUILD)/cts/$(DESIGN).odb
 groute_settings := FLOW_SDC DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENTS SETUP_MARGIN_PS
 droute_inputs := flow/droute.tcl flow/parasitics.tcl $(OPENROAD_COMMON) $(BUILD)/groute/$(DESIGN).odb
@@ -63,7 +63,7 @@ $(BUILD)/globalplace/inputs.sha: $(BUILD)/grid/$(DESIGN).odb
 $(BUILD)/stitch/inputs.sha: $(BUILD)/globalplace/$(DESIGN).odb
 $(BUILD)/place/inputs.sha: $(BUILD)/stitch/$(DESIGN).odb
 $(BUILD)/reports/inputs.sha: $(BUILD)/place/$(DESIGN).odb
-$(BUILD)/cts/inputs.sha: $(BUILD)/place/$(DESIGN).odb
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/$(DESIGN).odb $(BUILD)/stitch/chains.txt
 $(BUILD)/groute/inputs.sha: $(BUILD)/cts/$(DESIGN).odb
 $(BUILD)/droute/inputs.sha: $(BUILD)/groute/$(DESIGN).odb
 $(BUILD)/eco/inputs.sha: $(BUILD)/droute/$(DESIGN).odb
@@ -105,7 +105,7 @@ $(BUILD)/reports/summary.rpt: $(BUILD)/reports/inputs.sha
 # The clock tree and the ECO repair at both corners. Global route repairs setup at the slow corner
 # alone, which keeps its repair to minutes.
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
-	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/place/$(DESIGN).odb FLOW_CORNERS="ss ff" \
+	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/place/$(DESIGN).odb CHAINS_IN=$(BUILD)/stitch/chains.txt FLOW_CORNERS="ss ff" \
 	  $(OPENROAD) -log $(@D)/cts.log flow/cts.tcl > /dev/null || { tail -20 $(@D)/cts.log; exit 1; }
 
 $(BUILD)/groute/$(DESIGN).odb: $(BUILD)/groute/inputs.sha
@@ -193,10 +193,10 @@ $(CELL_MODELS): scripts/cell_models.py
 	python3 scripts/cell_models.py $@
 
 scan-sim: $(CELL_MODELS) $(BUILD)/final/$(DESIGN).gds
-	python3 scripts/scan_shift.py $(FINAL_NETLIST) $(BUILD)/stitch/chains.txt $(SIMS)/scan
+	python3 scripts/scan_shift.py $(FINAL_NETLIST) $(BUILD)/cts/chains.txt $(SIMS)/scan
 
 scan-sim-fault: $(CELL_MODELS) $(BUILD)/final/$(DESIGN).gds
-	! python3 scripts/scan_shift.py $(FINAL_NETLIST) $(BUILD)/stitch/chains.txt $(SIMS)/scan-fault --break-chain 5
+	! python3 scripts/scan_shift.py $(FINAL_NETLIST) $(BUILD)/cts/chains.txt $(SIMS)/scan-fault --break-chain 5
 
 pulse-sim: $(CELL_MODELS) $(BUILD)/final/$(DESIGN).gds
 	python3 scripts/pulse_sim.py $(FINAL_NETLIST) --cells $(CELL_MODELS) --work $(SIMS)/pulse

@@ -171,6 +171,9 @@ foreach taps [list $core_taps $mem_taps] {
 puts "Clock pads: $pads"
 detailed_placement
 
+# Scan order by leaf
+source $flow/scan_reorder.tcl
+
 # Clocks after the tree
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)

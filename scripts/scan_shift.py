@@ -139,7 +139,7 @@ def observed(pattern, trace, column, latency):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", help="gate-level pfc netlist")
-    parser.add_argument("chains", help="chains.txt written by flow/scan_stitch.tcl")
+    parser.add_argument("chains", help="chains.txt written by flow/scan_reorder.tcl (or flow/scan_stitch.tcl)")
     parser.add_argument("work", help="folder for models, pattern, trace and simulator files")
     parser.add_argument("--break-chain", type=int, metavar="CHAIN",
                         help="break this chain in a copy of the netlist; the check must then fail")
