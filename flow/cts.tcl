@@ -182,10 +182,12 @@ report_clock_skew
 report_clock_latency
 
 # Repair
-# The trunk keeps its cells and wires.
+# The trunk keeps its cells and wires. Setup is repaired to zero slack here: with the placement's
+# 20 ps margin the tree leaves about 5,500 endpoints to repair and the stage takes hours, against
+# about 530 endpoints and 13 minutes at zero. Global route repairs with the margin again.
 set_dont_touch [get_nets [lmap net $trunk_nets {$net getName}]]
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_PS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 
 # Legal placement
