@@ -352,7 +352,8 @@ drives four taps 51.5 um apart: the two channels of its bank group and two place
 ``clk_mem`` trunk ends in a split between two taps in the south band. Trunk nets carry a rule of double width and spacing.
 Each tap is a pair of buffers, one for the clock gates of its region and one for its ungated registers and macros, and the tree
 builder builds the leaves below both. A clock gate with more than 12 registers is copied, so that each copy sits among the
-registers that it drives, and the banks' clock pins join the nearest ungated leaf net after the tree is built. Delay buffers
+registers that it drives, and every gate and copy is an ICGx4. After the tree is built, each macro gets a clock buffer of its
+own beside its clock pins, fed from the nearest leaf net. Delay buffers
 then bring each register side level with its tap's gated registers, and each tap level with the latest tap of its domain.
 Once the leaves stand, each scan chain is put in order of the leaf nets that clock its flops, keeping its members, its ends
 and its synchronizer pairs, so that hold repair has only the steps between leaves to pad.

@@ -37,8 +37,8 @@ clock_tree_synthesis -clk_nets [join $leaf_nets] -buf_list $::env(CLOCK_LEAF_CEL
   -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER_UM) -apply_ndr none -dont_use_dummy_load
 
 # Macro clock pins
-# Each macro clock pin joins the leaf net nearest to it in its tap's tree, where that net ends on a
-# register or a clock gate's clock pin, so it is clocked with its neighbours. The gate side counts
+# Each macro's clock pins join the leaf net nearest to them in its tap's tree, where that net ends on
+# a register or a clock gate's clock pin, so the macro is clocked with its neighbours. The gate side counts
 # too: in a bank channel it is the gates that sit beside the macros, while the few ungated registers
 # of that tap may be far off.
 proc leaf_nets_below {net} {
@@ -51,8 +51,17 @@ proc leaf_nets_below {net} {
   return $nets
 }
 
+# Each macro gets a buffer of its own beside its clock pins, which drives them both: a clock pin of
+# the SRAM views is 25 fF, and two of them on a leaf net that already drives a dozen clock gates
+# gave up to 167 ps of slew at TT on every pin of that net, against 60 ps.
+set macro_buffer_master [[ord::get_db] findMaster $::env(CLOCK_MACRO_CELL)]
+set macro_pins {}
 foreach parked $parked_macro_pins {
-  lassign $parked pin gates registers
+  dict lappend macro_pins [[lindex $parked 0] getInst] $parked
+}
+set macro_buffers 0
+dict for {macro parked_pins} $macro_pins {
+  lassign [lindex $parked_pins 0] pin gates registers
   lassign [location_of $pin] pin_x pin_y
   set nearest $registers
   set nearest_distance 1e9
@@ -68,8 +77,15 @@ foreach parked $parked_macro_pins {
       }
     }
   }
-  $pin connect $nearest
+  set buffer [place_cell clock_macro_[incr macro_buffers] $macro_buffer_master $pin_x $pin_y]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $nearest
+  set macro_net [new_clock_net clock_macro_$macro_buffers [$buffer findITerm Y]]
+  foreach parked $parked_pins {
+    [lindex $parked 0] connect $macro_net
+  }
 }
+puts "Macro clock buffers: $macro_buffers"
 
 # Arrivals
 # Mean arrivals below a net are read at the slow corner with the leaves' placement parasitics. Flat
