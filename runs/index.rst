@@ -87,3 +87,14 @@ reached GDS yet, so DRC has no figure.
      - not measured
      - not measured
      - ``r6-clock-tree.rst``
+   * - r7
+     - d331103
+     - clock tree and global route trials (scratch sessions)
+     - +0.2 after the tree, -22.9 at global route
+     - 0 after the tree, -70 at global route
+     - +10.0 after the tree
+     - 0
+     - not run
+     - 77,737
+     - 56%
+     - ``r7-tree-trials.rst``

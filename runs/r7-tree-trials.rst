@@ -1,0 +1,59 @@
+r7: clock tree stage trials on the stitched placement
+=====================================================
+
+Scratch sessions on r6's stitched placement (RTL d331103, the place stage of commit 228a383's flow), running the clock tree
+stage's own scripts up to a point and reading the result at SS and FF with ``constraints/flow.sdc`` and placement parasitics.
+They found why r6 never left its repair and decided the changes in commits 86fa194, e5ab3c1 and de36131. Four threads.
+
+Why r6 did not finish
+---------------------
+
+The tree alone, read at SS, left 631 setup endpoints below zero (WNS -181 ps, TNS -20.8 ns). With the placement's 20 ps
+margin the tree stage's repair took on all of them and every endpoint within 20 ps of zero::
+
+    [INFO RSZ-0094] Found 5472 endpoints with setup violations.
+    [INFO RSZ-0099] Repairing 5472 out of 5472 (100.00%) violating endpoints...
+
+Two repeats of the stage with that setting, on 4 and 12 threads, were still in this repair after 15 and 20 minutes and were
+stopped. The same
+repair to zero slack (``CTS_SETUP_MARGIN_PS = 0``, commit e5ab3c1) took on 531 endpoints, ended at WNS +0.17 ps and took 13
+minutes. Global route repairs with the 20 ps margin again.
+
+Scan chains in leaf order
+-------------------------
+
+Each step of a chain from one clock leaf to another is a shift path with no logic between two trees, and it needs hold
+buffers wherever the two leaves differ. After the tree, chains stepped between leaves 9,651 times. ``flow/scan_reorder.tcl``
+(commit 86fa194) keeps each chain's flops, ends and synchronizer pairs and puts them in order of their leaf net::
+
+    Scan reorder: steps between clock leaves 9651 before, 3478 after; 4 buffers removed
+
+Hold repair at both corners then found 4,917 endpoints and ended in 11.5 minutes. The worst, -527 ps, was the first flop of
+chain 3, whose scan input comes from its port with an input delay counted from ``scan_clk`` at the pin, ahead of the tree::
+
+    [INFO RSZ-0032] Inserted 3308 hold buffers.
+
+against 7,631 for r4's tree, which had no chains at all, and 5,288 for r5's tree at SS alone.
+
+Gates and slew
+--------------
+
+The first tree of these trials had gate copies of up to 24 registers. An ICGx2 with 21 to 23 registers took 75 to 100 ps at SS
+with 123 ps slew, against 24 ps for 5 registers. Gate copies now take 12 registers at most (commit 86fa194).
+
+The clock pins' slew, read at TT on the repaired tree, was over the 60 ps that sign-off allows ASAP7 at 167 pins, up to 167
+ps. 132 of them were on leaf nets that also drove two 25 fF SRAM clock pins, and 35 behind ICGx2 gates with 9 to 12
+registers. Each macro now has a BUFx12f SLVT of its own beside its clock pins, fed from the nearest leaf net, and every clock
+gate and copy is an ICGx4 (commit de36131). On the same placement the tree stage then gave::
+
+    Macro clock buffers: 14
+    clock pins 15342, over 60 ps: 0
+
+with the worst at 57.4 ps, on placement estimates.
+
+Global route
+------------
+
+The stage's global route and repair on the repaired tree of the first trial (before the gate and macro buffer change) took
+about seven minutes: no overflow, 828 mm of wire, and at SS on the global route's parasitics WNS -22.9 ps, TNS -70 ps, hold
++13.3 ps, utilization 56%.
