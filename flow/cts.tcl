@@ -51,13 +51,15 @@ proc leaf_nets_below {net} {
   return $nets
 }
 
-# Each macro gets a buffer of its own beside its clock pins, which drives them both: a clock pin of
+# Each macro gets a buffer of its own beside its clock pins of one domain: a clock pin of
 # the SRAM views is 25 fF, and two of them on a leaf net that already drives a dozen clock gates
 # gave up to 167 ps of slew at TT on every pin of that net, against 60 ps.
 set macro_buffer_master [[ord::get_db] findMaster $::env(CLOCK_MACRO_CELL)]
+# A register file's read and write clocks may come from different domains, so pins are grouped by
+# macro and by tap, which belongs to one domain.
 set macro_pins {}
 foreach parked $parked_macro_pins {
-  dict lappend macro_pins [[lindex $parked 0] getInst] $parked
+  dict lappend macro_pins [list [[lindex $parked 0] getInst] [lindex $parked 1]] $parked
 }
 set macro_buffers 0
 dict for {macro parked_pins} $macro_pins {
