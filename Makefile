@@ -39,7 +39,7 @@ place_settings := FLOW_SDC DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS SETUP_MARGI
 reports_inputs := flow/report.tcl flow/parasitics.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) \
   $(BUILD)/place/$(DESIGN).odb
 reports_settings := SIGNAL_LAYERS CLOCK_LAYERS
-cts_inputs := flow/cts.tcl flow/clock_trunk.tcl flow/scan_reorder.tcl flow/parasitics.tcl $(OPENROAD_COMMON) \
+cts_inputs := flow/cts.tcl flow/cts_repair.tcl flow/clock_trunk.tcl flow/scan_reorder.tcl flow/parasitics.tcl $(OPENROAD_COMMON) \
   $(CONSTRAINTS) $(BUILD)/place/$(DESIGN).odb $(BUILD)/stitch/chains.txt
 cts_settings := FLOW_SDC DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS CTS_SETUP_MARGIN_PS HOLD_MARGIN_PS CLOCK_TRUNK_CELL CLOCK_TAP_CELL CLOCK_LEAF_CELLS \
   CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER_UM CLOCK_GATE_FANOUT CLOCK_GATE_CELL CLOCK_MACRO_CELL CLOCK_PAD_CELL CLOCK_PAD_PS SCAN_FLOP SCAN_CHAINS
@@ -102,11 +102,13 @@ $(BUILD)/reports/summary.rpt: $(BUILD)/reports/inputs.sha
 	cat $(@D)/func.rpt $(@D)/shift.rpt $(@D)/capture.rpt > $@
 	@cat $@
 
-# The clock tree and the ECO repair at both corners. Global route repairs setup at the slow corner
-# alone, which keeps its repair to minutes.
+# The clock tree, built in one session and repaired at both corners in a second one that reads it
+# back. Global route repairs setup at the slow corner alone, which keeps its repair to minutes.
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
 	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/place/$(DESIGN).odb CHAINS_IN=$(BUILD)/stitch/chains.txt FLOW_CORNERS="ss ff" \
 	  $(OPENROAD) -log $(@D)/cts.log flow/cts.tcl > /dev/null || { tail -20 $(@D)/cts.log; exit 1; }
+	STAGE_DIR=$(@D) FLOW_CORNERS="ss ff" \
+	  $(OPENROAD) -log $(@D)/cts_repair.log flow/cts_repair.tcl > /dev/null || { tail -20 $(@D)/cts_repair.log; exit 1; }
 
 $(BUILD)/groute/$(DESIGN).odb: $(BUILD)/groute/inputs.sha
 	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/cts/$(DESIGN).odb FLOW_CORNERS=ss \

@@ -192,38 +192,5 @@ detailed_placement
 # Scan order by leaf
 source $flow/scan_reorder.tcl
 
-# Clocks after the tree
-set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC)
-estimate_parasitics -placement
-report_clock_skew
-report_clock_latency
-
-# Repair
-# The trunk keeps its cells and wires. Setup is repaired to zero slack here: with the placement's
-# 20 ps margin the tree leaves about 5,500 endpoints to repair and the stage takes hours, against
-# about 530 endpoints and 13 minutes at zero. Global route repairs with the margin again.
-set_dont_touch [get_nets [lmap net $trunk_nets {$net getName}]]
-repair_design
-repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_PS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
-
-# Legal placement
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-report_design_area
 check_supplies
-
-# Figures
-estimate_parasitics -placement
-report_clock_skew
-report_clock_latency
-foreach corner [sta::scenes] {
-  set scene [sta::find_scene $corner]
-  puts [format "Corner %s: worst setup slack %.1f ps, worst hold slack %.1f ps" $corner \
-    [expr {1e12 * [sta::worst_slack_scene $scene max]}] [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
-}
-report_tns
-
-write_db $::env(STAGE_DIR)/$::env(DESIGN).odb
+write_db $::env(STAGE_DIR)/tree.odb
