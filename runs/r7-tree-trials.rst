@@ -3,13 +3,16 @@ r7: clock tree stage trials on the stitched placement
 
 Scratch sessions on r6's stitched placement (RTL d331103, the place stage of commit 228a383's flow), running the clock tree
 stage's own scripts up to a point and reading the result at SS and FF with ``constraints/flow.sdc`` and placement parasitics.
-They found why r6 never left its repair and decided the changes in commits 86fa194, e5ab3c1 and de36131. Four threads.
+They found why r6 never left its repair and decided the changes in commits 86fa194, e5ab3c1, de36131, 0371b38 and be8640b.
+Four threads.
 
 Why r6 did not finish
 ---------------------
 
-The tree alone, read at SS, left 631 setup endpoints below zero (WNS -181 ps, TNS -20.8 ns). With the placement's 20 ps
-margin the tree stage's repair took on all of them and every endpoint within 20 ps of zero::
+The tree stage repaired timing in the session that had built the tree, after sourcing the SDC again. In that session the
+tree's timing read far worse than the same database read afresh: 5,221 failing setup endpoints at SS and FF, TNS -758 ns,
+against 368 endpoints in a new session. Read afresh at SS, the tree left 631 endpoints below zero (WNS -181 ps, TNS -20.8
+ns). With the placement's 20 ps margin the in-session repair found::
 
     [INFO RSZ-0094] Found 5472 endpoints with setup violations.
     [INFO RSZ-0099] Repairing 5472 out of 5472 (100.00%) violating endpoints...
@@ -17,7 +20,8 @@ margin the tree stage's repair took on all of them and every endpoint within 20 
 Two repeats of the stage with that setting, on 4 and 12 threads, were still in this repair after 15 and 20 minutes and were
 stopped. The same
 repair to zero slack (``CTS_SETUP_MARGIN_PS = 0``, commit e5ab3c1) took on 531 endpoints, ended at WNS +0.17 ps and took 13
-minutes. Global route repairs with the 20 ps margin again.
+minutes, in a fresh session. The stage now writes the tree to ``tree.odb`` and repairs it in a session of its own
+(``flow/cts_repair.tcl``, commit be8640b). Global route repairs with the 20 ps margin again.
 
 Scan chains in leaf order
 -------------------------
@@ -49,7 +53,10 @@ gate and copy is an ICGx4 (commit de36131). On the same placement the tree stage
     Macro clock buffers: 14
     clock pins 15342, over 60 ps: 0
 
-with the worst at 57.4 ps, on placement estimates.
+with the worst at 57.4 ps, on placement estimates. That first version gave each macro one buffer for all its clock pins,
+which joined the read and write clocks of a dual-clock queue RAM into one domain: 348 crossing paths under a max-delay bound
+then failed, the worst -566 ps from ``axi_rvalid`` to the prefetch queue's read enable. Pins are now grouped by macro and
+tap (commit 0371b38), which gives 15 buffers.
 
 Global route
 ------------
