@@ -196,9 +196,11 @@ proc split_clock_gates {root_net nodes} {
     dict for {region points} $regions {
       lappend parts {*}[halves $points]
     }
-    # Every gate and copy takes the stronger gate cell: an ICGx2 with 9 to 12 registers gave up
-    # to 75 ps of slew at TT, against the 60 ps that the clock pins may see.
-    $gate swapMaster [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+    # With CLOCK_GATE_CELL set, every gate and copy takes that cell: an ICGx2 with 9 to 12
+    # registers gave up to 75 ps of slew at TT, against the 60 ps that the clock pins may see.
+    if {$::env(CLOCK_GATE_CELL) ne ""} {
+      $gate swapMaster [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+    }
     set copy $gate
     foreach part $parts {
       set xs [lmap point $part {lindex $point 1}]

@@ -55,8 +55,11 @@ export CLOCK_LEAF_CELLS = BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CLOCK_CLUSTER_SIZE = 16
 export CLOCK_CLUSTER_DIAMETER_UM = 25
 export CLOCK_GATE_FANOUT = 12
-export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
-export CLOCK_MACRO_CELL = BUFx12f_ASAP7_75t_SL
+# The ICGx4 gates and macro clock buffers (ICGx4_ASAP7_75t_L, BUFx12f_ASAP7_75t_SL) cured the
+# clock-pin slew but took hold repair past its buffer limit (14,360 buffers, TNS -31.9 ns left),
+# so they stay off until their hold cost is understood; see runs/r7-tree-trials.rst.
+export CLOCK_GATE_CELL =
+export CLOCK_MACRO_CELL =
 export CLOCK_PAD_CELL = BUFx12f_ASAP7_75t_L
 export CLOCK_PAD_PS = 18
 export HOLD_MARGIN_PS = 10

@@ -51,19 +51,7 @@ proc leaf_nets_below {net} {
   return $nets
 }
 
-# Each macro gets a buffer of its own beside its clock pins of one domain: a clock pin of
-# the SRAM views is 25 fF, and two of them on a leaf net that already drives a dozen clock gates
-# gave up to 167 ps of slew at TT on every pin of that net, against 60 ps.
-set macro_buffer_master [[ord::get_db] findMaster $::env(CLOCK_MACRO_CELL)]
-# A register file's read and write clocks may come from different domains, so pins are grouped by
-# macro and by tap, which belongs to one domain.
-set macro_pins {}
-foreach parked $parked_macro_pins {
-  dict lappend macro_pins [list [[lindex $parked 0] getInst] [lindex $parked 1]] $parked
-}
-set macro_buffers 0
-dict for {macro parked_pins} $macro_pins {
-  lassign [lindex $parked_pins 0] pin gates registers
+proc nearest_leaf_net {pin gates registers} {
   lassign [location_of $pin] pin_x pin_y
   set nearest $registers
   set nearest_distance 1e9
@@ -79,12 +67,36 @@ dict for {macro parked_pins} $macro_pins {
       }
     }
   }
-  set buffer [place_cell clock_macro_[incr macro_buffers] $macro_buffer_master $pin_x $pin_y]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $nearest
-  set macro_net [new_clock_net clock_macro_$macro_buffers [$buffer findITerm Y]]
-  foreach parked $parked_pins {
-    [lindex $parked 0] connect $macro_net
+  return $nearest
+}
+
+# With CLOCK_MACRO_CELL set, each macro gets a buffer of its own beside its clock pins of one
+# domain: a clock pin of the SRAM views is 25 fF, and two of them on a leaf net that already drives
+# a dozen clock gates gave up to 167 ps of slew at TT on every pin of that net, against 60 ps. A
+# register file's read and write clocks may come from different domains, so pins are grouped by
+# macro and by tap, which belongs to one domain. With it empty, each pin joins its nearest leaf net.
+set macro_buffers 0
+if {$::env(CLOCK_MACRO_CELL) eq ""} {
+  foreach parked $parked_macro_pins {
+    lassign $parked pin gates registers
+    $pin connect [nearest_leaf_net $pin $gates $registers]
+  }
+} else {
+  set macro_buffer_master [[ord::get_db] findMaster $::env(CLOCK_MACRO_CELL)]
+  set macro_pins {}
+  foreach parked $parked_macro_pins {
+    dict lappend macro_pins [list [[lindex $parked 0] getInst] [lindex $parked 1]] $parked
+  }
+  dict for {macro parked_pins} $macro_pins {
+    lassign [lindex $parked_pins 0] pin gates registers
+    lassign [location_of $pin] pin_x pin_y
+    set buffer [place_cell clock_macro_[incr macro_buffers] $macro_buffer_master $pin_x $pin_y]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [nearest_leaf_net $pin $gates $registers]
+    set macro_net [new_clock_net clock_macro_$macro_buffers [$buffer findITerm Y]]
+    foreach parked $parked_pins {
+      [lindex $parked 0] connect $macro_net
+    }
   }
 }
 puts "Macro clock buffers: $macro_buffers"
