@@ -3,8 +3,8 @@ r7: clock tree stage trials on the stitched placement
 
 Scratch sessions on r6's stitched placement (RTL d331103, the place stage of commit 228a383's flow), running the clock tree
 stage's own scripts up to a point and reading the result at SS and FF with ``constraints/flow.sdc`` and placement parasitics.
-They found why r6 never left its repair and decided the changes in commits 86fa194, e5ab3c1, de36131, 0371b38 and be8640b.
-Four threads.
+They found why r6 never left its repair and decided the changes in commits 86fa194, e5ab3c1, de36131, 0371b38, be8640b and
+e90de4d. Four threads, except where a run of the whole stage is named.
 
 Why r6 did not finish
 ---------------------
@@ -57,6 +57,19 @@ with the worst at 57.4 ps, on placement estimates. That first version gave each 
 which joined the read and write clocks of a dual-clock queue RAM into one domain: 348 crossing paths under a max-delay bound
 then failed, the worst -566 ps from ``axi_rvalid`` to the prefetch queue's read enable. Pins are now grouped by macro and
 tap (commit 0371b38), which gives 15 buffers.
+
+The whole stage with both changes, on twelve threads in the clean-checkout run r8 before its restart, then failed in hold
+repair::
+
+    [INFO RSZ-0046] Found 4816 endpoints with hold violations.
+        0 |       0 |       0 |            0 |    +0.0% | -522.236 | -198547.484 | u_frame_store/bank[0].u_channel/merge_slot_data_reg[52]/SI
+    final |       0 |   14360 |            0 |    +4.7% | -252.844 | -31935.859 | u_frame_store/bank[0].u_channel/merge_slot_data_reg[52]/SI
+    [ERROR RSZ-0060] Max buffer count reached.
+
+against TNS -142.3 ns at the start and 3,308 buffers to +10 ps without them. Which of the two raised the hold cost was not
+measured: the macro buffers clock every SRAM about one buffer later, which adds to the hold need of each of their inputs, and
+the faster gates clock the gated registers earlier. Both stay as settings, off (commit e90de4d), and the slew at TT is an
+open miss.
 
 Global route
 ------------
