@@ -2,6 +2,9 @@
 include = ["signoff/pfc.limits.toml", "signoff/coverage.toml"]
 design = "design.json"
 
+# About 80,000 cells with 14 macros flat: every tool gets three times its usual time.
+patience = 3
+
 # The layout comes from the flow's build folder, or from another run's with -D layout=FOLDER
 [vars]
 layout = "build/pfc"
