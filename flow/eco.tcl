@@ -57,6 +57,30 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: [dict size $touched] nets touched"
+
+# Clock trunk rule
+# The trunk's rule doubles width and spacing, but no routing layer's width table holds a double
+# width, and the router leaves RECTONLY markers where such wires join (67 on M4 and M5 in the
+# clean-checkout run r8). Every layer of a non-default rule keeps its double spacing and takes the
+# layer's own width, and the nets under the rule are routed again.
+set narrowed 0
+foreach rule [$block getNonDefaultRules] {
+  foreach layer [[ord::get_db_tech] getLayers] {
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule ne "NULL" && [$layer_rule getWidth] != [$layer getWidth]} {
+      $layer_rule setWidth [$layer getWidth]
+      incr narrowed
+    }
+  }
+}
+if {$narrowed} {
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+puts "ECO: $narrowed rule layers narrowed, [dict size $touched] nets to route again"
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
