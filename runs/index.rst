@@ -4,8 +4,8 @@ Runs
 Every run is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainties, four threads, and
 placement parasitics with ideal clocks unless its record says otherwise. Worst slack is that of ``clk_core`` in ``func``;
 ``clk_mem`` is in the records. Figures on the SRAM paths rest on the macros' typical-only views with a 10% derate and are
-estimates. Runs from r4 on load both corners; their hold figure is the worst of SS and FF on the same estimates. No run has
-reached GDS yet, so DRC has no figure.
+estimates. Runs from r4 on load both corners; their hold figure is the worst of SS and FF on the same estimates. r8's figures
+are the sign-off timer's on the extracted routed layout, without its ECO stage, on twelve threads.
 
 .. list-table::
    :header-rows: 1
@@ -98,3 +98,14 @@ reached GDS yet, so DRC has no figure.
      - 77,737
      - 56%
      - ``r7-tree-trials.rst``
+   * - r8
+     - d331103
+     - detailed route (make signoff from a clean checkout); ECO stage crashed, GDS finished by hand
+     - -59.9
+     - -1,609
+     - -53.6 (FF)
+     - 0
+     - 42 router markers (RECTONLY, clock trunks); deck not finished at the stop
+     - 77,769
+     - 56.1%
+     - ``r8-clean-checkout.rst``

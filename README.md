@@ -17,35 +17,42 @@ and registers), `design_review.rst` (review findings and the tests that cover th
 
 ## Targets
 
-RTL figures come from the frozen RTL, commit d331103, and layout figures from the runs named; `runs/index.rst` lists them.
-No run has reached GDS yet, so no figure below comes from sign-off, and none is signed off. Clock and timing figures of r4
-rest on placement estimates of the wires, and every figure on SRAM paths rests on the macros' typical-only views with a 10%
-derate, so those are estimates.
+RTL figures come from the frozen RTL, commit d331103. Layout figures come from run r8 (`runs/r8-clean-checkout.rst`), a
+`make signoff` from a clean checkout whose last start was at commit e90de4d; it stopped in its ECO stage, so its GDS was
+finished by hand from the detailed-route database, without the ECO's repairs, and the `signoff` figures below are from that
+GDS. Earlier runs are named where they give the figure. Every figure on SRAM paths rests on the macros' typical-only views
+with a 10% derate and is an estimate. Nothing is signed off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func, SS, 5% OCV | no violation | +22.8 ps `clk_core`, +51.6 ps `clk_mem` placed with ideal clocks; +7.6 ps after the tree (estimate) | r3, r4 |
-| Setup, shift and capture, SS | no violation | no failing endpoint, placed, ideal clocks | r3 |
-| Hold, every mode, SS and FF | no violation | +6.9 ps SS, -0.8 ps FF after the tree (estimate) | r4 |
-| Clock insertion per domain, func and capture, SS | 350 ps | 635 ps `clk_core`, 418 ps `clk_mem` (estimate, missed) | r4 |
-| Clock skew per domain, func and capture, SS | 80 ps | 108 ps `clk_core` (missed), 73 ps `clk_mem` (estimate) | r4 |
-| SLVT share | 28% of cells | 1.1% after the tree | r4 |
-| Static IR drop per rail | 2.5% | not run | |
-| Global-route overflow | none | none, 808 mm of wire | r5 |
-| Router markers | none | 1,915 after three passes, route not finished | r5 |
-| Equivalence of the layout netlist with synthesis | proved | proved, scan chains included, on r5's filled global-route database (the designed tree's gate copies are not in it) | r5 |
-| Gate-level simulation, synthesis and layout netlists | every run from three random starts and all ones | pass, 24 of 24, on r5's filled global-route netlist | r5 |
-| Crossings, netlist structure, size | pass | pass on the same database, after listing constant and unread pins and the chain ends | r5 |
+| Setup, func, SS | no violation | -59.9 ps, 108 endpoints (no ECO); -20.9 ps at global route | r8 |
+| Hold, func, FF | no violation | -53.6 ps, 137 endpoints (no ECO); the ECO's hold repair cleared all 573 endpoints on the same wires before its route failed | r8 |
+| Setup and hold, shift | no violation | setup -4.79 ns and output -5.08 ns: the PLL leg still launches and captures in the shift constraints; hold -215 ps on crossing paths | r8 |
+| Clock insertion per domain, func and capture, SS | 350 ps | 677 ps `clk_core`, 377 ps `clk_mem` (missed) | r8 |
+| Clock skew per domain, func and capture, SS | 80 ps | 151 ps `clk_core` (missed), 40 ps `clk_mem` | r8 |
+| Clock-pin slew, TT | 60 ps (sign-off, ASAP7) | 268 ps on the routed tree, at a gate on a leaf net with two register-file clock pins | r8 |
+| SLVT share | 28% of cells | 0.84% | r8 |
+| Utilization at the floorplan | 52% | 52.4% (56.1% routed, without filler) | r8 |
+| Global-route overflow | none | none, 827 mm | r8 |
+| Router markers | none | 42 RECTONLY on M5, all on clock trunk nets (double width is in no layer's width table) | r8 |
+| LVS, equivalence, crossings, structure, size, grid, placement, macros | pass | pass (`signoff`) | r8 |
+| Scan shift, sixteen chains | every bit out after its chain's length | pass on the stitched placed netlist (placement of commit 2631408); on the r8 netlist not finished at the stop | |
+| Controller pulses per capture | the loaded count, none in shift | pass on the routed r8 netlist, counts 0 to 3 | r8 |
+| No control output unknown after reset | none | pass on the routed r8 netlist (`scan_out` left out) | r8 |
+| Static IR drop, power, DRC, gate-level simulation, mutants on the layout | see the specification | not finished at the stop | r8 |
 | Pipeline rate, `accesses_per_kcycle` | 990 or more | 993.9 | bench, workload |
 | Fill rate, `fill_mem_cycles_per_frame` at 120 ns | 16.0 or less | 16.0 | bench, workload |
 | Stall decision / hit data latency | 6 / 8 core cycles | 6 / 7 | bench, latency |
 | Latency coverage at 8 trackers (140 ns) | full rate | 16.0 cycles per frame | bench, coverage |
 | Line and branch coverage | 90% | 100% and 100%, two exclusions | bench |
-| Cells | about 50,000 planned | 62,948 synthesized, 63,580 placed, 72,016 after the tree | r3, r4 |
-| Utilization at the floorplan | 52% | 52.4% (52.8% placed) | floorplan |
+| Cells | about 50,000 planned | 62,948 synthesized, 77,769 routed | r8 |
 | Die area at RTL freeze | 52% at 4.5:1 | 43,867 um2 (436.75 x 100.44 um) | floorplan |
-| Scan shift, sixteen chains | every bit out after exactly its chain's length | all 16 chains pass, 3,056 shift cycles, on the stitched placed netlist | placement of commit 2631408 |
-| Controller pulses per capture | the loaded count, none in shift | exactly the loaded count for 0 to 3, none in shift, on the r5 clock-tree netlist; not yet on a routed one | r5 |
+
+![Routed layout, run r8](runs/routed.png)
+
+The routed strip (run r8), signal metals M2 to M7. `runs/congestion.png` is its global router's congestion map, hottest under
+the port pins on the north edge. The worst setup and hold path of each mode is in `runs/r8-paths/`, and the clock tree
+check's reports in `runs/r8-clock/`.
 
 The planned size of about 50,000 cells was not reached by any tracker count: synthesis gave 65,118 cells at 16 trackers and
 63,722 at 8, so `TRACKERS` is 8, the count nearest, and the plan now gives about 64,000 cells. 8 trackers keep full fill rate
@@ -86,11 +93,10 @@ is no timing across a hierarchy to check.
 
 ## Status
 
-Nothing is signed off, and the whole `signoff` run has not been made yet, because no run has reached GDS. Its logic checks
-(size, equiv, structure, crossings, gatesim) ran on r5's global-route database with filler, whose netlist is the one that
-routing would keep; the layout, timing, power and deck checks need the routed database. `make ci` passes:
-`signoff` gives PASS on lock, design, bench (all twelve runs), mutants and coverage, and PARTIAL as an early run must, with
-placement, sdc, constrained and exceptions passing in all three modes on the stitched placement.
+Nothing is signed off. `make ci` passes on a clean clone. `make signoff` ran from a clean checkout (r8) and stopped in the
+ECO stage, whose detailed route ended in a segmentation fault; the whole `signoff` run was then started on the GDS finished by
+hand from the detailed-route database, and had not ended when these figures were taken. The level is flat, so there is no
+timing across a hierarchy to check.
 
 Closed:
 - specification, interface, review table (DR-1 to DR-17, SR-1 to SR-5, PM-1 to PM-3), and the throughput limits that the
@@ -99,26 +105,28 @@ Closed:
 - the full RTL with all 14 macros, frozen at d331103; a bench whose twelve runs pass, which catches every drawn mutant that
   is not proved equivalent or set aside, with 100% line and branch coverage in CI;
 - constraints for func, shift and capture, and a repair mode for the flow in which both controller legs are present;
-- sixteen scan chains stitched by placement, balanced within each domain, with a shift simulation that passes on the stitched
-  netlist;
-- flow stages for the clock tree, routing, ECO, filler and GDS, and the `make signoff` target with the checks above.
+- sixteen scan chains stitched by placement and put in clock-leaf order after the tree, balanced within each domain;
+- the designed clock trunks with the tree builder on the leaves, routed; global route with no overflow; a routed GDS with
+  filler in the platform's layer map, signals on M2 to M7;
+- on that GDS, `signoff` passes LVS, equivalence with synthesis (designed tree, gate copies and chains included), crossings,
+  structure, size, grid, placement, macros, corners and parasitics, and the pulse and reset simulations pass on its netlist.
 
 Open:
-- clock insertion (635 ps `clk_core`, 418 ps `clk_mem`) and `clk_core` skew (108 ps) miss the specification's 350 and 80 ps on
-  the estimates of r4. The trunk costs about 250 ps against a budget of 140 and the balancing buffers of each tap about 80
-  more (`runs/r4-clock-tree.rst`); the routed figure is not measured yet;
-- no run has reached GDS: r5 (the tree builder's own tree) stopped in its fourth detailed-route pass with 1,915 markers left
-  after the third, and r6 (the designed trunks on the stitched placement) stopped in its clock tree stage's repair, so hold
-  at FF, IR drop, DRC, LVS, equivalence, crossings, gate-level simulation, power and the pulse simulation on a routed
-  netlist have no figure; `signoff/pending` holds only the clock tree's two misses so far, under the keys of the project's
-  own check;
-- the tree builder's own tree needs over 5,000 hold buffers and the designed one over 7,600, most of them on chain links
-  between flops on different leaves;
-- detailed routing is slow at this size: its first three passes took about two hours on four threads (r5);
-- `make signoff` has not been run from a clean checkout;
+- the ECO stage: its detailed route of 4,959 touched nets ended in a segmentation fault at the start of its first pass; a
+  second try on four threads had not ended at the stop;
+- `signoff` on r8: slack (func setup -59.9 ps and FF hold -53.6 ps without the ECO; shift setup -4.8 ns from the PLL leg that
+  the shift constraints still time; shift hold -215 ps on crossing paths), electrical (98 data pins at SS with up to 5.8 ns
+  of slew, and the three clock input ports meet logic with no buffer), and the checks that had not ended at the stop (clocks,
+  sdc, constrained, exceptions, routing, DRC, power, IR drop, gate-level simulation, mutants, RTL match); `signoff/pending`
+  lists the misses seen;
+- 42 router markers (RECTONLY on M5) on the clock trunks, whose double width is in no layer's width table; the ECO stage now
+  narrows the rule, but its route has not succeeded;
+- clock insertion (677 ps `clk_core`, 377 ps `clk_mem`) and `clk_core` skew (151 ps) miss 350 and 80 ps, and the clock-pin
+  slew reaches 268 ps at TT. The ICGx4 gates and per-macro clock buffers that brought the slew under 60 ps on the placement
+  estimates raised hold repair past its buffer limit, so they are off (`runs/r7-tree-trials.rst`);
+- the scan shift simulation on the routed netlist had not ended at the stop;
 - the reset simulation leaves `scan_out` out: in the functional modes it follows the last register of its chain, a data
   register without reset;
 - `pN_req_ready` is the AND of two registers, not a register;
 - the scan-leg enable of each controller is taken straight from the pins, not from a flop as the plan describes, because a
-  flop on `scan_clk` drops the first shift edge;
-- the power grid leaves warnings where straps graze bank edges (PDN-0110, PDN-0195), unchecked against DRC until routing.
+  flop on `scan_clk` drops the first shift edge.
