@@ -115,8 +115,9 @@ Open:
 - the ECO stage: its detailed route of 4,959 touched nets ended in a segmentation fault at the start of its first pass; a
   second try on four threads had not ended at the stop;
 - `signoff` on r8: slack (func setup -59.9 ps and FF hold -53.6 ps without the ECO; shift setup -4.8 ns from the PLL leg that
-  the shift constraints still time; shift hold -215 ps on crossing paths), electrical (98 data pins at SS with up to 5.8 ns
-  of slew, and the three clock input ports meet logic with no buffer), and the checks that had not ended at the stop (clocks,
+  the shift constraints still time; shift hold -215 ps on crossing paths), electrical (98 register inputs at SS with up to 5.8 ns
+  of slew, all on one constant-zero net that also drives `axi_awaddr[0]` from a single tie cell, and the three clock input
+  ports meet logic with no buffer), and the checks that had not ended at the stop (clocks,
   sdc, constrained, exceptions, routing, DRC, power, IR drop, gate-level simulation, mutants, RTL match); `signoff/pending`
   lists the misses seen;
 - 42 router markers (RECTONLY on M5) on the clock trunks, whose double width is in no layer's width table; the ECO stage now
