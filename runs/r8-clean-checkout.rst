@@ -65,4 +65,16 @@ After the stop
 
 The finishing stage (``flow/finish.tcl`` and ``scripts/stream_gds.py``) was run by hand on the detailed-route database, so that
 the routed layout could be streamed and judged; it carries the 42 trunk markers and the routed wires' timing above, without
-the ECO's repairs. The ECO stage was started again on four threads to see whether its fault repeats.
+the ECO's repairs. The ECO stage was started again on four threads: it crashed the same way at the same point, after::
+
+    Error: checkConnectivity break, net p0_rsp_rdata[37]
+
+Sign-off and own checks on that GDS
+-----------------------------------
+
+``signoff run signoff/pfc.toml -j 8`` and the own checks (``make -o build/pfc/final/pfc.gds`` with each target) ran side by
+side. At the stop the sign-off run had passed design, bench, coverage, mutants, size, equiv, structure, crossings, placement,
+macros, grid, lvs, corners, parasitics, power and gatesim (24 of 24), found antenna not applicable, and failed slack,
+electrical, ir (7.8% VDD, 7.7% VSS) and drc (17 markers on the trunks' double width). The remaining checks had not ended.
+scan-sim (all 16 chains in leaf order, 3,056 shift cycles), pulse-sim, reset-sim and check-cells passed, and their fault runs
+failed as they must; clock-check failed on the clock figures in ``r8-clock/``.

@@ -36,13 +36,14 @@ with a 10% derate and is an estimate. Nothing is signed off.
 | Global-route overflow | none | none, 827 mm | r8 |
 | Router markers | none | 42 RECTONLY on M5, all on clock trunk nets (double width is in no layer's width table) | r8 |
 | LVS, equivalence, crossings, structure, size, grid, placement, macros | pass | pass (`signoff`) | r8 |
-| Scan shift, sixteen chains | every bit out after its chain's length | pass on the stitched placed netlist (placement of commit 2631408); on the r8 netlist not finished at the stop | |
+| Scan shift, sixteen chains | every bit out after its chain's length | pass on the routed r8 netlist, chains in leaf order, 3,056 shift cycles | r8 |
 | Controller pulses per capture | the loaded count, none in shift | pass on the routed r8 netlist, counts 0 to 3 | r8 |
 | No control output unknown after reset | none | pass on the routed r8 netlist (`scan_out` left out) | r8 |
 | Static IR drop per rail | 2.5% | 7.8% VDD, 7.7% VSS at the tag RAM in the middle of the strip (missed; estimate, the macros' power is the specification's figure) | r8 |
 | Power on the workload | reported | passes `signoff`'s power check (estimate, typical-only macro views) | r8 |
 | Gate-level simulation, synthesis and routed netlists | every run from three random starts and all ones | pass, 24 of 24 | r8 |
-| DRC, mutants on the layout, RTL match | see the specification | not finished at the stop | r8 |
+| DRC | no marker | 17 markers in five width rules on M4 to M7, all on the clock trunks' double-width rule (97 of 484 windows judged) | r8 |
+| Mutants | the specification's share caught | pass | r8 |
 | Pipeline rate, `accesses_per_kcycle` | 990 or more | 993.9 | bench, workload |
 | Fill rate, `fill_mem_cycles_per_frame` at 120 ns | 16.0 or less | 16.0 | bench, workload |
 | Stall decision / hit data latency | 6 / 8 core cycles | 6 / 7 | bench, latency |
@@ -112,24 +113,23 @@ Closed:
 - the designed clock trunks with the tree builder on the leaves, routed; global route with no overflow; a routed GDS with
   filler in the platform's layer map, signals on M2 to M7;
 - on that GDS, `signoff` passes LVS, equivalence with synthesis (designed tree, gate copies and chains included), crossings,
-  structure, size, grid, placement, macros, corners, parasitics, power and gate-level simulation (24 of 24), and the pulse and
-  reset simulations pass on its netlist.
+  structure, size, grid, placement, macros, corners, parasitics, power, mutants and gate-level simulation (24 of 24), and the
+  scan shift, pulse and reset simulations pass on its netlist.
 
 Open:
-- the ECO stage: its detailed route of 4,959 touched nets ended in a segmentation fault at the start of its first pass; a
-  second try on four threads had not ended at the stop;
+- the ECO stage: its detailed route of 4,959 touched nets ended in a segmentation fault at the start of its first pass, on
+  twelve threads and again on four, the second time after a connectivity error on `p0_rsp_rdata[37]`;
 - `signoff` on r8: slack (func setup -59.9 ps and FF hold -53.6 ps without the ECO; shift setup -4.8 ns from the PLL leg that
   the shift constraints still time; shift hold -215 ps on crossing paths), electrical (98 register inputs at SS with up to 5.8 ns
   of slew, all on one constant-zero net that also drives `axi_awaddr[0]` from a single tie cell, and the three clock input
   ports meet logic with no buffer), IR drop (7.8% against 2.5%: the grid between the bump
   points is too weak at the middle macros), and the checks that had not ended at the stop (clocks, sdc, constrained,
-  exceptions, routing, DRC, mutants, RTL match, goals, record); `signoff/pending` lists the misses seen;
-- 42 router markers (RECTONLY on M5) on the clock trunks, whose double width is in no layer's width table; the ECO stage now
-  narrows the rule, but its route has not succeeded;
+  exceptions, routing, RTL match, goals, record), DRC (above); `signoff/pending` lists the misses seen;
+- 42 router markers (RECTONLY on M5) and 17 DRC markers (width rules on M4 to M7) on the clock trunks, whose double width is
+  in no layer's width table; the ECO stage now narrows the rule, but its route has not succeeded;
 - clock insertion (677 ps `clk_core`, 377 ps `clk_mem`) and `clk_core` skew (151 ps) miss 350 and 80 ps, and the clock-pin
   slew reaches 268 ps at TT. The ICGx4 gates and per-macro clock buffers that brought the slew under 60 ps on the placement
   estimates raised hold repair past its buffer limit, so they are off (`runs/r7-tree-trials.rst`);
-- the scan shift simulation on the routed netlist had not ended at the stop;
 - the reset simulation leaves `scan_out` out: in the functional modes it follows the last register of its chain, a data
   register without reset;
 - `pN_req_ready` is the AND of two registers, not a register;
