@@ -74,7 +74,7 @@ Sign-off and own checks on that GDS
 
 ``signoff run signoff/pfc.toml -j 8`` and the own checks (``make -o build/pfc/final/pfc.gds`` with each target) ran side by
 side. At the stop the sign-off run had passed design, bench, coverage, mutants, size, equiv, structure, crossings, placement,
-macros, grid, lvs, corners, parasitics, power and gatesim (24 of 24), found antenna not applicable, and failed slack,
+macros, grid, lvs, corners, parasitics, power, gatesim (24 of 24) and rtl, found antenna not applicable, and failed slack,
 electrical, ir (7.8% VDD, 7.7% VSS) and drc (17 markers on the trunks' double width). The remaining checks had not ended.
 scan-sim (all 16 chains in leaf order, 3,056 shift cycles), pulse-sim, reset-sim and check-cells passed, and their fault runs
 failed as they must; clock-check failed on the clock figures in ``r8-clock/``.

@@ -113,7 +113,8 @@ Closed:
 - the designed clock trunks with the tree builder on the leaves, routed; global route with no overflow; a routed GDS with
   filler in the platform's layer map, signals on M2 to M7;
 - on that GDS, `signoff` passes LVS, equivalence with synthesis (designed tree, gate copies and chains included), crossings,
-  structure, size, grid, placement, macros, corners, parasitics, power, mutants and gate-level simulation (24 of 24), and the
+  structure, size, grid, placement, macros, corners, parasitics, power, mutants, the RTL match and gate-level simulation (24 of
+  24), and the
   scan shift, pulse and reset simulations pass on its netlist.
 
 Open:
@@ -124,7 +125,7 @@ Open:
   of slew, all on one constant-zero net that also drives `axi_awaddr[0]` from a single tie cell, and the three clock input
   ports meet logic with no buffer), IR drop (7.8% against 2.5%: the grid between the bump
   points is too weak at the middle macros), and the checks that had not ended at the stop (clocks, sdc, constrained,
-  exceptions, routing, RTL match, goals, record) and DRC (next item); `signoff/pending` lists the misses seen;
+  exceptions, routing, goals, record) and DRC (next item); `signoff/pending` lists the misses seen;
 - 42 router markers (RECTONLY on M5) and 17 DRC markers (width rules on M4 to M7) on the clock trunks, whose double width is
   in no layer's width table; the ECO stage now narrows the rule, but its route has not succeeded;
 - clock insertion (677 ps `clk_core`, 377 ps `clk_mem`) and `clk_core` skew (151 ps) miss 350 and 80 ps, and the clock-pin
