@@ -113,9 +113,8 @@ Closed:
 - the designed clock trunks with the tree builder on the leaves, routed; global route with no overflow; a routed GDS with
   filler in the platform's layer map, signals on M2 to M7;
 - on that GDS, `signoff` passes LVS, equivalence with synthesis (designed tree, gate copies and chains included), crossings,
-  structure, size, grid, placement, macros, corners, parasitics, power, mutants, the RTL match and gate-level simulation (24 of
-  24), and the
-  scan shift, pulse and reset simulations pass on its netlist.
+  structure, size, grid, placement, macros, corners, parasitics, power, mutants, the RTL match and gate-level simulation
+  (24 of 24), and the scan shift, pulse and reset simulations pass on its netlist.
 
 Open:
 - the ECO stage: its detailed route of 4,959 touched nets ended in a segmentation fault at the start of its first pass, on
