@@ -31,12 +31,14 @@ if {$tree_built && $mode in {shift flow}} {
   }
 }
 
-# Scan legs against each other, repair mode only
-# In shift both controllers pass scan_clk, but the chains never leave their domain, and a scan flop
-# does not capture its functional input while scan_en is high. The paths between the two scan legs
-# are functional crossings that never run on scan_clk, so the repair mode leaves them out. The
-# shift mode holds scan_en by case analysis instead.
-if {$tree_built && $mode eq "flow"} {
+# Scan legs against each other
+# In shift both controllers pass scan_clk, but the chains never leave their controller's tree, so
+# every path between the two scan legs is a functional crossing that ends on a scan flop's D pin.
+# While scan_en is high a scan flop takes SI and not D; the scan shift simulation asserts this on
+# every chain flop of the routed netlist, since a flop that took D would spoil the pattern read at
+# scan_out. The timer keeps the D pin's checks under case analysis on scan_en, so the shift mode
+# needs these paths cut as much as the repair mode, where scan_en is free.
+if {$tree_built && $mode in {shift flow}} {
   set_false_path -from [get_clocks scan_clk_core] -to [get_clocks scan_clk_mem]
   set_false_path -from [get_clocks scan_clk_mem] -to [get_clocks scan_clk_core]
 }
