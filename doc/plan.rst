@@ -349,7 +349,7 @@ costs about 130 ps at the slow corner.
 As built, each controller output drives a BUFx24 SLVT buffer beside its OR gate. The ``clk_core`` trunk runs along the middle
 row to the centre between the bank channels and splits there into mirrored halves. Each half ends in a branch buffer that
 drives four taps 51.5 um apart: the two channels of its bank group and two places in its half of the logic region. The
-``clk_mem`` trunk ends in a split between two taps in the south band. Trunk nets carry a rule of double width and spacing.
+``clk_mem`` trunk ends in a split between two taps in the south band. Trunk nets carry a rule of double spacing at the layer width (the layers' width tables hold no double width).
 Each tap is a pair of buffers, one for the clock gates of its region and one for its ungated registers and macros, and the tree
 builder builds the leaves below both. A clock gate with more than 12 registers is copied, so that each copy sits among the
 registers that it drives, and every gate and copy is an ICGx4. After the tree is built, each macro gets a clock buffer of its

@@ -61,6 +61,11 @@ export CLOCK_GATE_FANOUT = 12
 export CLOCK_GATE_CELL =
 export CLOCK_MACRO_CELL =
 export CLOCK_PAD_CELL = BUFx12f_ASAP7_75t_L
+# Clock input pins and the buffer each gets at the pin
+export CLOCK_PORTS = clk_core clk_mem scan_clk
+export CLOCK_PORT_CELL = BUFx12f_ASAP7_75t_SL
+# Distance between a tie cell and its load
+export TIE_SEPARATION_UM = 1
 export CLOCK_PAD_PS = 18
 export HOLD_MARGIN_PS = 10
 export CTS_SETUP_MARGIN_PS = 0
@@ -68,7 +73,8 @@ export CTS_SETUP_MARGIN_PS = 0
 # Routing
 export ROUTE_ADJUSTMENTS = M2 0.5 M3 0.35 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 export DROUTE_END_ITERATION = 64
-export ECO_HOLD_MARGIN_PS = 5
+# The ECO routes every net again from its guides, which moves hold by a few ps
+export ECO_HOLD_MARGIN_PS = 10
 export ECO_REPAIR_TNS_PCT = 20
 
 # Finish

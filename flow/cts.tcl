@@ -11,8 +11,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $flow/clock_trunk.tcl
 
 # Trunk wires
-# Double width and spacing on every clock layer. The tree builder's own rule stays off for the
-# leaves, since repair after the tree can stop on it (ODB-0445).
+# Double spacing on every clock layer, at the layer's own width: a layer's width table holds no
+# double width (M4 and M5 go from 24 to 120 nm), and double-width trunks left RECTONLY router
+# markers and width-rule DRC errors in run r8. The tree builder's own rule stays off for the leaves,
+# since repair after the tree can stop on it (ODB-0445).
 set tech [ord::get_db_tech]
 lassign [split $::env(CLOCK_LAYERS) -] lowest highest
 set widths {}
@@ -21,7 +23,7 @@ set inside 0
 foreach layer [$tech getLayers] {
   if {[$layer getName] eq $lowest} { set inside 1 }
   if {$inside && [$layer getType] eq "ROUTING"} {
-    lappend widths [$layer getName] [expr {2 * [ord::dbu_to_microns [$layer getWidth]]}]
+    lappend widths [$layer getName] [ord::dbu_to_microns [$layer getWidth]]
     lappend spacings [$layer getName] [expr {2 * [ord::dbu_to_microns [$layer getSpacing]]}]
   }
   if {[$layer getName] eq $highest} break

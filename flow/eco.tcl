@@ -24,11 +24,23 @@ report_worst_slack -min
 report_tns
 
 # Cell snapshot
-# Every cell's master and place before the repairs, to find what they touched.
+# Every cell's master, place and pin connections before the repairs, to find what they touched. The
+# connections count as much as the place: a pin swap leaves master and place as they were and moves
+# the nets between the pins.
 set block [ord::get_db_block]
+proc cell_state {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend pins [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] $pins]
+}
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  dict set before [$inst getName] [cell_state $inst]
 }
 
 # Repairs
@@ -39,61 +51,79 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -allow_setup_violations
 repair_timing -setup -setup_margin 0 -sequence "sizeup,swap,buffer" -repair_tns $::env(ECO_REPAIR_TNS_PCT)
+
+# Legalization
+# Cells that the repairs left as they were are locked while the new and resized ones are legalized,
+# so that only those move and the wires of their neighbours stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lrange [dict get $before $name] 0 3] eq [lrange [cell_state $inst] 0 3]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "ECO: [llength $locked] cells locked for legalization"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement
 
 # Touched nets
-# A net loses its wires when one of its cells is new, resized or moved, and is routed again.
+# A net loses its wires when one of its cells is new, resized, moved, rewired or removed, and is
+# routed again. A removed cell's nets are found by the names they had before.
 set touched {}
+proc touch_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    dict set ::touched $name $net
+  }
+}
+set present {}
 foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   set name [$inst getName]
+  dict set present $name 1
+  set now [cell_state $inst]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
+  foreach {pin net} [lindex $now end] { touch_net $net }
+  if {[dict exists $before $name]} {
+    foreach {pin net} [lindex [dict get $before $name] end] { touch_net $net }
+  }
+}
+dict for {name state} $before {
+  if {![dict exists $present $name]} {
+    foreach {pin net} [lindex $state end] { touch_net $net }
   }
 }
 puts "ECO: [dict size $touched] nets touched"
 
-# Clock trunk rule
-# The trunk's rule doubles width and spacing, but no routing layer's width table holds a double
-# width, and the router leaves RECTONLY markers where such wires join (67 on M4 and M5 in the
-# clean-checkout run r8). Every layer of a non-default rule keeps its double spacing and takes the
-# layer's own width, and the nets under the rule are routed again.
-set narrowed 0
-foreach rule [$block getNonDefaultRules] {
-  foreach layer [[ord::get_db_tech] getLayers] {
-    set layer_rule [$rule getLayerRule $layer]
-    if {$layer_rule ne "NULL" && [$layer_rule getWidth] != [$layer getWidth]} {
-      $layer_rule setWidth [$layer getWidth]
-      incr narrowed
-    }
-  }
-}
-if {$narrowed} {
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-puts "ECO: $narrowed rule layers narrowed, [dict size $touched] nets to route again"
+# Route
+# The touched nets lose their wires and get new guides from the incremental global route. The
+# router is then given every signal net from its guides, not only the touched ones: with the other
+# nets' wires left in place, its first pass over the whole die (it makes one whatever the change)
+# ended in a segmentation fault three times on run r8's database, twice after "checkConnectivity
+# break" on a port net (p0_rsp_rdata[37], p0_req_addr[7]). A route from the guides is the
+# detailed-route stage's own case and costs about as long.
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
-
-if {[dict size $touched]} {
-  detailed_route -output_drc $::env(STAGE_DIR)/violations.rpt \
-    -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
-  set markers [regexp -all -line {^violation type} [read [open $::env(STAGE_DIR)/violations.rpt]]]
-  puts "Router violations: $markers"
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
 }
+puts "ECO: wires of $cleared signal nets cleared for the route"
+detailed_route -output_drc $::env(STAGE_DIR)/violations.rpt \
+  -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
+set markers [regexp -all -line {^violation type} [read [open $::env(STAGE_DIR)/violations.rpt]]]
+puts "Router violations: $markers"
 
 check_supplies
 write_db $::env(STAGE_DIR)/$::env(DESIGN).odb
