@@ -15,8 +15,22 @@ remove_buffers
 # Every switching port gets its own buffer, so the outside load and drive stop at the pin.
 buffer_ports
 
+# Clock port buffers
+# buffer_ports leaves clock inputs alone, so each clock pin gets its own clock buffer here, ahead of
+# the controller: the outside drive then stops at the pin like every other input's.
+foreach port $::env(CLOCK_PORTS) {
+  insert_buffer -net [get_nets $port] -buffer_cell $::env(CLOCK_PORT_CELL) \
+    -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
+
 # Global placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# Tie cells
+# Synthesis leaves one tie cell per constant, and its net crosses the die to every pin that takes
+# it. Each load gets a tie cell of its own beside it.
+repair_tie_fanout -separation $::env(TIE_SEPARATION_UM) [lindex $::env(SYNTH_TIELO) 0]/[lindex $::env(SYNTH_TIELO) 1]
+repair_tie_fanout -separation $::env(TIE_SEPARATION_UM) [lindex $::env(SYNTH_TIEHI) 0]/[lindex $::env(SYNTH_TIEHI) 1]
 
 # Electrical repair
 estimate_parasitics -placement

@@ -227,6 +227,18 @@ proc port_buffer {port name input output} {
   return $inst
 }
 
+# Clock nets
+# A clock pin's net, traced back through buffers such as the one at each clock input pin.
+proc clock_source {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return $net }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} { return $net }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
 # Chain ends
 # The first chain of each domain continues from its controller's count register, whose output
 # went straight to the scan_out port buffer until now. The other scan outputs hang on the tie
@@ -245,7 +257,7 @@ proc count_register {head} {
   }
   set scan_clock [[$block findBTerm scan_clk] getNet]
   set clock [$inst findITerm CLK]
-  if {$clock eq "NULL" || [$clock getNet] ne $scan_clock} {
+  if {$clock eq "NULL" || [clock_source [$clock getNet]] ne $scan_clock} {
     utl::error FLW 10 "[plain [$inst getName]] drives [$head getName] but is not a count register flop on scan_clk"
   }
 
@@ -259,7 +271,7 @@ proc count_register {head} {
       set cell [$driver getInst]
       set clock [$cell findITerm CLK]
       if {$clock ne "NULL"} {
-        if {$cell ne $inst && [$clock getNet] eq $scan_clock} {
+        if {$cell ne $inst && [clock_source [$clock getNet]] eq $scan_clock} {
           return [list $cell $inst]
         }
         continue

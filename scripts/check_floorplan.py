@@ -257,7 +257,7 @@ for inst in block.getInsts():
             fail(f"{inst.getName()} has SE off scan_en")
     elif master.startswith("DFFHQN"):
         clock = inst.findITerm("CLK").getNet()
-        if clock is None or clock.getName() not in raw:
+        if clock is None or source_net(clock).getName() not in raw:
             plain.append(inst.getName())
 if plain:
     fail(f"{len(plain)} flops are not scan flops, first {plain[:5]}")
