@@ -11,7 +11,9 @@ BUILD := build/$(DESIGN)
 export FLOW_HOME ?= /opt/orfs/flow
 export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
-SIGNOFF := signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS)
+# make signoff SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+SIGNOFF := signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 OPENROAD_COMMON := flow/checks.tcl flow/libraries.tcl
 
@@ -26,11 +28,11 @@ floorplan_inputs := flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/p
 floorplan_settings := MACROS CORE_UTILIZATION CORE_ASPECT CORE_MARGIN_UM WEST_EDGE_UM MACRO_HALO_UM \
   BANK_CHANNEL_UM TAG_CHANNEL_UM TAP_DISTANCE_UM TAP_CELL PINS_NORTH PINS_SOUTH PINS_WEST \
   PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL SCAN_FLOP FLOW_SDC
-grid_inputs := flow/grid.tcl flow/checks.tcl $(BUILD)/floorplan/$(DESIGN).odb
+grid_inputs := flow/grid.tcl flow/pdn.tcl flow/checks.tcl $(BUILD)/floorplan/$(DESIGN).odb
 grid_settings := MACROS MACRO_HALO_UM
 globalplace_inputs := flow/globalplace.tcl flow/parasitics.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) \
   $(BUILD)/grid/$(DESIGN).odb
-globalplace_settings := FLOW_SDC DONT_USE_CELLS PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS
+globalplace_settings := FLOW_SDC DONT_USE_CELLS PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS CLOCK_PORTS CLOCK_PORT_CELL TIE_SEPARATION_UM SYNTH_TIELO SYNTH_TIEHI
 stitch_inputs := flow/scan_stitch.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) $(BUILD)/globalplace/$(DESIGN).odb
 stitch_settings := FLOW_SDC SCAN_FLOP SCAN_CHAINS
 place_inputs := flow/place.tcl flow/parasitics.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) \

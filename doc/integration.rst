@@ -50,15 +50,15 @@ be unknown after reset until that register is first written.
 Supply
 ------
 
-The block's supply pins are its M9 straps, 1.6 um wide and running the full height of the core. VDD and VSS straps alternate,
-each rail every 43.2 um. The chip's bumps feed each strap once, at the middle of the strip (y = 50.22 um), and static IR drop is
-judged with these feed points.
+The block's supply pins are its M9 straps, 1.88 um wide and running the full height of the core. VDD and VSS straps alternate,
+each rail every 5.4 um. The chip's bumps feed every eighth strap of each rail (one every 43.2 um) once, at the middle of the
+strip (y = 50.22 um), with a 1.6 um feed point at the strap's inner edge, and static IR drop is judged with these feed points.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Strap centres, x in um
+     - Fed strap centres, x in um
    * - VDD
      - 10.56, 53.76, 96.96, 140.16, 183.36, 226.56, 269.76, 312.96, 356.16, 399.36
    * - VSS
