@@ -62,17 +62,16 @@ set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_core_n rs
 # Hold has no meaning on an asynchronous pin
 set_false_path -hold -from [get_ports {rst_core_n rst_mem_n}]
 
-# Chain heads and ends outside shift
+# Chain heads and ends against the PLL legs
 # Once the chains are stitched, scan_in reaches each chain's first register and scan_out follows its
-# last one. Outside shift those registers run on a PLL leg, which has no fixed phase to scan_clk,
-# and the timer does not drop a scan input when scan_en is held low. The tester drives and reads
-# these pins only in shift, so we bound the paths to one scan period, which leaves half of it beside
-# the pins' external delay.
-if {$mode ne "shift"} {
-  set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks {clk_core* clk_mem*}]
-  # Hold has no meaning against an unrelated tester clock
-  set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks {clk_core* clk_mem*}]
-  set_max_delay 10000 -ignore_clock_latency -from [get_clocks {clk_core* clk_mem*}] -to [get_ports {scan_out[*]}]
-  # Hold has no meaning against an unrelated tester clock
-  set_false_path -hold -from [get_clocks {clk_core* clk_mem*}] -to [get_ports {scan_out[*]}]
-}
+# last one. Those registers also run on a PLL leg, which has no fixed phase to scan_clk, and the
+# timer does not drop a scan input when scan_en is held low. In shift the PLL legs stay alive under
+# case analysis, since their enables are flops, though the synchronized scan_en holds them shut. The
+# tester drives and reads these pins only in shift, on scan_clk, so we bound the paths to one scan
+# period in every mode, which leaves half of it beside the pins' external delay.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks {clk_core* clk_mem*}]
+# Hold has no meaning against an unrelated tester clock
+set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks {clk_core* clk_mem*}]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks {clk_core* clk_mem*}] -to [get_ports {scan_out[*]}]
+# Hold has no meaning against an unrelated tester clock
+set_false_path -hold -from [get_clocks {clk_core* clk_mem*}] -to [get_ports {scan_out[*]}]

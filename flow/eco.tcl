@@ -44,11 +44,14 @@ foreach inst [$block getInsts] {
 }
 
 # Repairs
-# Hold is repaired first with a small margin, then the worst share of the setup misses, both
-# against the extracted wires. Setup repair on a routed block is slow, so a stage that leaves many
-# misses for the ECO has a placement or tree to fix instead. The incremental global route gives new
-# and moved cells their guides.
+# Slew and capacitance are repaired first, then hold with a small margin, then the worst share of
+# the setup misses, all against the extracted wires. Setup repair on a routed block is slow, so a
+# stage that leaves many misses for the ECO has a placement or tree to fix instead. The incremental
+# global route gives new and moved cells their guides.
 global_route -start_incremental
+# On run r9 the extracted wires left 108 pins at SS over the 320 ps slew limit (up to 385 ps), 57
+# of them on one buffer's net of 111 loads, which the estimates had passed.
+repair_design
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -allow_setup_violations
 repair_timing -setup -setup_margin 0 -sequence "sizeup,swap,buffer" -repair_tns $::env(ECO_REPAIR_TNS_PCT)
 
