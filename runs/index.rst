@@ -5,7 +5,8 @@ Every run is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specific
 placement parasitics with ideal clocks unless its record says otherwise. Worst slack is that of ``clk_core`` in ``func``;
 ``clk_mem`` is in the records. Figures on the SRAM paths rest on the macros' typical-only views with a 10% derate and are
 estimates. Runs from r4 on load both corners; their hold figure is the worst of SS and FF on the same estimates. r8's figures
-are the sign-off timer's on the extracted routed layout, without its ECO stage, on twelve threads.
+are the sign-off timer's on the extracted routed layout, without its ECO stage, on twelve threads; r9's are the sign-off
+timer's after the ECO stage, on ten threads, and its utilization is the cell check's on the routed layout without filler.
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +106,18 @@ are the sign-off timer's on the extracted routed layout, without its ECO stage, 
      - -1,609
      - -53.6 (FF)
      - 0
-     - 42 router markers (RECTONLY, clock trunks); deck not finished at the stop
+     - 42 router markers (RECTONLY, clock trunks); 17 DRC markers in width rules, on the trunks
      - 77,769
      - 56.1%
      - ``r8-clean-checkout.rst``
+   * - r9
+     - d331103
+     - GDS and the whole sign-off run (make signoff from a clean checkout, commit ea73751)
+     - -7.2
+     - -10.5
+     - +4.1 (FF)
+     - 0
+     - no router marker; no DRC marker in a judged rule
+     - 77,575
+     - 56.1%
+     - ``r9-clean-checkout.rst``, trials before it in ``r9-trials.rst``

@@ -17,46 +17,50 @@ and registers), `design_review.rst` (review findings and the tests that cover th
 
 ## Targets
 
-RTL figures come from the frozen RTL, commit d331103. Layout figures come from run r8 (`runs/r8-clean-checkout.rst`), a
-`make signoff` from a clean checkout whose last start was at commit e90de4d; it stopped in its ECO stage, so its GDS was
-finished by hand from the detailed-route database, without the ECO's repairs, and the `signoff` figures below are from that
-GDS. Earlier runs are named where they give the figure. Every figure on SRAM paths rests on the macros' typical-only views
-with a 10% derate and is an estimate. Nothing is signed off.
+RTL figures come from the frozen RTL, commit d331103. Layout figures come from run r9 (`runs/r9-clean-checkout.rst`), a
+`make signoff` from a clean checkout of commit ea73751 that went through every stage, the whole `signoff` run and the
+project's own checks without a stop; `runs/signoff.csv` holds its recorded figures. Later commits (d9256cc on) change the
+shift-mode constraints and the ECO stage's repairs after it, and have not been through a whole run. Every figure on SRAM paths
+rests on the macros' typical-only views with a 10% derate and is an estimate, as are the power and IR figures, which rest on
+the specification's macro power. Nothing is signed off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func, SS | no violation | -59.9 ps, 108 endpoints (no ECO); -20.9 ps at global route | r8 |
-| Hold, func, FF | no violation | -53.6 ps, 137 endpoints (no ECO); the ECO's hold repair cleared all 573 endpoints on the same wires before its route failed | r8 |
-| Setup and hold, shift | no violation | setup -4.79 ns and output -5.08 ns: the PLL leg still launches and captures in the shift constraints; hold -215 ps on crossing paths | r8 |
-| Clock insertion per domain, func and capture, SS | 350 ps | 677 ps `clk_core`, 377 ps `clk_mem` (missed) | r8 |
-| Clock skew per domain, func and capture, SS | 80 ps | 151 ps `clk_core` (missed), 40 ps `clk_mem` | r8 |
-| Clock-pin slew, TT | 60 ps (sign-off, ASAP7) | 268 ps on the routed tree, at a gate on a leaf net with two register-file clock pins | r8 |
-| SLVT share | 28% of cells | 0.84% | r8 |
-| Utilization at the floorplan | 52% | 52.4% (56.1% routed, without filler) | r8 |
-| Global-route overflow | none | none, 827 mm | r8 |
-| Router markers | none | 42 RECTONLY on M5, all on clock trunk nets (double width is in no layer's width table) | r8 |
-| LVS, equivalence, crossings, structure, size, grid, placement, macros | pass | pass (`signoff`) | r8 |
-| Scan shift, sixteen chains | every bit out after its chain's length | pass on the routed r8 netlist, chains in leaf order, 3,056 shift cycles | r8 |
-| Controller pulses per capture | the loaded count, none in shift | pass on the routed r8 netlist, counts 0 to 3 | r8 |
-| No control output unknown after reset | none | pass on the routed r8 netlist (`scan_out` left out) | r8 |
-| Static IR drop per rail | 2.5% | 7.8% VDD, 7.7% VSS at the tag RAM in the middle of the strip (missed; estimate, the macros' power is the specification's figure) | r8 |
-| Power on the workload | reported | passes `signoff`'s power check (estimate, typical-only macro views) | r8 |
-| Gate-level simulation, synthesis and routed netlists | every run from three random starts and all ones | pass, 24 of 24 | r8 |
-| DRC | no marker | 17 markers in five width rules on M4 to M7, all on the clock trunks' double-width rule (97 of 484 windows judged) | r8 |
-| Mutants | the specification's share caught | pass | r8 |
+| Setup, func and capture, SS | no violation | -7.2 ps, 3 endpoints (port input `p7_req_addr[8]` to a head register); -28.0 ps at global route | r9 |
+| Hold, every mode, SS, TT and FF | no violation | met, worst +4.1 ps at FF | r9 |
+| Setup and hold, shift | no violation | setup -0.06 ps on one functional path of the PLL leg, as in func; hold met | r9 |
+| Crossings bounded in every mode (`constrained`) | pass | missed in shift on r9 (the shift false paths left the scan pins' crossings unbounded); passes with commit d9256cc on r8's layout | r9, r8 |
+| Clock insertion per domain, func and capture, SS | 350 ps | 606 ps `clk_core`, 391 ps `clk_mem` (missed); within it at FF and TT | r9 |
+| Clock skew per domain, func and capture, SS | 80 ps | 88.6 ps `clk_core` (missed), 37.8 ps `clk_mem` | r9 |
+| Clock-pin slew, TT | 60 ps (sign-off, ASAP7) | 90.7 ps, 145 of 13,899 clock pins over | r9 |
+| Data slew, every corner | 320 ps | 385 ps, 108 pins at SS, 57 of them on one buffer's net of 111 loads | r9 |
+| SLVT share | 28% of cells | 0.95% | r9 |
+| Utilization at the floorplan | 52% | 52.4% (56.1% routed, without filler) | r9 |
+| Global-route overflow | none | none, 827 mm | r9 |
+| Router markers | none | none after detailed route and after the ECO stage | r9 |
+| DRC | no marker | none in a judged rule (97 of 484 windows judged) | r9 |
+| LVS, equivalence with synthesis, crossings, structure, size, grid, placement, macros, routing | pass | pass (`signoff`) | r9 |
+| Match with the RTL (`rtl`) | pass | fails: no partner found for 7,684 registers after scan stitching; cause not found (see Status) | r9 |
+| Scan shift, sixteen chains | every bit out after its chain's length | pass on the routed r9 netlist, 3,056 shift cycles | r9 |
+| Controller pulses per capture | the loaded count, none in shift | pass on the routed r9 netlist, counts 0 to 3 | r9 |
+| No control output unknown after reset | none | pass on the routed r9 netlist (`scan_out` left out) | r9 |
+| Static IR drop per rail | 2.5% | 2.45% VDD, 2.77% VSS (missed), at the tag RAMs in the middle of the logic region | r9 |
+| Power on the workload | reported | 100.2 mW (`signoff`'s power check passes) | r9 |
+| Gate-level simulation, synthesis and routed netlists | every run from three random starts and all ones | pass, 24 of 24 | r9 |
+| Mutants | the specification's share caught | pass | r9 |
 | Pipeline rate, `accesses_per_kcycle` | 990 or more | 993.9 | bench, workload |
 | Fill rate, `fill_mem_cycles_per_frame` at 120 ns | 16.0 or less | 16.0 | bench, workload |
 | Stall decision / hit data latency | 6 / 8 core cycles | 6 / 7 | bench, latency |
 | Latency coverage at 8 trackers (140 ns) | full rate | 16.0 cycles per frame | bench, coverage |
 | Line and branch coverage | 90% | 100% and 100%, two exclusions | bench |
-| Cells | about 50,000 planned | 62,948 synthesized, 77,769 routed | r8 |
+| Cells | about 50,000 planned | 62,934 synthesized, 77,575 routed | r9 |
 | Die area at RTL freeze | 52% at 4.5:1 | 43,867 um2 (436.75 x 100.44 um) | floorplan |
 
-![Routed layout, run r8](runs/routed.png)
+![Routed layout, run r9](runs/routed.png)
 
-The routed strip (run r8), signal metals M2 to M7. `runs/congestion.png` is its global router's congestion map, hottest under
-the port pins on the north edge. The worst setup and hold path of each mode is in `runs/r8-paths/`, and the clock tree
-check's reports in `runs/r8-clock/`.
+The routed strip (run r9), metals M2 to M7 with the supply straps on them. `runs/congestion.png` is its global router's
+congestion map, hottest under the port pins on the north edge. The worst setup and hold path of each mode is in
+`runs/r9-paths/`, and the clock tree check's reports in `runs/r9-clock/` (r8's in `runs/r8-paths/` and `runs/r8-clock/`).
 
 The planned size of about 50,000 cells was not reached by any tracker count: synthesis gave 65,118 cells at 16 trackers and
 63,722 at 8, so `TRACKERS` is 8, the count nearest, and the plan now gives about 64,000 cells. 8 trackers keep full fill rate
@@ -72,7 +76,7 @@ review or a failing test.
 | `make ci` | the test command: `signoff` on lock, design, bench, mutants and coverage, the flow through scan stitching and detailed placement, `signoff --early` on the placed database, and the floorplan and chain check |
 | `make place reports` | synthesis, floorplan, grid, global placement, scan stitching and detailed placement, and slow-corner reports per mode |
 | `make final` | the clock tree, global and detailed route, the ECO stage, filler, and the final database, DEF, SPEF, netlist and GDS in `build/pfc/final/` |
-| `make signoff` | everything above from the committed files, then the whole `signoff` run and the project's own checks listed below; it fails if any fails |
+| `make signoff` | everything above from the committed files, then the whole `signoff` run and the project's own checks listed below; it fails if any fails. With `SIGNOFF_FLAGS=--record` the run writes its figures to `runs/signoff.csv`, a file that only `signoff` generates |
 | `make pictures` | `runs/routed.png` from the GDS and `runs/congestion.png` from the global route |
 | `make model` | the two rumur protocol models (outside CI); `make model-faults` shows each catching a broken rule |
 
@@ -97,10 +101,10 @@ is no timing across a hierarchy to check.
 
 ## Status
 
-Nothing is signed off. `make ci` passes on a clean clone. `make signoff` ran from a clean checkout (r8) and stopped in the
-ECO stage, whose detailed route ended in a segmentation fault; the whole `signoff` run was then started on the GDS finished by
-hand from the detailed-route database, and had not ended when these figures were taken. The level is flat, so there is no
-timing across a hierarchy to check.
+Nothing is signed off. `make ci` passes on a clean clone (commit d9256cc). `make signoff` ran from a clean checkout to the
+end (r9, commit ea73751): every stage to GDS, the whole `signoff` run in func, shift and capture at SS, TT and FF, and the
+project's own checks. Its verdict is SIGNOFF FAIL, on the items below, which `signoff/pending` lists with their figures. The
+level is flat, so there is no timing across a hierarchy to check.
 
 Closed:
 - specification, interface, review table (DR-1 to DR-17, SR-1 to SR-5, PM-1 to PM-3), and the throughput limits that the
@@ -110,26 +114,29 @@ Closed:
   is not proved equivalent or set aside, with 100% line and branch coverage in CI;
 - constraints for func, shift and capture, and a repair mode for the flow in which both controller legs are present;
 - sixteen scan chains stitched by placement and put in clock-leaf order after the tree, balanced within each domain;
-- the designed clock trunks with the tree builder on the leaves, routed; global route with no overflow; a routed GDS with
-  filler in the platform's layer map, signals on M2 to M7;
-- on that GDS, `signoff` passes LVS, equivalence with synthesis (designed tree, gate copies and chains included), crossings,
-  structure, size, grid, placement, macros, corners, parasitics, power, mutants, the RTL match and gate-level simulation
-  (24 of 24), and the scan shift, pulse and reset simulations pass on its netlist.
+- the designed clock trunks with the tree builder on the leaves; global route with no overflow; detailed route with no
+  marker; an ECO stage on the routed database (slew, hold and setup repair on the extracted wires, legalization with the
+  unchanged cells locked, every net routed again from its guides); a GDS with filler in the platform's layer map, signals on
+  M2 to M7;
+- on r9's GDS, `signoff` passes DRC, LVS, equivalence with synthesis, crossings, structure, size, grid, placement, macros,
+  routing, corners, parasitics, power, sdc, exceptions, mutants, gate-level simulation (24 of 24) and hold in every mode and
+  corner; VDD drop is within 2.5%; the scan shift, pulse, reset, SLVT and utilization checks pass on its netlist and database.
 
 Open:
-- the ECO stage: its detailed route of 4,959 touched nets ended in a segmentation fault at the start of its first pass, on
-  twelve threads and again on four, the second time after a connectivity error on `p0_rsp_rdata[37]`;
-- `signoff` on r8: slack (func setup -59.9 ps and FF hold -53.6 ps without the ECO; shift setup -4.8 ns from the PLL leg that
-  the shift constraints still time; shift hold -215 ps on crossing paths), electrical (98 register inputs at SS with up to 5.8 ns
-  of slew, all on one constant-zero net that also drives `axi_awaddr[0]` from a single tie cell, and the three clock input
-  ports meet logic with no buffer), IR drop (7.8% against 2.5%: the grid between the bump
-  points is too weak at the middle macros), and the checks that had not ended at the stop (clocks, sdc, constrained,
-  exceptions, routing, goals, record) and DRC (next item); `signoff/pending` lists the misses seen;
-- 42 router markers (RECTONLY on M5) and 17 DRC markers (width rules on M4 to M7) on the clock trunks, whose double width is
-  in no layer's width table; the ECO stage now narrows the rule, but its route has not succeeded;
-- clock insertion (677 ps `clk_core`, 377 ps `clk_mem`) and `clk_core` skew (151 ps) miss 350 and 80 ps, and the clock-pin
-  slew reaches 268 ps at TT. The ICGx4 gates and per-macro clock buffers that brought the slew under 60 ps on the placement
-  estimates raised hold repair past its buffer limit, so they are off (`runs/r7-tree-trials.rst`);
+- setup: -7.2 ps on 3 endpoints at SS in func and capture (port input `p7_req_addr[8]` to a port head register), -0.06 ps on
+  one path in shift;
+- clock insertion (606 ps `clk_core`, 391 ps `clk_mem`) and `clk_core` skew (88.6 ps) miss 350 and 80 ps at SS; the clock-pin
+  slew reaches 90.7 ps at TT against 60. Each trunk segment takes about 75 ps, mostly wire. The ICGx4 gates and per-macro
+  clock buffers that brought the slew under 60 ps on the placement estimates raised hold repair past its buffer limit, so
+  they are off (`runs/r7-tree-trials.rst`);
+- data slew: 108 pins at SS over 320 ps on the extracted wires; the ECO stage now repairs slew first (d9256cc), not yet run;
+- IR drop on VSS: 2.77% against 2.5%, at the tag RAMs;
+- the shift mode's crossings were unbounded on r9; commit d9256cc bounds them and passes `constrained` on r8's layout and in
+  CI's early run, but not yet in a whole run;
+- the match with the RTL fails on r9: the comparison finds no partner for 7,684 registers of the final netlist and reports
+  the differences through them. On r9's own databases it passes up to global placement and fails from scan stitching on;
+  the stitched netlist's functional connections equal r8's, whose match passed, and equivalence with synthesis passes. The
+  cause is not found, and the row stays open;
 - the reset simulation leaves `scan_out` out: in the functional modes it follows the last register of its chain, a data
   register without reset;
 - `pN_req_ready` is the AND of two registers, not a register;
