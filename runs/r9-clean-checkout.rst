@@ -69,7 +69,9 @@ with capture as func, and three pending rows that no longer had a miss (port buf
   ``repair_design`` first (d9256cc), not yet run.
 - The RTL comparison found no partner for 7,684 registers of the final netlist and reported the differences through them.
   ``signoff run --only rtl`` on r9's own databases: after global placement it passes (7 of 7), from the scan-stitched
-  database on it fails the same way, and with the 14 tie cells that stitching left without a load taken out it still fails.
+  database on it fails the same way, and with the 14 tie cells that stitching left without a load taken out it still fails;
+  with every scan input of the stitched database tied low instead of chained it passes, although the comparison holds
+  ``scan_en`` at 0, where no scan input is read.
   The stitched netlist's functional connections, traced through buffers, equal r8's, whose comparison passed. On r9's final
   layout the same check with ``--seed 2`` passes 7 of 7::
 
