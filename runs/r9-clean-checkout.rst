@@ -103,3 +103,23 @@ and TT (``r9-clock/``):
      - 377, 40
 
 Each fault run failed as it must.
+
+After the run: the ECO stage of d9256cc on r9's database
+--------------------------------------------------------
+
+The ECO stage of commit d9256cc, which repairs slew and capacitance before hold and setup, was run by hand (twelve threads) on
+r9's detailed-route database, followed by the finishing stage, and ``signoff run --only slack,electrical,constrained`` judged
+the result with the constraints of d9256cc::
+
+    [INFO RSZ-0034] Found 8 slew violations.
+    [INFO RSZ-0038] Inserted 6 buffers in 8 nets.
+    [INFO RSZ-0032] Inserted 667 hold buffers.
+    ECO: 4457 nets touched
+    Router violations: 0
+
+    fail slew/func/SS: 23 pins over; worst _088857_/A2 0.3317 ns (at most 0.32)
+    fail setup/func/SS: -0.007001 ns (at least 0), u_pipeline/g_port[2].u_port/wait_quarter_reg[0]/QN to u_pipeline/g_port[2].u_port/issue_valid_reg/D; 3 of 30572 endpoints miss
+
+Data slew at SS fell from 108 pins and 385 ps to 23 pins and 332 ps. The repair counted 8 slew misses where sign-off had
+counted 108; why they count differently was not looked into. Hold passed in every mode and corner, and setup stayed at -7.0 ps on 3 endpoints.
+CONSTRAINED_RESULT

@@ -33,7 +33,7 @@ the specification's macro power. Nothing is signed off.
 | Clock insertion per domain, func and capture, SS | 350 ps | 606 ps `clk_core`, 391 ps `clk_mem` (missed); within it at FF and TT | r9 |
 | Clock skew per domain, func and capture, SS | 80 ps | 88.6 ps `clk_core` (missed), 37.8 ps `clk_mem` | r9 |
 | Clock-pin slew, TT | 60 ps (sign-off, ASAP7) | 90.7 ps, 145 of 13,899 clock pins over | r9 |
-| Data slew, every corner | 320 ps | 385 ps, 108 pins at SS, 57 of them on one buffer's net of 111 loads | r9 |
+| Data slew, every corner | 320 ps | 385 ps, 108 pins at SS, 57 of them on one buffer's net of 111 loads; 332 ps, 23 pins after d9256cc's ECO stage on r9's database | r9 |
 | SLVT share | 28% of cells | 0.95% | r9 |
 | Utilization at the floorplan | 52% | 52.4% (56.1% routed, without filler) | r9 |
 | Global-route overflow | none | none, 827 mm | r9 |
@@ -101,7 +101,7 @@ is no timing across a hierarchy to check.
 
 ## Status
 
-Nothing is signed off. `make ci` passes on a clean clone (commit d9256cc). `make signoff` ran from a clean checkout to the
+Nothing is signed off. `make ci` passes on a clean clone (commit 8f4cbab). `make signoff` ran from a clean checkout to the
 end (r9, commit ea73751): every stage to GDS, the whole `signoff` run in func, shift and capture at SS, TT and FF, and the
 project's own checks. Its verdict is SIGNOFF FAIL, on the items below, which `signoff/pending` lists with their figures. The
 level is flat, so there is no timing across a hierarchy to check.
@@ -129,7 +129,8 @@ Open:
   slew reaches 90.7 ps at TT against 60. Each trunk segment takes about 75 ps, mostly wire. The ICGx4 gates and per-macro
   clock buffers that brought the slew under 60 ps on the placement estimates raised hold repair past its buffer limit, so
   they are off (`runs/r7-tree-trials.rst`);
-- data slew: 108 pins at SS over 320 ps on the extracted wires; the ECO stage now repairs slew first (d9256cc), not yet run;
+- data slew: 108 pins at SS over 320 ps on the extracted wires; the ECO stage now repairs slew first (d9256cc), which, run by
+  hand on r9's database, leaves 23 pins up to 332 ps (`runs/r9-clean-checkout.rst`);
 - IR drop on VSS: 2.77% against 2.5%, at the tag RAMs;
 - the shift mode's crossings were unbounded on r9; commit d9256cc bounds them and passes `constrained` on r8's layout and in
   CI's early run, but not yet in a whole run;
