@@ -122,4 +122,6 @@ the result with the constraints of d9256cc::
 
 Data slew at SS fell from 108 pins and 385 ps to 23 pins and 332 ps. The repair counted 8 slew misses where sign-off had
 counted 108; why they count differently was not looked into. Hold passed in every mode and corner, and setup stayed at -7.0 ps on 3 endpoints.
-CONSTRAINED_RESULT
+With d9256cc's bounds on the scan pins, ``constrained`` passed on this layout::
+
+    PASS  constrained  26 of 26 items passed, 2272 s

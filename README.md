@@ -29,7 +29,7 @@ the specification's macro power. Nothing is signed off.
 | Setup, func and capture, SS | no violation | -7.2 ps, 3 endpoints (port input `p7_req_addr[8]` to a head register); -28.0 ps at global route | r9 |
 | Hold, every mode, SS, TT and FF | no violation | met, worst +4.1 ps at FF | r9 |
 | Setup and hold, shift | no violation | setup -0.06 ps on one functional path of the PLL leg, as in func; hold met | r9 |
-| Crossings bounded in every mode (`constrained`) | pass | missed in shift on r9 (the shift false paths left the scan pins' crossings unbounded); passes with commit d9256cc on r8's layout | r9, r8 |
+| Crossings bounded in every mode (`constrained`) | pass | missed in shift on r9 (the shift false paths left the scan pins' crossings unbounded); passes with commit d9256cc on r9's database after its ECO stage | r9 |
 | Clock insertion per domain, func and capture, SS | 350 ps | 606 ps `clk_core`, 391 ps `clk_mem` (missed); within it at FF and TT | r9 |
 | Clock skew per domain, func and capture, SS | 80 ps | 88.6 ps `clk_core` (missed), 37.8 ps `clk_mem` | r9 |
 | Clock-pin slew, TT | 60 ps (sign-off, ASAP7) | 90.7 ps, 145 of 13,899 clock pins over | r9 |
@@ -132,8 +132,8 @@ Open:
 - data slew: 108 pins at SS over 320 ps on the extracted wires; the ECO stage now repairs slew first (d9256cc), which, run by
   hand on r9's database, leaves 23 pins up to 332 ps (`runs/r9-clean-checkout.rst`);
 - IR drop on VSS: 2.77% against 2.5%, at the tag RAMs;
-- the shift mode's crossings were unbounded on r9; commit d9256cc bounds them and passes `constrained` on r8's layout and in
-  CI's early run, but not yet in a whole run;
+- the shift mode's crossings were unbounded on r9; commit d9256cc bounds them, and `constrained` passes with it on r8's
+  layout, in CI's early run and on r9's database after d9256cc's ECO stage, but not yet in a whole run;
 - the match with the RTL (`rtl`) fails on r9's layout with the default draw, finding no partner for 7,684 registers of the final
   netlist, and passes 7 of 7 on the same files with `--seed 2`. The verdict rests on the command's random draw, so the row is
   pending as a tool item. No own check was written for it; standing in are sign-off's equivalence with synthesis, which
