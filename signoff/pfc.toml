@@ -149,9 +149,3 @@ load_ff = 5
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
-
-# Outline at RTL freeze
-# 52% utilization at 4.5:1 from the frozen synthesis gives a die of 436.75 x 100.44 um.
-[[goal]]
-figure = "die_area_um2"
-max = 43868
