@@ -117,8 +117,7 @@ set trunk_nets {}
 # A trunk is a list of nodes {name parent x y}, one buffer each, parents first. Leaves are taps, and
 # each tap is a pair of buffers side by side: one for the clock gates of its region and one for its
 # ungated registers and macros. Both get leaves of about the same depth, so a gate is clocked with
-# the registers that launch its enable, and the register side can later be delayed by a gate's delay
-# to meet the gated registers.
+# the registers that launch its enable.
 proc build_trunk {domain root_net nodes} {
   global trunk_master tap_master trunk_nets
   set parents {}
@@ -138,10 +137,13 @@ proc build_trunk {domain root_net nodes} {
       lappend trunk_nets $net
       continue
     }
+    # The register side's buffer is driven by the gate side's, so its registers come a buffer later,
+    # which stands for the clock gate in front of the gated registers, and the trunk sees one pin.
     foreach side {gates registers} offset {-1.0 1.0} {
       set inst [place_cell ${domain}_tap${name}_$side $tap_master [expr {$x + $offset}] $y]
       [$inst findITerm A] connect $input
-      dict set taps $name $side [new_clock_net ${domain}_tap${name}_$side [$inst findITerm Y]]
+      set input [new_clock_net ${domain}_tap${name}_$side [$inst findITerm Y]]
+      dict set taps $name $side $input
     }
     dict set taps $name x $x
     dict set taps $name y $y
@@ -154,33 +156,40 @@ proc build_trunk {domain root_net nodes} {
 # gate adds to the insertion and comes off the gate's enable path. So a gate's registers are split,
 # first by the tap nearest to them (a bank channel's gates also clock the slot's row register in the
 # logic region, up to 180 um away, and some slot registers sit in the pair's other channel), and
-# then in halves across the longer side until no part has more than CLOCK_GATE_FANOUT registers.
+# then in halves across the longer side until no part has more than CLOCK_GATE_FANOUT registers
+# or spans more than CLOCK_GATE_SPAN_UM (width plus height).
 # Each part gets its own copy of the gate at its centre, with the same enable and test enable.
-proc region_of {x taps} {
+proc region_of {x y taps} {
   set nearest 0
-  for {set index 1} {$index < [llength $taps]} {incr index} {
-    if {abs([lindex $taps $index 2] - $x) < abs([lindex $taps $nearest 2] - $x)} {
+  set nearest_distance 1e9
+  for {set index 0} {$index < [llength $taps]} {incr index} {
+    lassign [lrange [lindex $taps $index] 2 3] tap_x tap_y
+    set distance [expr {abs($tap_x - $x) + 0.25 * abs($tap_y - $y)}]
+    if {$distance < $nearest_distance} {
       set nearest $index
+      set nearest_distance $distance
     }
   }
   return $nearest
 }
 
-proc halves {points} {
-  if {[llength $points] <= $::env(CLOCK_GATE_FANOUT)} {
-    return [list $points]
-  }
+proc halves {points limit {span 1e9}} {
   set xs [lmap point $points {lindex $point 1}]
   set ys [lmap point $points {lindex $point 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] <= $limit && $width + $height <= $span || [llength $points] < 2} {
+    return [list $points]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
   set points [lsort -real -index $axis $points]
   set middle [expr {[llength $points] / 2}]
-  return [concat [halves [lrange $points 0 [expr {$middle - 1}]]] [halves [lrange $points $middle end]]]
+  return [concat [halves [lrange $points 0 [expr {$middle - 1}]] $limit $span] \
+    [halves [lrange $points $middle end] $limit $span]]
 }
 
 proc split_clock_gates {root_net nodes} {
-  set taps [lsearch -all -inline -regexp -index 0 $nodes {^[0-9]+$}]
+  set taps [lsearch -all -inline -regexp -index 0 $nodes {^[0-9]+[ns]?$}]
   set copies 0
   foreach iterm [sinks_of $root_net] {
     set gate [$iterm getInst]
@@ -188,11 +197,11 @@ proc split_clock_gates {root_net nodes} {
     set regions {}
     foreach sink [sinks_of [[$gate findITerm GCLK] getNet]] {
       lassign [location_of $sink] x y
-      dict lappend regions [region_of $x $taps] [list $sink $x $y]
+      dict lappend regions [region_of $x $y $taps] [list $sink $x $y]
     }
     set parts {}
     dict for {region points} $regions {
-      lappend parts {*}[halves $points]
+      lappend parts {*}[halves $points $::env(CLOCK_GATE_FANOUT) $::env(CLOCK_GATE_SPAN_UM)]
     }
     # With CLOCK_GATE_CELL set, every gate and copy takes that cell: an ICGx2 with 9 to 12
     # registers gave up to 75 ps of slew at TT, against the 60 ps that the clock pins may see.
@@ -258,11 +267,15 @@ proc attach_sinks {sinks taps} {
 }
 
 # clk_core trunk
-# A strong driver beside the controller's OR gate carries the clock along the middle row to the
-# centre of the eight taps. From there the trunk is a binary tree: every branch point sits midway
-# between its two children, so each tap sees the same wire and the same number of buffers. The
-# second level lies in the row band above the banks, since the midpoints of the bank taps fall
-# between two banks; the same rise and fall on every branch keeps them equal.
+# A strong driver beside the controller's OR gate carries the clock east along the middle row, and
+# two repeaters carry it on, so that the farthest tap is about 400 um of wire and three trunk stages
+# from the OR gate, with no segment much longer than the 150 um at which a repeated M6 wire has its
+# least delay per um. The first two segments carry few loads: the two west bank taps on the driver's
+# wire, and on the first repeater's a branch buffer that drives the north and south taps of logic
+# columns 3 and 4. A tap pin or stub there delays every tap beyond it; with all twelve taps on the
+# trunk the farthest came about 40 ps later. The last segment ends at the east bank taps and also
+# carries the taps of logic columns 5 and 6, whose large trees come late. The tree balanced at the
+# centre on run r10 took about 520 um and four stages to its farthest tap.
 set core_root [[sta::sta_to_db_pin [get_pins u_clock_ctrl_core/u_or/Y]] getNet]
 lassign [location_of [sta::sta_to_db_pin [get_pins u_clock_ctrl_core/u_or/Y]]] root_x root_y
 set tap_step [expr {$east_outer - $east_inner}]
@@ -273,31 +286,27 @@ for {set tap 1} {$tap <= 4} {incr tap} {
 for {set tap 5} {$tap <= 8} {incr tap} {
   lappend tap_spots [expr {$east_outer - (8 - $tap) * $tap_step}]
 }
-set upper_row [expr {($bank_top + $halo + $core_top) / 2.0}]
-proc midpoint {a b} {
-  return [expr {($a + $b) / 2.0}]
-}
-set pair_spots {}
-foreach {first second} $tap_spots {
-  lappend pair_spots [midpoint $first $second]
-}
-lassign $pair_spots west_outer_pair west_inner_pair east_inner_pair east_outer_pair
-set west_branch [midpoint $west_outer_pair $west_inner_pair]
-set east_branch [midpoint $east_inner_pair $east_outer_pair]
-set centre [midpoint $west_branch $east_branch]
+lassign $tap_spots tap_1 tap_2 tap_3 tap_4 tap_5 tap_6 tap_7 tap_8
+set driver_x [expr {$root_x + 2.0}]
+set repeater_west_x [expr {$driver_x + ($tap_8 - $driver_x) / 3.0}]
+set repeater_east_x [expr {$driver_x + 2.0 * ($tap_8 - $driver_x) / 3.0}]
+set quarter [expr {($core_top - $core_bottom) / 4.0}]
 
 set core_nodes [list \
-  [list driver root [expr {$root_x + 2.0}] $middle_row] \
-  [list centre_west driver $centre $middle_row] \
-  [list centre_east driver $centre $middle_row] \
-  [list west centre_west $west_branch $middle_row] \
-  [list east centre_east $east_branch $middle_row] \
-  [list pair_1 west $west_outer_pair $upper_row] \
-  [list pair_2 west $west_inner_pair $upper_row] \
-  [list pair_3 east $east_inner_pair $upper_row] \
-  [list pair_4 east $east_outer_pair $upper_row]]
-for {set tap 1} {$tap <= 8} {incr tap} {
-  lappend core_nodes [list $tap pair_[expr {($tap + 1) / 2}] [lindex $tap_spots [expr {$tap - 1}]] $middle_row]
+  [list driver root $driver_x $middle_row] \
+  [list repeater_west driver $repeater_west_x $middle_row] \
+  [list repeater_east repeater_west $repeater_east_x $middle_row] \
+  [list logic_west repeater_west [expr {($tap_3 + $tap_4) / 2.0}] $middle_row] \
+  [list 1 driver $tap_1 $middle_row] \
+  [list 2 driver $tap_2 $middle_row] \
+  [list 7 repeater_east $tap_7 $middle_row] \
+  [list 8 repeater_east $tap_8 $middle_row]]
+# The four logic columns hold five sixths of the registers, so each has a tap for its north and
+# one for its south half, and every tap drives its leaves directly.
+foreach tap {3 4 5 6} parent {logic_west logic_west repeater_east repeater_east} {
+  set x [set tap_$tap]
+  lappend core_nodes [list ${tap}n $parent $x [expr {$middle_row + $quarter}]]
+  lappend core_nodes [list ${tap}s $parent $x [expr {$middle_row - $quarter}]]
 }
 
 split_clock_gates $core_root $core_nodes

@@ -53,17 +53,19 @@ export SETUP_MARGIN_PS = 20
 export FLOW_CORNERS = ss
 
 # Clock tree and repair
+export CLOCK_CONTROLLER_CELLS = u_clock_ctrl_*/u_gate_*/u_icg ICGx2_ASAP7_75t_SL u_clock_ctrl_*/u_or OR2x2_ASAP7_75t_SL
 export CLOCK_TRUNK_CELL = BUFx24_ASAP7_75t_SL
-export CLOCK_TAP_CELL = BUFx16f_ASAP7_75t_SL
-export CLOCK_LEAF_CELLS = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
-export CLOCK_CLUSTER_SIZE = 16
-export CLOCK_CLUSTER_DIAMETER_UM = 25
+export CLOCK_TAP_CELL = BUFx24_ASAP7_75t_SL
+export CLOCK_GROUP_CELL = BUFx16f_ASAP7_75t_SL
+export CLOCK_LEAF_CELL = BUFx12f_ASAP7_75t_SL
+export CLOCK_LEAF_GATES = 12
+export CLOCK_LEAF_REGISTERS = 32
+export CLOCK_TAP_FANOUT = 24
+export CLOCK_CLUSTER_DIAMETER_UM = 30
 export CLOCK_GATE_FANOUT = 12
-# The ICGx4 gates and macro clock buffers (ICGx4_ASAP7_75t_L, BUFx12f_ASAP7_75t_SL) cured the
-# clock-pin slew but took hold repair past its buffer limit (14,360 buffers, TNS -31.9 ns left),
-# so they stay off until their hold cost is understood; see runs/r7-tree-trials.rst.
-export CLOCK_GATE_CELL =
-export CLOCK_MACRO_CELL =
+export CLOCK_GATE_SPAN_UM = 30
+export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
+export CLOCK_MACRO_CELL = BUFx16f_ASAP7_75t_SL
 export CLOCK_PAD_CELL = BUFx12f_ASAP7_75t_L
 # Clock input pins and the buffer each gets at the pin
 export CLOCK_PORTS = clk_core clk_mem scan_clk

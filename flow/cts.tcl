@@ -7,6 +7,17 @@ read_constraints $::env(FLOW_SDC)
 source $flow/parasitics.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Controller cells
+# The pin buffer, the PLL-side clock gate and the OR gate that merges the PLL and scan clocks sit on
+# every clock path of their domain, so they take SLVT cells (CLOCK_CONTROLLER_CELLS).
+foreach {pattern master} $::env(CLOCK_CONTROLLER_CELLS) {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+  }
+}
+
 # Trunks
 source $flow/clock_trunk.tcl
 
@@ -31,80 +42,120 @@ foreach net $trunk_nets {
 }
 
 # Leaves
-clock_tree_synthesis -clk_nets [join $leaf_nets] -buf_list $::env(CLOCK_LEAF_CELLS) \
-  -sink_clustering_enable -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER_UM) -apply_ndr none -dont_use_dummy_load
-
-# Macro clock pins
-# Each macro's clock pins join the leaf net nearest to them in its tap's tree, where that net ends on
-# a register or a clock gate's clock pin, so the macro is clocked with its neighbours. The gate side counts
-# too: in a bank channel it is the gates that sit beside the macros, while the few ungated registers
-# of that tap may be far off.
-proc leaf_nets_below {net} {
-  set nets [list $net]
-  foreach iterm [sinks_of $net] {
-    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      lappend nets {*}[leaf_nets_below [[[$iterm getInst] findITerm Y] getNet]]
-    }
-  }
-  return $nets
+# Below each tap side the sinks are cut in halves across the longer side until a part has at most
+# CLOCK_LEAF_GATES clock gates or CLOCK_LEAF_REGISTERS registers within CLOCK_CLUSTER_DIAMETER_UM
+# (a gate's clock pin is 2.2 fF, a register's 0.6 fF), and each part gets a leaf buffer at its
+# centre. A side with more than CLOCK_TAP_FANOUT leaves gets one more level, so that a tap drives
+# at most that many buffers. The tree builder's own trees had three levels below each tap on run
+# r10 (about 80 ps at SS), where one or two serve.
+proc clock_points {iterms} {
+  lmap iterm $iterms {concat [list $iterm] [location_of $iterm]}
 }
 
-proc nearest_leaf_net {pin gates registers} {
-  lassign [location_of $pin] pin_x pin_y
-  set nearest $registers
-  set nearest_distance 1e9
-  foreach net [concat [leaf_nets_below $gates] [leaf_nets_below $registers]] {
-    foreach iterm [sinks_of $net] {
-      set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} continue
-      lassign [location_of $iterm] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$distance < $nearest_distance} {
-        set nearest $net
-        set nearest_distance $distance
+proc part_centre {part} {
+  set xs [lmap point $part {lindex $point 1}]
+  set ys [lmap point $part {lindex $point 2}]
+  list [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0}] \
+    [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0}]
+}
+
+proc drive_parts {net parts master prefix} {
+  global clock_buffers
+  set inputs {}
+  foreach part $parts {
+    lassign [part_centre $part] x y
+    set name ${prefix}_[incr clock_buffers]
+    set buffer [place_cell $name $master $x $y]
+    $buffer setPlacementStatus PLACED
+    set part_net [new_clock_net $name [$buffer findITerm Y]]
+    foreach point $part {
+      set sink [lindex $point 0]
+      $sink disconnect
+      $sink connect $part_net
+    }
+    [$buffer findITerm A] connect $net
+    lappend inputs [$buffer findITerm A]
+  }
+  return $inputs
+}
+
+set clock_buffers 0
+set leaf_master [[ord::get_db] findMaster $::env(CLOCK_LEAF_CELL)]
+set group_master [[ord::get_db] findMaster $::env(CLOCK_GROUP_CELL)]
+set leaf_count 0
+set group_count 0
+foreach taps [list $core_taps $mem_taps] {
+  dict for {tap spot} $taps {
+    # Both sides of a tap get the same depth, so the register side needs delay only for a gate.
+    set sides {}
+    set grouped 0
+    set register_tap [[[dict get $spot registers] getFirstOutput] getInst]
+    foreach side {gates registers} {
+      set net [dict get $spot $side]
+      set sinks [lsearch -all -inline -not [sinks_of $net] [$register_tap findITerm A]]
+      if {![llength $sinks]} continue
+      set fanout [expr {$side eq "gates" ? $::env(CLOCK_LEAF_GATES) : $::env(CLOCK_LEAF_REGISTERS)}]
+      set parts [halves [clock_points $sinks] $fanout $::env(CLOCK_CLUSTER_DIAMETER_UM)]
+      set leaf_inputs [drive_parts $net $parts $leaf_master clock_leaf]
+      incr leaf_count [llength $leaf_inputs]
+      lappend sides $net $leaf_inputs
+      if {[llength $leaf_inputs] > $::env(CLOCK_TAP_FANOUT)} {
+        set grouped 1
       }
     }
-  }
-  return $nearest
-}
-
-# With CLOCK_MACRO_CELL set, each macro gets a buffer of its own beside its clock pins of one
-# domain: a clock pin of the SRAM views is 25 fF, and two of them on a leaf net that already drives
-# a dozen clock gates gave up to 167 ps of slew at TT on every pin of that net, against 60 ps. A
-# register file's read and write clocks may come from different domains, so pins are grouped by
-# macro and by tap, which belongs to one domain. With it empty, each pin joins its nearest leaf net.
-set macro_buffers 0
-if {$::env(CLOCK_MACRO_CELL) eq ""} {
-  foreach parked $parked_macro_pins {
-    lassign $parked pin gates registers
-    $pin connect [nearest_leaf_net $pin $gates $registers]
-  }
-} else {
-  set macro_buffer_master [[ord::get_db] findMaster $::env(CLOCK_MACRO_CELL)]
-  set macro_pins {}
-  foreach parked $parked_macro_pins {
-    dict lappend macro_pins [list [[lindex $parked 0] getInst] [lindex $parked 1]] $parked
-  }
-  dict for {macro parked_pins} $macro_pins {
-    lassign [lindex $parked_pins 0] pin gates registers
-    lassign [location_of $pin] pin_x pin_y
-    set buffer [place_cell clock_macro_[incr macro_buffers] $macro_buffer_master $pin_x $pin_y]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [nearest_leaf_net $pin $gates $registers]
-    set macro_net [new_clock_net clock_macro_$macro_buffers [$buffer findITerm Y]]
-    foreach parked $parked_pins {
-      [lindex $parked 0] connect $macro_net
+    if {!$grouped} continue
+    foreach {net leaf_inputs} $sides {
+      set groups [halves [clock_points $leaf_inputs] $::env(CLOCK_TAP_FANOUT)]
+      incr group_count [llength [drive_parts $net $groups $group_master clock_group]]
     }
+  }
+}
+puts "Clock leaves: $leaf_count leaf buffers, $group_count group buffers"
+
+# Macro clock pins
+# Each macro gets a buffer of its own beside its clock pins of one domain, driven from its tap's gate
+# side, since the buffer and the 25 fF pins take about as long as a leaf buffer and a clock gate. A clock pin of the SRAM
+# views is 25 fF, and two of them on a leaf net that drove a dozen clock gates gave up to 167 ps
+# of slew at TT on run r7. A register file's read and write clocks may come from different domains,
+# so pins are grouped by macro and by tap, which belongs to one domain.
+set macro_buffer_master [[ord::get_db] findMaster $::env(CLOCK_MACRO_CELL)]
+set macro_pins {}
+foreach parked $parked_macro_pins {
+  dict lappend macro_pins [list [[lindex $parked 0] getInst] [lindex $parked 1]] [lindex $parked 0]
+}
+set macro_buffers 0
+dict for {macro pins} $macro_pins {
+  set gates [lindex $macro 1]
+  lassign [location_of [lindex $pins 0]] pin_x pin_y
+  # The buffer goes just outside the halo on the pin's side, since no row runs over the macro.
+  set box [[lindex $macro 0] getBBox]
+  set west_edge [ord::dbu_to_microns [$box xMin]]
+  set east_edge [ord::dbu_to_microns [$box xMax]]
+  if {$pin_x - $west_edge < $east_edge - $pin_x} {
+    set pin_x [expr {$west_edge - $halo - 1.0}]
+  } else {
+    set pin_x [expr {$east_edge + $halo + 1.0}]
+  }
+  set buffer [place_cell clock_macro_[incr macro_buffers] $macro_buffer_master $pin_x $pin_y]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $gates
+  set macro_net [new_clock_net clock_macro_$macro_buffers [$buffer findITerm Y]]
+  foreach pin $pins {
+    $pin connect $macro_net
   }
 }
 puts "Macro clock buffers: $macro_buffers"
 
 # Arrivals
-# Mean arrivals below a net are read at the slow corner with the leaves' placement parasitics. Flat
+# Mean arrivals below a net are read at the slow corner with the leaves' placement parasitics,
+# estimated again after every round of delay buffers, since the estimate of an edited net is not. Flat
 # cell names carry escapes that the timer's names don't, so sinks are matched to their timing pins
 # by object.
+# The trunks and the nets between tree levels run on M6 and M7, so clock wires are estimated at M6
+# here: at the flow's M5 figure the long trunk segments read twice their routed delay, and taps
+# were padded against a trunk that the route does not give.
 set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M6
 estimate_parasitics -placement
 set timing_pins {}
 foreach pin [get_pins -of_objects [get_cells *]] {
@@ -155,25 +206,30 @@ set pads 0
 # Register sides
 # Gated registers sit a clock gate deeper than the ungated ones of their tap. A register side whose
 # mean arrival is more than half a delay buffer ahead of its tap's gated registers gets a delay
-# buffer at its root, and we measure again.
+# buffer in front of its tap buffer, where it drives one pin, and we measure again.
 foreach taps [list $core_taps $mem_taps] {
   dict for {tap spot} $taps {
     set registers [dict get $spot registers]
+    set tap_input [[[$registers getFirstOutput] getInst] findITerm A]
     for {set round 1} {$round <= 6} {incr round} {
+      estimate_parasitics -placement
       set gated [mean_arrival [dict get $spot gates]]
       set ungated [mean_arrival $registers]
       if {$gated eq "" || $ungated eq "" || $gated - $ungated < $::env(CLOCK_PAD_PS) / 2.0} break
-      insert_pad $registers [sinks_of $registers]
+      insert_pad [$tap_input getNet] [list $tap_input]
     }
   }
 }
 
 # Tap balancing
-# Taps differ in the depth and load of their trees. Every tap whose gated registers are more than
-# half a delay buffer ahead of its domain's latest tap gets a delay buffer in front of both its
-# sides, and we measure again.
+# Taps differ in their distance along the trunk and in the depth and load of their trees. Every tap
+# whose gated registers are more than half a delay buffer ahead of the domain's latest tap, as
+# measured before any delay, gets a delay buffer in front of it, and we measure again.
+# The target stays fixed, so that a tap that ends a little late does not raise the others.
 foreach taps [list $core_taps $mem_taps] {
-  for {set round 1} {$round <= 8} {incr round} {
+  set latest ""
+  for {set round 1} {$round <= 12} {incr round} {
+    estimate_parasitics -placement
     set means {}
     dict for {tap spot} $taps {
       set mean [mean_arrival [dict get $spot gates]]
@@ -182,16 +238,15 @@ foreach taps [list $core_taps $mem_taps] {
       }
       dict set means $tap $mean
     }
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    puts "Tap means, round $round: [dict map {tap mean} $means {format %.1f $mean}]"
+    if {$latest eq ""} {
+      set latest [tcl::mathfunc::max {*}[dict values $means]]
+    }
     set padded 0
     dict for {tap mean} $means {
       if {$latest - $mean < $::env(CLOCK_PAD_PS) / 2.0} continue
-      set pair {}
-      foreach side {gates registers} {
-        set buffer [[dict get $taps $tap $side] getFirstOutput]
-        lappend pair [[$buffer getInst] findITerm A]
-      }
-      insert_pad [[lindex $pair 0] getNet] $pair
+      set tap_input [[[[dict get $taps $tap gates] getFirstOutput] getInst] findITerm A]
+      insert_pad [$tap_input getNet] [list $tap_input]
       incr padded
     }
     if {!$padded} break
