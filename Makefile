@@ -34,7 +34,7 @@ globalplace_inputs := flow/globalplace.tcl flow/parasitics.tcl $(OPENROAD_COMMON
   $(BUILD)/grid/$(DESIGN).odb
 globalplace_settings := FLOW_SDC DONT_USE_CELLS PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS CLOCK_PORTS CLOCK_PORT_CELL TIE_SEPARATION_UM SYNTH_TIELO SYNTH_TIEHI
 stitch_inputs := flow/scan_stitch.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) $(BUILD)/globalplace/$(DESIGN).odb
-stitch_settings := FLOW_SDC SCAN_FLOP SCAN_CHAINS
+stitch_settings := FLOW_SDC SCAN_FLOP SCAN_CHAINS SCAN_MEM_CHAINS
 place_inputs := flow/place.tcl flow/parasitics.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) \
   $(BUILD)/stitch/$(DESIGN).odb
 place_settings := FLOW_SDC DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS SETUP_MARGIN_PS
@@ -149,12 +149,16 @@ check-floorplan: $(BUILD)/place/$(DESIGN).odb
 	FLOORPLAN_DB=$(BUILD)/floorplan/$(DESIGN).odb PLACED_DB=$< FLOW_SETTINGS=flow/config.mk \
 	  openroad -python -no_splash -exit scripts/check_floorplan.py
 
-# The AXI pins moved to the north edge in a copy of the settings: the check must refuse it.
+# Two copies of the settings that the check must refuse: one with the AXI pins moved to the north
+# edge, and one that gives clk_mem chain 11 in place of chain 10.
 check-floorplan-fault: $(BUILD)/place/$(DESIGN).odb
 	mkdir -p $(BUILD)/fault
 	sed 's/^export PINS_SOUTH = .*/export PINS_SOUTH = p*/; s/^export PINS_NORTH = .*/export PINS_NORTH = axi_*/' \
 	  flow/config.mk > $(BUILD)/fault/config.mk
 	! FLOORPLAN_DB=$(BUILD)/floorplan/$(DESIGN).odb PLACED_DB=$< FLOW_SETTINGS=$(BUILD)/fault/config.mk \
+	  openroad -python -no_splash -exit scripts/check_floorplan.py
+	sed 's/^export SCAN_MEM_CHAINS = .*/export SCAN_MEM_CHAINS = 8 9 11/' flow/config.mk > $(BUILD)/fault/chains.mk
+	! FLOORPLAN_DB=$(BUILD)/floorplan/$(DESIGN).odb PLACED_DB=$< FLOW_SETTINGS=$(BUILD)/fault/chains.mk \
 	  openroad -python -no_splash -exit scripts/check_floorplan.py
 
 # SLVT share, clock-path flavours and utilization of the final layout

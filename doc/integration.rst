@@ -40,6 +40,43 @@ held low for at least 8 cycles of ``clk_core`` and 8 cycles of ``clk_mem``.
 Test
 ----
 
+The block has sixteen scan chains, chain N running from ``scan_in[N]`` to ``scan_out[N]``. Each chain stays inside one clock
+domain, and the tester shifts all of them together on ``scan_clk`` with ``test_mode`` and ``scan_en`` high. Chains 0 and 8
+begin with the two-bit pulse count register of controller A (``clk_core``) and controller B (``clk_mem``). The last bit
+shifted into either chain becomes bit 1 of the count for the next capture, and the bit before it becomes bit 0. Every scan
+flop inverts, so a chain with an odd number of scan flops returns its input inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Scan flops
+     - Shift cycles
+   * - 0
+     - ``clk_core``
+     - 919 and the count register
+     - 921
+   * - 1 to 7, 11 to 15
+     - ``clk_core``
+     - 919
+     - 919
+   * - 8
+     - ``clk_mem``
+     - 643 and the count register
+     - 645
+   * - 9
+     - ``clk_mem``
+     - 643
+     - 643
+   * - 10
+     - ``clk_mem``
+     - 642
+     - 642
+
+A full load or unload therefore takes 921 cycles of ``scan_clk``. The lengths are worked out for r10's 13,875 scan flops. The
+clock tree stage writes the final order of every chain to ``chains.txt`` in its build folder.
+
 ``test_mode`` is static in each mode and changes only while ``scan_clk`` is low. In capture, ``scan_clk`` is held low while
 ``scan_en`` is low, and ``scan_en`` rises again only after the last capture pulse and at least 8 cycles of the slower PLL clock
 after it fell, which covers the controllers' synchronizer, the count load and three pulses.

@@ -377,18 +377,54 @@ Signals route on M1 to M7 only.
 Test
 ----
 
-Scan uses sixteen chains, eight per domain. A chain stays inside one controller's tree, is stitched by placement, and never
-ends on a synchronizer's first stage. ASAP7's scan flop (SDFHx1) has only an inverted output, so chains invert.
+Scan uses sixteen chains. A chain stays inside one controller's tree, is stitched by placement, and never ends on a
+synchronizer's first stage. ASAP7's scan flop (SDFHx1) has only an inverted output, so chains invert.
 
 The chains are stitched after global placement. Each scan flop's clock is traced back through clock gates, buffers and
-inverters to its controller's output, and a flop reached from neither controller stops the flow. Chains 0 to 7 take the
-``clk_core`` flops and chains 8 to 15 the ``clk_mem`` flops. Each domain is cut into eight horizontal bands of equal flop
-count, so chain lengths differ by at most one (1,494 or 1,493 flops in ``clk_core``, 241 in ``clk_mem``). A chain runs east
-through the lower half of its band and back west through the upper half, so both of its ends lie near the scan pins on the
-west edge. A synchronizer's first stage is always followed directly by its own second stage, so it drives no other flop, and
-chains 0 and 8 begin with their controller's two-bit count register. Clock gates are
-RTL instances of a wrapper around the kit's ICG with ``scan_en`` on the test enable, so gated registers shift. Functional
-outputs are registered, so in shift they toggle on ``scan_clk`` and are constrained in that mode too.
+inverters to its controller's output, and a flop reached from neither controller stops the flow. The setting
+``SCAN_MEM_CHAINS`` lists the chains that take the ``clk_mem`` flops, and every other chain takes ``clk_core`` flops. The RTL
+feeds controller A's count register from ``scan_in[0]`` and controller B's from ``scan_in[8]``, and the lowest chain of each
+domain continues from its count register, so chain 0 must stay with ``clk_core`` and chain 8 with ``clk_mem``.
+
+The longest chain sets the shift time, so the sixteen chains are shared out by flop count. r10 has 11,947 ``clk_core`` and
+1,928 ``clk_mem`` scan flops, which gives these longest chains in scan flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_core`` chains
+     - ``clk_mem`` chains
+     - Longest ``clk_core`` chain
+     - Longest ``clk_mem`` chain
+   * - 8
+     - 8
+     - 1,494
+     - 241
+   * - 12
+     - 4
+     - 996
+     - 482
+   * - 13
+     - 3
+     - 919
+     - 643
+   * - 14
+     - 2
+     - 854
+     - 964
+
+We use 13 and 3, with chains 8 to 10 on ``clk_mem``. The longest chain drops from 1,494 scan flops to 919, so a full load
+takes about 38% fewer shift cycles. With eight chains each, the ``clk_mem`` chains sat idle for five sixths of every load.
+Stitching warns and the floorplan check fails when another split would give a shorter longest chain, which can happen once
+the flop counts change. The integration notes list each chain with its domain and length.
+
+Each domain is cut into horizontal bands of equal flop count, one per chain with the lowest chain number in the lowest band,
+so chain lengths within a domain differ by at most one. A chain runs east through the lower half of its band and back west
+through the upper half, so both of its ends lie near the scan pins on the west edge. A synchronizer's first stage is always
+followed directly by its own second stage, so it drives no other flop, and chains 0 and 8 begin with their controller's
+two-bit count register. Clock gates are RTL instances of a wrapper around the kit's ICG with ``scan_en`` on the test enable,
+so gated registers shift. Functional outputs are registered, so in shift they toggle on ``scan_clk`` and are constrained in
+that mode too.
 
 Sizing
 ------

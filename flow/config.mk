@@ -39,6 +39,8 @@ export PIN_LAYER_VERTICAL = M5
 # Scan
 export SCAN_FLOP = SDFH
 export SCAN_CHAINS = 16
+# The clk_mem flops go to these chains (8 must be one) and the rest to clk_core
+export SCAN_MEM_CHAINS = 8 9 10
 
 # Placement
 export FLOW_SDC = constraints/flow.sdc

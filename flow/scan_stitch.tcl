@@ -8,10 +8,25 @@ source $flow/libraries.tcl
 
 set block [ord::get_db_block]
 
-# Half the chains per controller domain
-set chains_per_domain [expr {$::env(SCAN_CHAINS) / 2}]
-if {$::env(SCAN_CHAINS) % 2 || $chains_per_domain < 1} {
-  utl::error FLW 1 "SCAN_CHAINS must be even and positive, not $::env(SCAN_CHAINS)"
+# Chains per controller domain
+# SCAN_MEM_CHAINS names the clk_mem chains and every other chain takes clk_core. The lowest chain
+# of each domain continues from its controller's count register, which the RTL wires to chains 0
+# and 8, so the split must keep 0 with clk_core and 8 with clk_mem.
+set domain_chains {core {} mem {}}
+set mem_chains $::env(SCAN_MEM_CHAINS)
+foreach chain $mem_chains {
+  if {![string is digit -strict $chain] || $chain >= $::env(SCAN_CHAINS) ||
+      [llength [lsearch -all -exact $mem_chains $chain]] > 1} {
+    utl::error FLW 1 "SCAN_MEM_CHAINS holds '$chain', not a distinct chain below $::env(SCAN_CHAINS)"
+  }
+}
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+  dict lappend domain_chains [expr {$chain in $mem_chains ? "mem" : "core"}] $chain
+}
+dict for {domain numbers} $domain_chains {
+  if {![llength $numbers]} {
+    utl::error FLW 1 "SCAN_MEM_CHAINS '$mem_chains' leaves domain $domain without a chain"
+  }
 }
 
 proc plain {name} {
@@ -25,12 +40,14 @@ proc center {inst} {
 
 # Controller outputs
 set roots {}
+set controllers {}
 foreach {controller domain} {u_clock_ctrl_core core u_clock_ctrl_mem mem} {
   set gate [$block findInst "$controller\\/u_or"]
   if {$gate eq "NULL"} {
     utl::error FLW 2 "clock controller output $controller/u_or not found"
   }
   dict set roots [[$gate findITerm Y] getNet] $domain
+  dict set controllers $domain $controller
 }
 
 # Clock domain of a net
@@ -139,6 +156,33 @@ dict for {domain members} $flops {
   }
 }
 
+# Split check
+# The longest chain sets the shift time, so we warn when moving chains between the domains would
+# shorten it, as it may after the flop counts change.
+proc longest_chain {core_chains mem_chains} {
+  global flops
+  set longest 0
+  foreach domain {core mem} count [list $core_chains $mem_chains] {
+    set total [llength [dict get $flops $domain]]
+    set longest [expr {max($longest, ($total + $count - 1) / $count)}]
+  }
+  return $longest
+}
+set mem_count [llength [dict get $domain_chains mem]]
+set longest [longest_chain [expr {$::env(SCAN_CHAINS) - $mem_count}] $mem_count]
+set best_count $mem_count
+set best $longest
+for {set count 1} {$count < $::env(SCAN_CHAINS)} {incr count} {
+  set other [longest_chain [expr {$::env(SCAN_CHAINS) - $count}] $count]
+  if {$other < $best} {
+    set best_count $count
+    set best $other
+  }
+}
+if {$best < $longest} {
+  utl::warn FLW 15 "$best_count clk_mem chains would give a longest chain of $best flops, not $longest"
+}
+
 # Regions
 # Each domain is cut into horizontal bands of equal flop count, one per chain, lowest band
 # first. A chain runs east along the lower half of its band and back west along the upper
@@ -176,13 +220,14 @@ proc serpentine {units westward} {
 }
 
 set chains {}
-set chain 0
 foreach domain {core mem} {
   set pending [lsort -integer -index 1 [dict get $units $domain]]
   set total [llength [dict get $flops $domain]]
-  set short [expr {$total / $chains_per_domain}]
-  set long_chains [expr {$total % $chains_per_domain}]
-  for {set band 0} {$band < $chains_per_domain} {incr band} {
+  set numbers [dict get $domain_chains $domain]
+  set short [expr {$total / [llength $numbers]}]
+  set long_chains [expr {$total % [llength $numbers]}]
+  for {set band 0} {$band < [llength $numbers]} {incr band} {
+    set chain [lindex $numbers $band]
     set length [expr {$short + ($band < $long_chains)}]
     set members {}
     set count 0
@@ -208,9 +253,9 @@ foreach domain {core mem} {
     set path [serpentine [lrange $members 0 [expr {$half - 1}]] 0]
     lappend path {*}[serpentine [lrange $members $half end] 1]
     dict set chains $chain $path
-    incr chain
   }
 }
+set chains [lsort -integer -stride 2 -index 0 $chains]
 
 # Port buffers
 # The flow gives every switching port its own buffer, so the new scan ports get the same
@@ -290,24 +335,27 @@ proc count_register {head} {
 set heads {}
 set tails {}
 set count_flops {}
-foreach chain [dict keys $chains] {
+dict for {domain numbers} $domain_chains {
+  set chain [lindex $numbers 0]
   set port_out [$block findBTerm "scan_out\[$chain\]"]
-  if {$chain % $chains_per_domain == 0} {
-    set driver [[$port_out getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      utl::error FLW 12 "scan_out\[$chain\] is not driven by a port buffer after the count register"
-    }
-    set buffer [$driver getInst]
-    set buffer_master [$buffer getMaster]
-    set head [[$buffer findITerm A] getNet]
-    dict set heads $chain $head
-    dict set count_flops $chain [count_register $head]
-    [$buffer findITerm A] disconnect
-    dict set tails $chain [$buffer findITerm A]
+  set driver [[$port_out getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    utl::error FLW 12 "scan_out\[$chain\] is not driven by a port buffer after the count register"
   }
+  set buffer [$driver getInst]
+  set buffer_master [$buffer getMaster]
+  set head [[$buffer findITerm A] getNet]
+  dict set heads $chain $head
+  dict set count_flops $chain [count_register $head]
+  set first [plain [[lindex [dict get $count_flops $chain] 0] getName]]
+  if {![string match "[dict get $controllers $domain]/*" $first]} {
+    utl::error FLW 16 "chain $chain is the first $domain chain but begins with $first"
+  }
+  [$buffer findITerm A] disconnect
+  dict set tails $chain [$buffer findITerm A]
 }
 foreach chain [dict keys $chains] {
-  if {$chain % $chains_per_domain == 0} continue
+  if {[dict exists $count_flops $chain]} continue
   set port_in [$block findBTerm "scan_in\[$chain\]"]
   set port_out [$block findBTerm "scan_out\[$chain\]"]
   set head [odb::dbNet_create $block "scan_in_buffered_$chain"]
@@ -385,9 +433,9 @@ foreach {chain path} $chains {
   }
 }
 
-foreach domain {core mem} first [list 0 $chains_per_domain] {
+dict for {domain numbers} $domain_chains {
   set lengths {}
-  for {set chain $first} {$chain < $first + $chains_per_domain} {incr chain} {
+  foreach chain $numbers {
     lappend lengths [llength [dict get $chains $chain]]
   }
   if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
@@ -408,7 +456,9 @@ set chains_file [open $::env(STAGE_DIR)/chains.txt w]
 puts $chains_file "# Scan chains of $::env(DESIGN), written by flow/scan_stitch.tcl"
 puts $chains_file "# chain position instance stage"
 set wire_total 0
+set longest_stages 0
 foreach {chain path} $chains {
+  set domain [expr {$chain in [dict get $domain_chains mem] ? "clk_mem" : "clk_core"}]
   set position 0
   foreach inst [expr {[dict exists $count_flops $chain] ? [dict get $count_flops $chain] : {}}] {
     puts $chains_file "$chain $position [plain [$inst getName]] count"
@@ -426,11 +476,13 @@ foreach {chain path} $chains {
     set previous $here
   }
   set wire_total [expr {$wire_total + $wire}]
-  puts [format "Scan chain %2d: %5d flops, %6.0f um between flops" $chain [llength $path] [expr {$wire / 1000.0}]]
+  set longest_stages [expr {max($longest_stages, $position)}]
+  puts [format "Scan chain %2d: %-8s %5d flops, %5d stages, %6.0f um between flops" $chain $domain [llength $path] \
+    $position [expr {$wire / 1000.0}]]
 }
 close $chains_file
-puts [format "Scan chains: %d flops in %d chains, %.0f um between flops" [dict size $seen] [dict size $chains] \
-  [expr {$wire_total / 1000.0}]]
+puts [format "Scan chains: %d flops in %d chains, longest %d stages, %.0f um between flops" [dict size $seen] \
+  [dict size $chains] $longest_stages [expr {$wire_total / 1000.0}]]
 
 read_constraints $::env(FLOW_SDC)
 check_supplies

@@ -263,26 +263,107 @@ if plain:
     fail(f"{len(plain)} flops are not scan flops, first {plain[:5]}")
 
 # Chains
-# Each scan_out is traced back, flop by flop through the scan inputs, to its scan_in or, for
-# chains 0 and 8, to the controller's count register.
+# SCAN_MEM_CHAINS names the clk_mem chains and the others take clk_core. The first chain of each
+# domain begins with its controller's count register, which the RTL feeds from scan_in[0]
+# (controller A) and scan_in[8] (controller B).
 CHAINS = 16
-lengths = []
-seen = set()
+CONTROLLERS = {"core": "u_clock_ctrl_core", "mem": "u_clock_ctrl_mem"}
+if flow.get("SCAN_CHAINS") != str(CHAINS):
+    fail(f"SCAN_CHAINS is {flow.get('SCAN_CHAINS')}, the scan target is {CHAINS}")
+mem_chains = flow.get("SCAN_MEM_CHAINS", "").split()
+if not all(number.isdigit() and int(number) < CHAINS for number in mem_chains) or len(set(mem_chains)) != len(mem_chains):
+    fail(f"SCAN_MEM_CHAINS is '{' '.join(mem_chains)}', not distinct chains below {CHAINS}")
+    mem_chains = []
+domain_chains = {"core": [], "mem": []}
 for chain in range(CHAINS):
+    domain_chains["mem" if str(chain) in mem_chains else "core"].append(chain)
+for domain, numbers in domain_chains.items():
+    if not numbers:
+        fail(f"SCAN_MEM_CHAINS leaves domain {domain} without a chain")
+heads = {numbers[0]: domain for domain, numbers in domain_chains.items() if numbers}
+if sorted(heads) != [0, 8] or heads[0] != "core":
+    fail(f"the first chains of clk_core and clk_mem are {domain_chains['core'][:1]} and {domain_chains['mem'][:1]}, "
+         "not 0 and 8")
+
+
+def instance_name(inst):
+    return inst.getName().replace("\\", "")
+
+
+# Clock domain of a flop's clock net, traced back through clock gates, buffers and inverters
+roots = {}
+for domain, controller in CONTROLLERS.items():
+    gate = block.findInst(f"{controller}\\/u_or")
+    if gate is None:
+        fail(f"clock controller output {controller}/u_or not found")
+    else:
+        roots[gate.findITerm("Y").getNet().getName()] = domain
+domain_of_net = dict(roots)
+
+
+def clock_domain(net):
+    path = []
+    while net is not None and net.getName() not in domain_of_net:
+        path.append(net.getName())
+        driver = net.getFirstOutput()
+        master = driver.getInst().getMaster().getName() if driver is not None else ""
+        pin = "CLK" if master.startswith("ICG") else "A" if re.match(r"^(BUF|INV|HB|CKINV)", master) else None
+        net = driver.getInst().findITerm(pin).getNet() if pin else None
+    domain = domain_of_net.get(net.getName(), "none") if net is not None else "none"
+    for name in path:
+        domain_of_net[name] = domain
+    return domain
+
+
+# Flops and ports reached backwards from a flop's D pin through logic, up to the next flops
+def cone_sources(inst):
+    flops = set()
+    ports = set()
+    nets = [inst.findITerm("D").getNet()]
+    for _ in range(6):
+        upstream = []
+        for net in nets:
+            if net is None:
+                continue
+            ports.update(bterm.getName() for bterm in net.getBTerms())
+            driver = net.getFirstOutput()
+            if driver is None:
+                continue
+            cell = driver.getInst()
+            if cell.findITerm("CLK") is not None:
+                flops.add(cell)
+                continue
+            upstream += [iterm.getNet() for iterm in cell.getITerms() if iterm.isInputSignal()]
+        nets = upstream
+    return flops, ports
+
+
+# Each scan_out is traced back, flop by flop through the scan inputs, to its scan_in or to a count
+# register.
+lengths = {}
+seen = set()
+domain_flops = {"core": 0, "mem": 0}
+for chain in range(CHAINS):
+    domain = "mem" if chain in domain_chains["mem"] else "core"
     port = block.findBTerm(f"scan_out[{chain}]")
     scan_in = block.findBTerm(f"scan_in[{chain}]")
     if port is None or scan_in is None:
         fail(f"scan port of chain {chain} missing")
-        lengths.append(0)
+        lengths[chain] = 0
         continue
     inst = driver_inst(port.getNet())
     length = 0
+    strays = []
     while inst is not None and inst.getMaster().getName().startswith("SDFH"):
         if inst.getName() in seen:
             fail(f"{inst.getName()} sits in two chains or a loop")
             break
         seen.add(inst.getName())
         length += 1
+        flop_domain = clock_domain(inst.findITerm("CLK").getNet())
+        domain_flops[flop_domain] = domain_flops.get(flop_domain, 0) + 1
+        if flop_domain != domain:
+            strays.append(instance_name(inst))
         net = source_net(inst.findITerm("SI").getNet())
         if net is None:
             fail(f"{inst.getName()} in chain {chain} has no scan input")
@@ -291,16 +372,42 @@ for chain in range(CHAINS):
             inst = None
             break
         inst = driver_inst(net)
-    if inst is not None and not (chain in (0, 8) and "count" in inst.getName()):
-        fail(f"chain {chain} starts at {inst.getName()}, not at scan_in[{chain}] or a count register")
-    lengths.append(length)
-print(f"scan flops {scan_flops}, chains {' '.join(str(n) for n in lengths)}")
+    if strays:
+        fail(f"{len(strays)} flops of chain {chain} are outside clk_{domain}, first {strays[0]}")
+    if chain in heads:
+        # The count register: its last flop loads from its first, which loads from scan_in.
+        first = None
+        if inst is not None and "count" in inst.getName():
+            flops, _ = cone_sources(inst)
+            first = next((flop for flop in flops if instance_name(flop).startswith(f"{CONTROLLERS[domain]}/count")), None)
+        if first is None:
+            fail(f"chain {chain} does not start at the count register of {CONTROLLERS[domain]}")
+        elif f"scan_in[{chain}]" not in cone_sources(first)[1]:
+            fail(f"{instance_name(first)} at the start of chain {chain} is not loaded from scan_in[{chain}]")
+    elif inst is not None:
+        fail(f"chain {chain} starts at {inst.getName()}, not at scan_in[{chain}]")
+    lengths[chain] = length
+print(f"scan flops {scan_flops}; chain, domain and scan flops: " +
+      ", ".join(f"{chain} {'mem' if chain in domain_chains['mem'] else 'core'} {lengths[chain]}" for chain in range(CHAINS)))
 if len(seen) != scan_flops:
     fail(f"{scan_flops - len(seen)} scan flops are in no chain")
-for first, last in ((0, CHAINS // 2), (CHAINS // 2, CHAINS)):
-    domain = lengths[first:last]
-    if max(domain) - min(domain) > 1:
-        fail(f"chains {first} to {last - 1} differ in length by {max(domain) - min(domain)}, more than one flop")
+
+# Balance: scan flops within a domain differ by at most one, and no other split of the chains
+# between the domains would give a shorter longest chain.
+for domain, numbers in domain_chains.items():
+    counts = [lengths[chain] for chain in numbers]
+    if counts and max(counts) - min(counts) > 1:
+        fail(f"{domain} chains differ in length by {max(counts) - min(counts)}, more than one flop")
+
+
+def longest(mem_count):
+    return max(-(-domain_flops["core"] // (CHAINS - mem_count)), -(-domain_flops["mem"] // mem_count))
+
+
+best = min(range(1, CHAINS), key=longest)
+if domain_chains["mem"] and domain_chains["core"] and longest(best) < longest(len(domain_chains["mem"])):
+    fail(f"{len(domain_chains['mem'])} clk_mem chains give a longest chain of {longest(len(domain_chains['mem']))} "
+         f"flops, {best} would give {longest(best)}")
 
 if failures:
     print(f"check_floorplan: {len(failures)} failures")

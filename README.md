@@ -85,7 +85,7 @@ The project's own checks, each with a run on a bad input that must fail (the `-f
 
 | Check | Target | Bad input |
 |---|---|---|
-| floorplan, pins, keep-outs, layers, scan flops and chains | `check-floorplan` | pin sides swapped in the settings |
+| floorplan, pins, keep-outs, layers, scan flops and chains | `check-floorplan` | pin sides swapped, or chain 11 given to `clk_mem` in place of chain 10, in the settings |
 | SLVT share, clock-path flavours, utilization at the floorplan | `check-cells` | every RVT cell swapped to SLVT |
 | clock insertion, skew and clock-path slew per mode and corner | `clock-check` | an insertion limit of 50 ps |
 | scan shift through all sixteen chains (Icarus) | `scan-sim` | two scan inputs of chain 5 swapped |
@@ -128,6 +128,9 @@ Closed:
   database.
 
 Open:
+- the chains are now shared 13 to 3 between `clk_core` and `clk_mem`, which shortens a full load from 1,496 shift cycles
+  (r10, eight chains per domain) to 921. The split has passed the floorplan check and the scan shift simulation on a placed
+  netlist, but no routed run has been made with it yet;
 - hold: -4.6 ps at FF in every mode on 3 data inputs of bank 6, whose clock pin ends a leaf net of 54 fF. The ECO stage
   repaired hold to 10 ps on its own extraction; at 20 ps (r11) it added 11,540 buffers, left setup at -15.9 ps and the same
   inputs at -5.4 ps;
