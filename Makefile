@@ -5,7 +5,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
 PYTHON_EXE ?= python3
-.PHONY: synth floorplan place reports cts groute droute eco final picture pictures check-cells check-cells-fault clock-check clock-check-fault scan-sim scan-sim-fault pulse-sim pulse-sim-fault reset-sim reset-sim-fault rtl-sim rtl-sim-fault check-floorplan check-floorplan-fault early bench signoff ci FORCE
+.PHONY: synth floorplan place reports cts groute droute eco final picture pictures check-cells check-cells-fault clock-check clock-check-fault scan-sim scan-sim-fault pulse-sim pulse-sim-fault reset-sim reset-sim-fault rtl-sim rtl-sim-fault check-floorplan check-floorplan-fault hold-report hold-report-fault early bench signoff ci FORCE
 
 BUILD := build/$(DESIGN)
 export FLOW_HOME ?= /opt/orfs/flow
@@ -184,6 +184,26 @@ clock-check: $(BUILD)/final/$(DESIGN).gds
 clock-check-fault: $(BUILD)/final/$(DESIGN).gds
 	! CLOCK_CHECK_DB=$(BUILD)/final/$(DESIGN).odb CLOCK_CHECK_SPEF=$(BUILD)/final/$(DESIGN).spef CLOCK_CHECK_MODE=func \
 	  CLOCK_CHECK_CORNER=SS CLOCK_INSERTION_LIMIT_PS=50 openroad -no_init -no_splash -exit scripts/clock_tree_check.tcl
+
+# Hold buffers by class and the worst hold endpoints, at FF, in the repair's mode and each sign-off mode.
+# HOLD_DB and HOLD_SPEF may name another layout, such as a routed one with its SPEF.
+HOLD_DB ?= $(BUILD)/cts/$(DESIGN).odb
+HOLD_SPEF ?=
+HOLD_WORK := $(BUILD)/hold
+hold-report: $(HOLD_DB)
+	mkdir -p $(HOLD_WORK)
+	for mode in flow func shift capture; do \
+	  HOLD_DB=$(HOLD_DB) HOLD_SPEF=$(HOLD_SPEF) HOLD_MODE=$$mode HOLD_WORK=$(HOLD_WORK) \
+	    $(OPENROAD) -log $(HOLD_WORK)/$$mode.log scripts/hold_report.tcl > /dev/null || { tail -20 $(HOLD_WORK)/$$mode.log; exit 1; }; \
+	  sed -n '/^Hold report/,$$p' $(HOLD_WORK)/$$mode.log; \
+	done
+
+# The first chain cut from its loads in memory: the report must stop on it.
+hold-report-fault: $(HOLD_DB)
+	mkdir -p $(HOLD_WORK)
+	! HOLD_DB=$(HOLD_DB) HOLD_MODE=flow HOLD_WORK=$(HOLD_WORK) HOLD_FAULT=open-chain \
+	  $(OPENROAD) -log $(HOLD_WORK)/fault.log scripts/hold_report.tcl > /dev/null
+	grep FLW-0041 $(HOLD_WORK)/fault.log
 
 # Gate-level simulations of the routed netlist
 # Cell models are generated from the platform's Verilog into the build folder. Each simulation also
