@@ -330,22 +330,6 @@ A trunk tapped along its length would put the two bank groups about 340 um of tr
 banks' clock pins join the register tree. Every clock-path cell is LVT or SLVT, since in RVT the leaf alone through a clock gate
 costs about 130 ps at the slow corner.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Insertion budget at SS
-     - ps
-   * - Controller
-     - 60
-   * - Trunk, about 400 um
-     - 140
-   * - Leaf level with clock gate
-     - 110
-   * - Late derate
-     - 40
-   * - Total, against the specification's 350
-     - 350
-
 As built, each controller output drives a BUFx24 SLVT buffer beside its OR gate. The ``clk_core`` driver carries the clock
 along the middle row to the centre of the eight taps, and from there the trunk is a binary tree: two buffers at the centre, a
 branch buffer at the middle of each half, and a buffer for each pair of taps in the row band above the banks, since the middle
@@ -364,6 +348,148 @@ and its synchronizer pairs, so that hold repair has only the steps between leave
 
 On run r9, with one repeater every 110 um at layer width, the trunk took about 60 ps a segment at SS, mostly wire, and the
 routed insertion reached 606 ps. ``runs/index.rst`` gives the routed figures of each run.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The specification's insertion limit is 350 ps at SS (0.63 V, 100 C) with the 5% late derate, from the clock pin through
+the controller to the flop clock pins. We take the floor of ``clk_core`` from the figures of r10's own layout and the SS
+libraries that the flow reads, and share the 350 ps out by stage from there.
+
+The trunk wire figures come from the extraction rules that OpenRCX and sign-off use, checked against r10's SPEF and the
+routed lengths in its final database. Sign-off times with these figures, which do not count the trunk's wider wire, so the
+budget uses them too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - M6
+     - M7
+     - Source
+   * - Resistance
+     - 11.9 ohm/um
+     - 12.5 ohm/um
+     - extraction rules; r10's SPEF has 1,912 ohm on the straight 160.8 um M6 run of ``core_trunk_driver_clock``
+   * - Capacitance
+     - 0.12 fF/um
+     - 0.15 fF/um
+     - r10's SPEF, total capacitance of the eleven trunk nets fitted against their routed length on each layer
+   * - Via stack at a buffer pin
+     - about 125 ohm
+     -
+     - r10's SPEF
+
+The cell figures are read from the SS Liberty. Output resistance is the slope of delay against load over the first two load
+points of the table, and intrinsic delay is the same line taken to zero load, both at 20 ps of input slew on the rising
+edge. Falling edges have about 10% less resistance and 2 to 3 ps more intrinsic delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell (SLVT)
+     - Output resistance (ohm)
+     - Intrinsic delay (ps)
+     - Input capacitance (fF)
+   * - BUFx24
+     - 248
+     - 21.9
+     - 2.35
+   * - BUFx16f
+     - 333
+     - 17.6
+     - 2.34
+   * - BUFx12f
+     - 447
+     - 14.7
+     - 2.34
+
+A clock gate with 8 to 12 registers and their wire sees about 10 to 15 fF. At 15 fF and 25 ps of input slew the gate's
+clock-to-output delay is 56 ps for ICGx2 LVT, 46 ps for ICGx2 SLVT, 38 ps for ICGx3 SLVT and 35 ps for ICGx4 SLVT, and its
+output slew falls from 90 ps for ICGx2 LVT to 43 ps for ICGx4 SLVT.
+
+With the buffer's output resistance times its own output capacitance taken as its intrinsic delay, the textbook spacing
+sqrt(2 Rb (Cin + Cp) / (r c)) gives 170 um for BUFx24 SLVT on 12 ohm/um and 0.13 fF/um. The tables move the best spacing
+shorter, because a long segment leaves a slow edge and the next buffer's delay grows with its input slew, by 0.16 ps for
+every ps of slew on a rising edge and 0.22 ps on a falling one (between 20 and 80 ps). We worked a chain of equal segments
+with the buffer delay looked up at the segment's load and the previous segment's slew, the Elmore delay of the wire with
+both via stacks, and the slew at the far end taken as 2.6 times that Elmore delay combined with the driver's own slew. The
+factor of 2.6 is what OpenSTA gives on r10's trunk nets (2.5 to 2.9).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repeater spacing (um)
+     - Delay (ps/um)
+     - Slew at the next buffer (ps)
+   * - 80
+     - 0.45
+     - 30
+   * - 120
+     - 0.41
+     - 50
+   * - 150
+     - 0.40
+     - 70
+   * - 180
+     - 0.40
+     - 93
+   * - 240
+     - 0.42
+     - 151
+
+These are rising-edge figures, and falling edges are about 9% slower. The optimum is flat, within 2% of 0.40 ps/um from 120
+to 180 um, while the slew at the next buffer climbs from 50 to 93 ps. Trunk repeaters are therefore placed at most 150 um
+of route apart, and the rule that the layout is checked against is a slew of at most 70 ps at every trunk repeater input at
+SS.
+
+r10 shows what lies beyond. Its driver net ran 242 um without a repeater: M6 along y = 47.6 um as far as x = 171.6 um, a dip
+on M7 to y = 36.4 um with short M4 and M5 jogs, and back up to y = 50.6 um for the last 14 um. Both centre buffers hang at its
+far end, the input of ``core_trunk_centre_west`` on a 1.6 um M2 stub past that of ``core_trunk_centre_east``. The model gives
+151 ps at that end, and OpenSTA reads 155.2 ps at ``core_trunk_centre_east/A`` and 155.5 ps at ``core_trunk_centre_west/A``.
+The clock check names only the worse pin. The 29 ps beside ``core_trunk_centre_east`` in the path report is its output slew.
+
+The budget below follows the latest sink. Each stage is given before derate. r10's figures are from its worst ``func`` setup
+path and its latest ``clk_core`` sink at SS, and they include the derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 36 12
+
+   * - Stage
+     - Budget (ps)
+     - Basis
+     - r10 (ps)
+   * - Controller: pin buffer, ICGx2 and OR2x2, all SLVT
+     - 63
+     - 10 ps of pin wire, BUFx12f 18 ps, ICGx2 13 ps, OR2x2 22 ps into the BUFx24 input
+     - 74
+   * - Trunk, 400 um from the OR gate to the farthest tap
+     - 160
+     - BUFx24 at most 150 um apart, 0.40 ps/um
+     - 214
+   * - Tap buffer, BUFx16f
+     - 22
+     - about 10 fF of load
+     - 35
+   * - Leaf: two buffer levels and an ICGx4 SLVT with 8 to 12 registers
+     - 85
+     - two BUFx16f levels at 25 ps, gate 35 ps
+     - 192
+   * - Late derate, 5%
+     - 17
+     -
+     -
+   * - Total, against the specification's 350
+     - 347
+     -
+     - 515
+
+The floor with one leaf level under the tap is 63 + 160 + 22 + 60 = 305 ps, or 320 ps after derate, so the budget leaves
+little room. Every 100 um of trunk path beyond 400 um costs about 40 ps, and r10's path from the OR gate to the tap of
+``t3_tag_equal_reg[3]`` ran about 520 um because the branch buffers sit in the row band above the banks. The leaf in r10 lost
+most: its last buffer drove 18 clock gates on 92 fF and left 80 ps of slew, which made an ICGx2 LVT with 8 registers take 73 ps.
+Delay buffers may only be added to early sinks, since any on the latest path counts in full.
 
 Power
 -----
