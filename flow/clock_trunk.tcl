@@ -189,7 +189,7 @@ proc halves {points limit {span 1e9}} {
 }
 
 proc split_clock_gates {root_net nodes} {
-  set taps [lsearch -all -inline -regexp -index 0 $nodes {^[0-9]+[ns]?$}]
+  set taps [lsearch -all -inline -regexp -index 0 $nodes {^[0-9]+[smn]?$}]
   set copies 0
   foreach iterm [sinks_of $root_net] {
     set gate [$iterm getInst]
@@ -290,7 +290,6 @@ lassign $tap_spots tap_1 tap_2 tap_3 tap_4 tap_5 tap_6 tap_7 tap_8
 set driver_x [expr {$root_x + 2.0}]
 set repeater_west_x [expr {$driver_x + ($tap_8 - $driver_x) / 3.0}]
 set repeater_east_x [expr {$driver_x + 2.0 * ($tap_8 - $driver_x) / 3.0}]
-set quarter [expr {($core_top - $core_bottom) / 4.0}]
 
 set core_nodes [list \
   [list driver root $driver_x $middle_row] \
@@ -301,12 +300,16 @@ set core_nodes [list \
   [list 2 driver $tap_2 $middle_row] \
   [list 7 repeater_east $tap_7 $middle_row] \
   [list 8 repeater_east $tap_8 $middle_row]]
-# The four logic columns hold five sixths of the registers, so each has a tap for its north and
-# one for its south half, and every tap drives its leaves directly.
+# The four logic columns hold five sixths of the registers, so each is cut into CLOCK_LOGIC_ROWS
+# taps from south to north (s, m, n), and every tap drives its leaves directly.
+set row_names [dict get {1 m 2 {s n} 3 {s m n}} $::env(CLOCK_LOGIC_ROWS)]
+set row_height [expr {($core_top - $core_bottom) / $::env(CLOCK_LOGIC_ROWS)}]
 foreach tap {3 4 5 6} parent {logic_west logic_west repeater_east repeater_east} {
   set x [set tap_$tap]
-  lappend core_nodes [list ${tap}n $parent $x [expr {$middle_row + $quarter}]]
-  lappend core_nodes [list ${tap}s $parent $x [expr {$middle_row - $quarter}]]
+  foreach row $row_names {
+    set y [expr {$core_bottom + ([lsearch $row_names $row] + 0.5) * $row_height}]
+    lappend core_nodes [list $tap$row $parent $x $y]
+  }
 }
 
 split_clock_gates $core_root $core_nodes

@@ -223,9 +223,11 @@ foreach taps [list $core_taps $mem_taps] {
 
 # Tap balancing
 # Taps differ in their distance along the trunk and in the depth and load of their trees. Every tap
-# whose gated registers are more than half a delay buffer ahead of the domain's latest tap, as
-# measured before any delay, gets a delay buffer in front of it, and we measure again.
-# The target stays fixed, so that a tap that ends a little late does not raise the others.
+# whose gated registers are more than three quarters of a delay buffer ahead of the domain's latest
+# tap, as measured before any delay, gets a delay buffer in front of it, and we measure again. The
+# target stays fixed, so that a tap that ends a little late does not raise the others, and a tap
+# may end up to a quarter of a buffer late, which adds to the insertion, or three quarters early,
+# which adds only to the skew.
 foreach taps [list $core_taps $mem_taps] {
   set latest ""
   for {set round 1} {$round <= 12} {incr round} {
@@ -244,7 +246,7 @@ foreach taps [list $core_taps $mem_taps] {
     }
     set padded 0
     dict for {tap mean} $means {
-      if {$latest - $mean < $::env(CLOCK_PAD_PS) / 2.0} continue
+      if {$latest - $mean < 0.75 * $::env(CLOCK_PAD_PS)} continue
       set tap_input [[[[dict get $taps $tap gates] getFirstOutput] getInst] findITerm A]
       insert_pad [$tap_input getNet] [list $tap_input]
       incr padded

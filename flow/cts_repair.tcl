@@ -28,7 +28,12 @@ if {![llength $trunk_nets]} {
 set_dont_touch $trunk_nets
 repair_design
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_PS)
+# The kit's hold buffers fall under the dont-use pattern of the thin cells, and without them hold
+# repair strings BUFx2 cells. They are allowed for this step alone; on r10's tree they took 4,830
+# cells where BUFx2 took 10,318, for two thirds of the area.
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+set_dont_use $::env(HOLD_CELLS)
 
 # Legal placement
 detailed_placement
