@@ -270,11 +270,11 @@ proc attach_sinks {sinks taps} {
 # A strong driver beside the controller's OR gate carries the clock east along the middle row, and
 # two repeaters carry it on, so that the farthest tap is about 400 um of wire and three trunk stages
 # from the OR gate, with no segment much longer than the 150 um at which a repeated M6 wire has its
-# least delay per um. The first two segments carry few loads: the two west bank taps on the driver's
-# wire, and on the first repeater's a branch buffer that drives the north and south taps of logic
-# columns 3 and 4. A tap pin or stub there delays every tap beyond it; with all twelve taps on the
-# trunk the farthest came about 40 ps later. The last segment ends at the east bank taps and also
-# carries the taps of logic columns 5 and 6, whose large trees come late. The tree balanced at the
+# least delay per um. The segments carry few loads: the two west bank taps on the driver's wire, on
+# the first repeater's one branch buffer for the taps of logic columns 3 and 4 and another, beside
+# the second repeater, for those of columns 5 and 6, and on the second repeater's the two east bank
+# taps. A tap pin or stub on the trunk delays every tap beyond it; with all the logic taps on the
+# last segment, the farthest tap's input saw about 100 ps of slew at SS. The tree balanced at the
 # centre on run r10 took about 520 um and four stages to its farthest tap.
 set core_root [[sta::sta_to_db_pin [get_pins u_clock_ctrl_core/u_or/Y]] getNet]
 lassign [location_of [sta::sta_to_db_pin [get_pins u_clock_ctrl_core/u_or/Y]]] root_x root_y
@@ -296,6 +296,7 @@ set core_nodes [list \
   [list repeater_west driver $repeater_west_x $middle_row] \
   [list repeater_east repeater_west $repeater_east_x $middle_row] \
   [list logic_west repeater_west [expr {($tap_3 + $tap_4) / 2.0}] $middle_row] \
+  [list logic_east repeater_west $repeater_east_x $middle_row] \
   [list 1 driver $tap_1 $middle_row] \
   [list 2 driver $tap_2 $middle_row] \
   [list 7 repeater_east $tap_7 $middle_row] \
@@ -304,7 +305,7 @@ set core_nodes [list \
 # taps from south to north (s, m, n), and every tap drives its leaves directly.
 set row_names [dict get {1 m 2 {s n} 3 {s m n}} $::env(CLOCK_LOGIC_ROWS)]
 set row_height [expr {($core_top - $core_bottom) / $::env(CLOCK_LOGIC_ROWS)}]
-foreach tap {3 4 5 6} parent {logic_west logic_west repeater_east repeater_east} {
+foreach tap {3 4 5 6} parent {logic_west logic_west logic_east logic_east} {
   set x [set tap_$tap]
   foreach row $row_names {
     set y [expr {$core_bottom + ([lsearch $row_names $row] + 0.5) * $row_height}]
@@ -319,7 +320,9 @@ attach_sinks $core_sinks $core_taps
 
 # clk_mem trunk
 # clk_mem clocks only the south band of the logic region. Its trunk runs from the driver a few rows
-# below the clk_core trunk to a split between two taps, each at the centre of one half of the sinks.
+# below the clk_core trunk to a repeater just east of the west banks, and on to a split between two
+# taps, each at the centre of one half of the sinks. Unrepeated, the 220 um from driver to split
+# left about 140 ps of slew at the split.
 set mem_root [[sta::sta_to_db_pin [get_pins u_clock_ctrl_mem/u_or/Y]] getNet]
 set mem_leaves {}
 foreach iterm [sinks_of $mem_root] {
@@ -350,7 +353,8 @@ set mem_row [expr {$middle_row - 8.0}]
 lassign [location_of [sta::sta_to_db_pin [get_pins u_clock_ctrl_mem/u_or/Y]]] root_x root_y
 set mem_nodes [list \
   [list driver root [expr {$root_x + 2.0}] $mem_row] \
-  [list split driver $mem_split_x $mem_split_y] \
+  [list repeater driver [expr {[lindex [lindex $banks 3] 1] + $halo + 3.0}] $mem_row] \
+  [list split repeater $mem_split_x $mem_split_y] \
   [list 1 split [lindex $mem_west 0] $mem_split_y] \
   [list 2 split [lindex $mem_east 0] $mem_split_y]]
 
