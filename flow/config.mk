@@ -77,13 +77,14 @@ export CTS_SETUP_MARGIN_PS = 0
 # Routing
 export ROUTE_ADJUSTMENTS = M2 0.5 M3 0.35 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 export DROUTE_END_ITERATION = 64
-# The ECO routes every net again from its guides, which moves hold by a few ps. A margin of 20 ps
-# (run r11) added 11,540 buffers and left setup -15.9 ps, and the three bank inputs that missed at
-# 10 ps on run r10 missed at 20 too.
+# A hold margin of 20 ps (run r11) added 11,540 buffers and left setup -15.9 ps, and the three bank
+# inputs that missed at 10 ps on run r10 missed at 20 too.
 export ECO_HOLD_MARGIN_PS = 10
 export ECO_REPAIR_TNS_PCT = 20
 export ECO_SETUP_MARGIN_PS = 10
 export ECO_SLEW_MARGIN_PCT = 10
+# Repair, route and extraction rounds of the ECO at most
+export ECO_PASSES = 3
 
 # Finish
 export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

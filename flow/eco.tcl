@@ -11,17 +11,42 @@ sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
 # Extracted timing
-# The routed wires are extracted with the platform's rules, which hold for both corners.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(STAGE_DIR)/routed.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $::env(STAGE_DIR)/routed.spef
+# The routed wires are extracted with the platform's rules, which hold for both corners. Every pass
+# extracts again, so each repair and each check sees the wires that sign-off will see.
+# Extraction runs in a session of its own on a checkpoint, because extract_parasitics rewrites
+# every net's wire as a tree from its driver and drops the router's patches. An incremental route
+# over wires so rewritten found 2.4 million violations in its first pass on r10's database, broke
+# 2,186 nets and crashed.
+proc extract_wires {db} {
+  set ::env(EXTRACT_DB) $db
+  set ::env(EXTRACT_SPEF) $::env(STAGE_DIR)/routed.spef
+  exec openroad -no_init -no_splash -exit -threads 1 -log $::env(STAGE_DIR)/extract.log \
+    $::flow/extract.tcl >& /dev/null
+  foreach corner {ss ff} {
+    read_spef -corner $corner $::env(STAGE_DIR)/routed.spef
+  }
 }
-puts "Before the ECO"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+
+# Figures of one pass
+# Slack is in ps. The violation counts are against the limits themselves, without the repair margins.
+proc eco_figures {} {
+  return [dict create \
+    setup [worst_slack -max] tns [total_negative_slack -max] hold [worst_slack -min] \
+    slew [sta::max_slew_violation_count] cap [sta::max_capacitance_violation_count]]
+}
+proc report_pass {pass figures cells nets markers} {
+  puts [format "ECO pass %s: setup %.2f ps, TNS %.2f ps, hold %.2f ps, slew %d, cap %d, cells %s, nets %s, router %s" \
+    $pass [dict get $figures setup] [dict get $figures tns] [dict get $figures hold] \
+    [dict get $figures slew] [dict get $figures cap] $cells $nets $markers]
+}
+proc timing_clean {figures} {
+  expr {[dict get $figures setup] >= 0 && [dict get $figures hold] >= 0
+        && [dict get $figures slew] == 0 && [dict get $figures cap] == 0}
+}
+
+extract_wires $::env(INPUT_DB)
+set figures [eco_figures]
+report_pass 0 $figures - - -
 
 # Cell snapshot
 # Every cell's master, place and pin connections before the repairs, to find what they touched. The
@@ -38,98 +63,117 @@ proc cell_state {inst} {
   }
   return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] $pins]
 }
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [cell_state $inst]
-}
 
-# Repairs
-# Slew and capacitance are repaired first, then hold with a small margin, then the worst share of
-# the setup misses, all against the extracted wires. Setup repair on a routed block is slow, so a
-# stage that leaves many misses for the ECO has a placement or tree to fix instead. The incremental
-# global route gives new and moved cells their guides.
-global_route -start_incremental
-# On run r9 the extracted wires left 108 pins at SS over the 320 ps slew limit (up to 385 ps), 57
-# of them on one buffer's net of 111 loads, which the estimates had passed. Repaired to the limit
-# here, 23 pins still read up to 332 ps in sign-off's parasitics, and three endpoints -7 ps, so
-# slew and setup are repaired with a margin.
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_SLEW_MARGIN_PCT)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -allow_setup_violations
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -sequence "sizeup,swap,buffer" \
-  -repair_tns $::env(ECO_REPAIR_TNS_PCT)
-
-# Legalization
-# Cells that the repairs left as they were are locked while the new and resized ones are legalized,
-# so that only those move and the wires of their neighbours stay valid.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [lrange [dict get $before $name] 0 3] eq [lrange [cell_state $inst] 0 3]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-puts "ECO: [llength $locked] cells locked for legalization"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-
-# Touched nets
-# A net loses its wires when one of its cells is new, resized, moved, rewired or removed, and is
-# routed again. A removed cell's nets are found by the names they had before.
-set touched {}
 proc touch_net {name} {
   set net [[ord::get_db_block] findNet $name]
   if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
     dict set ::touched $name $net
   }
 }
-set present {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  dict set present $name 1
-  set now [cell_state $inst]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach {pin net} [lindex $now end] { touch_net $net }
-  if {[dict exists $before $name]} {
-    foreach {pin net} [lindex [dict get $before $name] end] { touch_net $net }
-  }
-}
-dict for {name state} $before {
-  if {![dict exists $present $name]} {
-    foreach {pin net} [lindex $state end] { touch_net $net }
-  }
-}
-puts "ECO: [dict size $touched] nets touched"
 
-# Route
-# The touched nets lose their wires and get new guides from the incremental global route. The
-# router is then given every signal net from its guides, not only the touched ones: with the other
-# nets' wires left in place, its first pass over the whole die (it makes one whatever the change)
-# ended in a segmentation fault three times on run r8's database, twice after "checkConnectivity
-# break" on a port net (p0_rsp_rdata[37], p0_req_addr[7]). A route from the guides is the
-# detailed-route stage's own case and costs about as long.
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# Repair passes
+# Each pass repairs on the extracted wires, legalizes, routes only the nets it touched and extracts
+# the result again. The first pass repairs slew and capacitance, then hold with a margin, then the
+# worst share of the setup misses. A later pass repairs only what the last route left failing, hold
+# first, so the passes stop once the extracted check is clean.
+set markers 0
+for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
+  if {$pass > 1 && [timing_clean $figures] && $markers == 0} break
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [cell_state $inst]
   }
-}
-global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
+
+  # Repairs
+  # On run r9 the extracted wires left 108 pins at SS over the 320 ps slew limit (up to 385 ps), 57
+  # of them on one buffer's net of 111 loads, which the estimates had passed. Repaired to the limit
+  # here, 23 pins still read up to 332 ps in sign-off's parasitics, and three endpoints -7 ps, so
+  # slew and setup are repaired with a margin. The incremental global route gives new and moved
+  # cells their guides.
+  global_route -start_incremental
+  set repair_slew [expr {$pass == 1 || [dict get $figures slew] > 0 || [dict get $figures cap] > 0}]
+  if {$pass == 1} {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_SLEW_MARGIN_PCT)
   }
+  if {$pass == 1 || [dict get $figures hold] < 0} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -allow_setup_violations
+  }
+  if {$pass == 1 || [dict get $figures setup] < 0} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -sequence "sizeup,swap,buffer" \
+      -repair_tns $::env(ECO_REPAIR_TNS_PCT)
+  }
+  if {$pass > 1 && $repair_slew} {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_SLEW_MARGIN_PCT)
+  }
+
+  # Legalization
+  # Cells that the repairs left as they were are locked while the new and resized ones are
+  # legalized, so that only those move and the wires of their neighbours stay valid.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lrange [dict get $before $name] 0 3] eq [lrange [cell_state $inst] 0 3]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  # Touched nets
+  # A net loses its wires when one of its cells is new, resized, moved, rewired or removed, and is
+  # routed again. A removed cell's nets are found by the names they had before.
+  set touched {}
+  set changed 0
+  set present {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set present $name 1
+    set now [cell_state $inst]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    incr changed
+    foreach {pin net} [lindex $now end] { touch_net $net }
+    if {[dict exists $before $name]} {
+      foreach {pin net} [lindex [dict get $before $name] end] { touch_net $net }
+    }
+  }
+  dict for {name state} $before {
+    if {![dict exists $present $name]} {
+      incr changed
+      foreach {pin net} [lindex $state end] { touch_net $net }
+    }
+  }
+
+  # Incremental route
+  # Only the touched nets lose their wires. The router keeps every other net's wires and routes
+  # the touched ones from the guides of the incremental global route.
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
+  detailed_route -output_drc $::env(STAGE_DIR)/violations.rpt \
+    -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
+  set markers [regexp -all -line {^violation type} [read [open $::env(STAGE_DIR)/violations.rpt]]]
+
+  write_db $::env(STAGE_DIR)/routed.odb
+  extract_wires $::env(STAGE_DIR)/routed.odb
+  set figures [eco_figures]
+  report_pass $pass $figures $changed [dict size $touched] $markers
 }
-puts "ECO: wires of $cleared signal nets cleared for the route"
-detailed_route -output_drc $::env(STAGE_DIR)/violations.rpt \
-  -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
-set markers [regexp -all -line {^violation type} [read [open $::env(STAGE_DIR)/violations.rpt]]]
-puts "Router violations: $markers"
+
+# The last route must be clean, since no later stage routes
+if {$markers > 0} {
+  error "ECO: $markers router violations left after the last pass"
+}
+if {![timing_clean $figures]} {
+  puts "ECO: the extracted check still fails after $::env(ECO_PASSES) passes"
+}
 
 check_supplies
 write_db $::env(STAGE_DIR)/$::env(DESIGN).odb

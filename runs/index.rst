@@ -132,7 +132,8 @@ r10 and r11 are alike on eight threads.
      - no router marker; no DRC marker in a judged rule
      - 77,145
      - 56.1%
-     - ``r10-clean-checkout.rst``, trials before it in ``r10-trials.rst``
+     - ``r10-clean-checkout.rst``, trials before it in ``r10-trials.rst``, ECO passes on its database in
+       ``r10-eco-passes.rst``
    * - r11
      - d331103
      - ECO stage again on r10's routed database with a 20 ps hold margin, GDS and the whole sign-off run (commit 230e4f5)

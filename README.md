@@ -20,8 +20,10 @@ and registers), `design_review.rst` (review findings and the tests that cover th
 RTL figures come from the frozen RTL, commit d331103. Layout figures come from run r10 (`runs/r10-clean-checkout.rst`), a
 `make signoff` from a clean checkout of commit 91fd6b9 that went through every stage, the whole `signoff` run and the
 project's own checks without a stop; `runs/signoff.csv` holds its recorded figures. Later commits change only records,
-documents, `signoff/pending` and comments; run r11 (`runs/r11-eco-hold-margin.rst`) tried a larger ECO hold margin on r10's
-routed database, and its setting was not kept. Every figure on SRAM paths rests on the macros' typical-only views with a 10%
+documents, `signoff/pending` and comments, except the ECO stage, which now routes only the nets that its repairs touched and
+extracts again in passes (`runs/r10-eco-passes.rst`); r10's figures were made with the earlier stage, which routed every net
+again. Run r11 (`runs/r11-eco-hold-margin.rst`) tried a larger ECO hold margin on r10's routed database, and its setting was
+not kept. Every figure on SRAM paths rests on the macros' typical-only views with a 10%
 derate and is an estimate, as are the power and IR figures, which rest on the specification's macro power. Nothing is signed
 off.
 
@@ -119,8 +121,9 @@ Closed:
 - sixteen scan chains stitched by placement and put in clock-leaf order after the tree, balanced within each domain;
 - the designed clock trunks, a binary tree from the middle of the strip on M6 and M7, with the tree builder on the leaves;
   global route with no overflow; detailed route with no marker; an ECO stage on the routed database (slew, hold and setup
-  repair with margins on the extracted wires, legalization with the unchanged cells locked, every net routed again from its
-  guides); a GDS with filler in the platform's layer map, signals on M2 to M7;
+  repair with margins on the extracted wires, legalization with the unchanged cells locked, an incremental route of the
+  touched nets and a new extraction, repeated for up to three passes until the extracted check is clean); a GDS with filler
+  in the platform's layer map, signals on M2 to M7;
 - on r10's GDS, `signoff` passes setup in every mode and corner, DRC, LVS, equivalence with synthesis, crossings,
   constrained, structure, size, grid, placement, macros, routing, corners, parasitics, power, IR drop on both rails,
   electrical limits, sdc, exceptions, mutants and gate-level simulation (24 of 24); clock skew is within 80 ps and `clk_mem`
