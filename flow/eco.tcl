@@ -96,7 +96,9 @@ for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_SLEW_MARGIN_PCT)
   }
   if {$pass == 1 || [dict get $figures hold] < 0} {
+    unset_dont_use $::env(HOLD_CELLS)
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -allow_setup_violations
+    set_dont_use $::env(HOLD_CELLS)
   }
   if {$pass == 1 || [dict get $figures setup] < 0} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -sequence "sizeup,swap,buffer" \
