@@ -89,7 +89,7 @@ dict for {chain path} $chain_paths {
   for {set index 0} {$index < [llength $path]} {incr index} {
     set inst [lindex $path $index]
     set unit [list $inst]
-    if {[string match *sync_stage1_reg* [$inst getName]]} {
+    if {[string match *sync_stage1*_reg [$inst getName]]} {
       incr index
       lappend unit [lindex $path $index]
     }
@@ -194,7 +194,7 @@ dict for {chain path} $new_paths {
   }
   set old_path [dict get $chain_paths $chain]
   foreach inst $path next [lrange $path 1 end] {
-    if {![string match *sync_stage1_reg* [$inst getName]]} continue
+    if {![string match *sync_stage1*_reg [$inst getName]]} continue
     if {$next ne [lindex $old_path [expr {[lsearch -exact $old_path $inst] + 1}]]} {
       lappend problems "synchronizer [chain_plain [$inst getName]] in chain $chain lost its second stage"
     }

@@ -122,14 +122,14 @@ set units {core {} mem {}}
 dict for {domain members} $flops {
   set second_stages {}
   foreach inst $members {
-    if {[string match *sync_stage1_reg* [$inst getName]]} {
+    if {[string match *sync_stage1*_reg [$inst getName]]} {
       dict set second_stages [second_stage $inst] $inst
     }
   }
   foreach inst $members {
     if {[dict exists $second_stages $inst]} continue
     set unit [list $inst]
-    if {[string match *sync_stage1_reg* [$inst getName]]} {
+    if {[string match *sync_stage1*_reg [$inst getName]]} {
       lappend unit [second_stage $inst]
       if {[lindex $unit 1] ni $members} {
         utl::error FLW 6 "synchronizer [plain [$inst getName]] has its second stage in another domain"
@@ -374,13 +374,13 @@ foreach inst [$block getInsts] {
 # A first stage may reach, through buffers and inverters, only pins of its own second stage.
 foreach {chain path} $chains {
   foreach inst $path next [lrange $path 1 end] {
-    if {![string match *sync_stage1_reg* [$inst getName]]} continue
+    if {![string match *sync_stage1*_reg [$inst getName]]} continue
     set loads [stage_loads $inst]
     if {[llength $loads] != 1 || [lindex $loads 0] ne $next} {
       lappend problems "[plain [$inst getName]] in chain $chain drives more than the next flop, its second stage"
     }
   }
-  if {[string match *sync_stage1_reg* [[lindex $path end] getName]]} {
+  if {[string match *sync_stage1*_reg [[lindex $path end] getName]]} {
     lappend problems "chain $chain ends on a synchronizer first stage"
   }
 }

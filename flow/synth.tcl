@@ -38,18 +38,10 @@ synth -top $::env(DESIGN) -run fine:check -noabc
 opt -purge
 
 # Register names
-# Each flop is named after its RTL register with _reg before the bit index, so the
-# netlist reads like the RTL and equivalence matches registers by name.
+# Each flop takes its RTL name with _reg after the bit index (entry[52]_reg). Sign-off pairs
+# registers with the RTL by stripping a trailing _reg, so the suffix must stay at the end.
 splitnets
 yosys rename -wire -suffix _reg {t:$_*DFF*}
-yosys cd $::env(DESIGN)
-foreach name [split [string trim [tee -q -s result.string select -list {t:$_*DFF*}]] "\n"] {
-  set cell [string range $name [expr {[string first / $name] + 1}] end]
-  if {[regexp {^(.*)\[(\d+)\]_reg$} $cell -> register bit]} {
-    yosys rename $cell "${register}_reg\[$bit\]"
-  }
-}
-yosys cd ..
 
 # Flops
 set dont_use {}

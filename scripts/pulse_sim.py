@@ -65,8 +65,8 @@ def set_pin(netlist, instance, pin, net):
 
 
 def inject(netlist, fault):
-    head_a = "u_clock_ctrl_core/count_reg[1]"
-    head_b = "u_clock_ctrl_mem/count_reg[1]"
+    head_a = "u_clock_ctrl_core/count[1]_reg"
+    head_b = "u_clock_ctrl_mem/count[1]_reg"
     if fault == "tie-count":
         return set_pin(netlist, head_a, "D", "1'b0")
     if fault == "swap-heads":

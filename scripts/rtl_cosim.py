@@ -33,7 +33,7 @@ def inject(netlist, fault):
         netlist = set_pin(netlist, first, "D", data_second)
         return set_pin(netlist, second, "D", data_first)
     if fault == "tracker-frame":
-        return set_pin(netlist, "u_fill/g_tracker[3].u_tracker/frame_reg[0]", "D", "1'b0")
+        return set_pin(netlist, "u_fill/g_tracker[3].u_tracker/frame[0]_reg", "D", "1'b0")
     raise ValueError(fault)
 
 

@@ -85,7 +85,7 @@ reason = "test_mode is set before any clock runs and scan_en changes only while 
 
 [[crossing]]
 scheme = "static"
-from = ["u_clock_ctrl_core/count_reg*", "u_clock_ctrl_mem/count_reg*", "core_count_out_reg", "mem_count_out_reg"]
+from = ["u_clock_ctrl_core/count[*]_reg", "u_clock_ctrl_mem/count[*]_reg", "core_count_out_reg", "mem_count_out_reg"]
 reason = "the count register on scan_clk holds still from the fall of scan_en until the next shift, and the PLL side loads it only after that fall has passed u_sync_scan_en, at least two PLL cycles later"
 
 # Chain ends
@@ -99,12 +99,12 @@ reason = "outside shift each scan_out follows the last register of its chain, in
 # Core and memory clocks
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fill.*.u_wr_ptr_sync.d_reg", "u_fill/*/rd_gray_reg*"]
+from = ["u_fill.*.u_wr_ptr_sync.d[*]_reg", "u_fill/*/rd_gray[*]_reg"]
 reason = "Gray pointers of the demand, write, fill data and prefetch queues, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_fill/*/entry_reg*"]
+from = ["u_fill/*/entry[*]_reg"]
 reason = "FIFO entries, read only once the Gray write pointer that covers them has passed its synchronizer"
 
 [[crossing]]
