@@ -323,31 +323,55 @@ one 72-bit bus. Both cross the banks on M5 to M7 above the macros' M1 to M4 bloc
 Clock structure
 ---------------
 
-Each controller output drives a designed trunk with placed repeaters and a non-default rule. The ``clk_core`` trunk runs from
-the west edge to the middle of the strip and then branches east and west symmetrically, so every tap sees the same trunk delay.
-A trunk tapped along its length would put the two bank groups about 340 um of trunk apart, far beyond 80 ps of skew.
-``clk_mem`` runs only to the logic region's south band. The tree builder builds only the leaf level from the trunk taps, and the
-banks' clock pins join the register tree. Every clock-path cell is LVT or SLVT, since in RVT the leaf alone through a clock gate
-costs about 130 ps at the slow corner.
+Each controller output drives a designed trunk of placed SLVT buffers, and below it a leaf level that the flow builds
+itself. Both clocks enter at the west edge, so the trunk is a line east along the middle row rather than a tree balanced at
+the centre: any path to the east banks is at least the 400 um between them and the controller, and a centre-balanced tree
+only adds to it. The early taps near the controller are delayed to match.
 
-As built, each controller output drives a BUFx24 SLVT buffer beside its OR gate. The ``clk_core`` driver carries the clock
-along the middle row to the centre of the eight taps, and from there the trunk is a binary tree: two buffers at the centre, a
-branch buffer at the middle of each half, and a buffer for each pair of taps in the row band above the banks, since the middle
-of a bank pair's two taps falls between two banks. Every tap sees the same wire and the same five buffers. The taps stand 51.5
-um apart: the two channels of each bank group and four places in the logic region. The ``clk_mem`` driver runs to a split
-between two taps in the south band. Trunk nets and the tree's upper levels route on M6 and M7, the layers of least resistance below
-the grid's, and trunk nets are 0.16 um wide (the first wide width of those layers' width tables) with double spacing. The
-extraction rules hold one width a layer, so the figures do not count the wider wire.
-Each tap is a pair of buffers, one for the clock gates of its region and one for its ungated registers and macros, and the tree
-builder builds the leaves below both with BUFx12f and BUFx16f SLVT buffers. A clock gate with more than 12 registers is copied,
-so that each copy sits among the registers that it drives. Each macro clock pin joins the nearest leaf net of its tap. Delay
-buffers then bring each register side level with its tap's gated registers, and each tap level with the latest tap of its
-domain.
-Once the leaves stand, each scan chain is put in order of the leaf nets that clock its flops, keeping its members, its ends
-and its synchronizer pairs, so that hold repair has only the steps between leaves to pad.
+The ``clk_core`` controller's pin buffer, PLL-side clock gate and OR gate are SLVT, and the OR gate drives a BUFx24 beside it.
+Two BUFx24 repeaters carry the trunk on, placed a third and two thirds of the way to the farthest tap (about 133 um apart),
+so the farthest tap is three trunk stages from the OR gate. Each segment carries few loads, since every pin or stub on the
+trunk delays all that lies beyond it:
 
-On run r9, with one repeater every 110 um at layer width, the trunk took about 60 ps a segment at SS, mostly wire, and the
-routed insertion reached 606 ps. ``runs/index.rst`` gives the routed figures of each run.
+.. list-table::
+   :header-rows: 1
+
+   * - Trunk buffer
+     - Place
+     - Drives
+   * - ``core_trunk_driver``
+     - beside the OR gate
+     - taps 1 and 2 (west bank channels), the first repeater
+   * - ``core_trunk_repeater_west``
+     - a third of the way
+     - branch ``logic_west`` (taps of logic columns 3 and 4), branch ``logic_east``, the second repeater
+   * - ``core_trunk_repeater_east``
+     - two thirds of the way
+     - taps 7 and 8 (east bank channels)
+   * - ``core_trunk_logic_west``, ``core_trunk_logic_east``
+     - between their two columns, on the middle row
+     - the south, middle and north taps of their columns
+
+The four logic columns hold five sixths of the registers, so each has three taps, one for each third of the strip's height,
+while each bank channel has one. Trunk nets route on M6 and M7, the layers of least resistance below the grid's, 0.16 um wide
+(the first wide width of those layers' width tables) at double spacing. The extraction rules hold one width a layer, so no
+figure counts the wider wire. ``clk_mem`` clocks only the south band of the logic region: its driver runs to a repeater just
+east of the west banks and on to a split between two taps.
+
+Each tap is a pair of BUFx24 buffers. The first drives the clock gates of its region, and the second, driven by the first,
+drives the ungated registers, so those come a buffer later, about as late as the gated registers come after their gate. Below
+each, the sinks are cut in halves across the longer side until a part holds at most 12 clock gates or 32 registers within
+30 um, and each part gets a BUFx12f leaf buffer at its centre. Every tap drives its leaves directly. Clock gates are ICGx4
+SLVT, copied until each copy drives at most 12 registers within 30 um, and sit at the centre of their registers. Each macro
+gets a BUFx16f of its own beside its clock pins, driven from its tap's gate side. Delay buffers (BUFx12f LVT, about 17 ps)
+then bring each tap level with the latest tap of its domain, as measured before any is added, to within a quarter of a delay
+buffer late or three quarters early. Once the leaves stand, each scan chain is put in order of the leaf nets that clock its
+flops, keeping its members, its ends and its synchronizer pairs, so that hold repair has only the steps between leaves to pad.
+
+We tried giving each macro's buffer the tap's input, a tap stage earlier than the registers that write it. Hold repair then
+took a third as many buffers (773 against 2,167 on the same tree), since the SRAM views ask for 50 ps of hold on every input, but the macros
+became the earliest sinks and the skew reached 99 to 108 ps against 80, so the macros stay with their tap's gate side.
+``runs/index.rst`` gives the routed figures of each run.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
