@@ -5,7 +5,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
 PYTHON_EXE ?= python3
-.PHONY: synth floorplan place reports cts groute droute eco final picture pictures check-cells check-cells-fault clock-check clock-check-fault scan-sim scan-sim-fault pulse-sim pulse-sim-fault reset-sim reset-sim-fault rtl-sim rtl-sim-fault check-floorplan check-floorplan-fault hold-report hold-report-fault early bench signoff ci FORCE
+.PHONY: synth floorplan place reports cts groute droute eco final picture pictures check-cells check-cells-fault clock-check clock-check-fault scan-sim scan-sim-fault pulse-sim pulse-sim-fault reset-sim reset-sim-fault rtl-sim rtl-sim-fault check-floorplan check-floorplan-fault hold-report hold-report-fault handoff handoff-fault early bench signoff ci FORCE
 
 BUILD := build/$(DESIGN)
 export FLOW_HOME ?= /opt/orfs/flow
@@ -226,8 +226,16 @@ scan-sim: $(CELL_MODELS) $(BUILD)/final/$(DESIGN).gds
 scan-sim-fault: $(CELL_MODELS) $(BUILD)/final/$(DESIGN).gds
 	! python3 scripts/scan_shift.py $(FINAL_NETLIST) $(BUILD)/cts/chains.txt $(SIMS)/scan-fault --break-chain 5
 
+# The simulation's result is a file of its own, so that the hand-off can depend on it without
+# the stage chain.
+PULSE_RESULT := $(SIMS)/pulse/result.log
+$(PULSE_RESULT): $(CELL_MODELS) $(FINAL_NETLIST) scripts/pulse_sim.py $(wildcard sim/pulse/*.v) $(wildcard sim/macros/*.v)
+	mkdir -p $(@D)
+	set -o pipefail; python3 scripts/pulse_sim.py $(FINAL_NETLIST) --cells $(CELL_MODELS) --work $(@D) | tee $@.new
+	mv $@.new $@
+
 pulse-sim: $(CELL_MODELS) $(BUILD)/final/$(DESIGN).gds
-	python3 scripts/pulse_sim.py $(FINAL_NETLIST) --cells $(CELL_MODELS) --work $(SIMS)/pulse
+	$(MAKE) --no-print-directory $(PULSE_RESULT)
 
 pulse-sim-fault: $(CELL_MODELS) $(BUILD)/final/$(DESIGN).gds
 	! python3 scripts/pulse_sim.py $(FINAL_NETLIST) --cells $(CELL_MODELS) --work $(SIMS)/pulse-fault --fault tie-count
@@ -246,6 +254,86 @@ rtl-sim: $(CELL_MODELS) $(BUILD)/final/$(DESIGN).gds
 
 rtl-sim-fault: $(CELL_MODELS) $(BUILD)/final/$(DESIGN).gds
 	! python3 scripts/rtl_cosim.py $(FINAL_NETLIST) --cells $(CELL_MODELS) --work $(SIMS)/rtl-fault --fault tracker-frame
+
+# Hand-off views
+# Everything is made from the final stage's results alone, without its hash chain, so a copy of
+# another run's build/pfc/final serves as well. Each timing view is an OpenROAD run of its own
+# with one corner's Liberty loaded. They run single-threaded, two at a time with make -j2.
+FINAL := $(BUILD)/final
+HANDOFF := $(BUILD)/handoff
+HANDOFF_MODES := func shift capture
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_LIBS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(mode)_$(corner).lib))
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc)
+HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef)
+HANDOFF_BENCH := $(addprefix $(HANDOFF)/pulse/,$(notdir $(wildcard sim/pulse/*.v)) result.log simulation.log)
+HANDOFF_FILES := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_physical.v \
+  $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_SPEFS) $(HANDOFF_BENCH)
+VIEW_RUN := FINAL_DB=$(FINAL)/$(DESIGN).odb FINAL_SPEF=$(FINAL)/$(DESIGN).spef VIEW_DIR=$(HANDOFF) NUM_THREADS=1 \
+  openroad -no_init -no_splash -exit -threads 1
+
+# The final stage writes its GDS after its database. Naming the GDS itself would pull in the stage
+# chain, whose rule makes it.
+$(HANDOFF)/$(DESIGN).gds: $(FINAL)/$(DESIGN).odb
+	mkdir -p $(@D)
+	cp $(FINAL)/$(DESIGN).gds $@
+
+$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_physical.v &: $(FINAL)/$(DESIGN).odb flow/abstract.tcl
+	mkdir -p $(HANDOFF)/logs
+	@start=$$(date +%s); \
+	SUPPLY_PIN_LAYER=M9 $(VIEW_RUN) -log $(HANDOFF)/logs/abstract.log flow/abstract.tcl > /dev/null \
+	  || { tail -20 $(HANDOFF)/logs/abstract.log; exit 1; }; \
+	echo "abstract and netlists: $$(( $$(date +%s) - start )) s"
+
+# pfc_func_ss.lib and the like, with library names to match
+$(HANDOFF)/$(DESIGN)_%.lib: $(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).spef flow/timing_view.tcl $(CONSTRAINTS)
+	mkdir -p $(HANDOFF)/logs
+	@start=$$(date +%s); \
+	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(VIEW_RUN) -log $(HANDOFF)/logs/$*.log flow/timing_view.tcl > /dev/null \
+	  || { tail -20 $(HANDOFF)/logs/$*.log; exit 1; }; \
+	echo "timing view $(DESIGN)_$*: $$(( $$(date +%s) - start )) s"
+
+$(HANDOFF_SDCS): $(HANDOFF)/$(DESIGN)_%.sdc: $(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).spef flow/mode_sdc.tcl $(CONSTRAINTS)
+	mkdir -p $(HANDOFF)/logs
+	@start=$$(date +%s); \
+	VIEW_MODE=$* $(VIEW_RUN) -log $(HANDOFF)/logs/sdc_$*.log flow/mode_sdc.tcl > /dev/null \
+	  || { tail -20 $(HANDOFF)/logs/sdc_$*.log; exit 1; }; \
+	echo "constraints $(DESIGN)_$*: $$(( $$(date +%s) - start )) s"
+
+# The flow extracts once, with the kit's single set of rules, so every corner gets the same SPEF
+# under its own name.
+$(HANDOFF_SPEFS): $(FINAL)/$(DESIGN).spef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/pulse/%.v: sim/pulse/%.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/pulse/result.log: $(PULSE_RESULT)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/pulse/simulation.log: $(PULSE_RESULT)
+	mkdir -p $(@D)
+	cp $(<D)/simulation.log $@
+
+handoff: $(HANDOFF_FILES)
+	$(PYTHON_EXE) scripts/check_views.py $(HANDOFF)
+
+# The check on a copy of the abstract with p3_stall renamed and axi_rlast moved 2 um east must fail
+# on both.
+handoff-fault: $(HANDOFF_FILES)
+	mkdir -p $(BUILD)/fault
+	sed -e 's/^\(  PIN\|  END\) p3_stall$$/\1 p3_stalled/' $(HANDOFF)/$(DESIGN).lef \
+	  | awk '/^  PIN axi_rlast$$/ {moving = 1} moving && $$1 == "RECT" {$$2 += 2; $$4 += 2; moving = 0; print "        " $$0; next} {print}' \
+	  > $(BUILD)/fault/$(DESIGN).lef
+	! $(PYTHON_EXE) scripts/check_views.py $(HANDOFF) --lef $(BUILD)/fault/$(DESIGN).lef > $(BUILD)/fault/views.log
+	grep -H "p3_stall" $(BUILD)/fault/views.log | head -5
+	grep -H "axi_rlast" $(BUILD)/fault/views.log | head -5
+	grep -q "p3_stalled" $(BUILD)/fault/views.log
+	grep -q "axi_rlast" $(BUILD)/fault/views.log
 
 # Pictures of the routed layout and of the global router's congestion
 pictures: $(BUILD)/final/$(DESIGN).gds

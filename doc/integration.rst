@@ -100,3 +100,55 @@ strip (y = 50.22 um), with a 1.6 um feed point at the strap's inner edge, and st
      - 10.56, 53.76, 96.96, 140.16, 183.36, 226.56, 269.76, 312.96, 356.16, 399.36
    * - VSS
      - 8.16, 51.36, 94.56, 137.76, 180.96, 224.16, 267.36, 310.56, 353.76, 396.96
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views for the chip top into ``build/pfc/handoff/``, from the final stage's database, SPEF, netlist
+and GDS and nothing else.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``pfc.gds``
+     - the block's layout with filler, as the final stage streamed it
+   * - ``pfc.lef``
+     - the abstract: outline, every signal pin with its shape on its edge, VDD and VSS on the M9 straps, obstructions
+   * - ``pfc_func_ss.lib`` and so on
+     - a timing model for each mode (func, shift, capture) at SS, TT and FF, in a library of the file's name with cell ``pfc``
+   * - ``pfc.v``, ``pfc_physical.v``
+     - the routed netlist without and with filler and tap cells
+   * - ``pfc_ss.spef``, ``pfc_tt.spef``, ``pfc_ff.spef``
+     - parasitics of the routed block
+   * - ``pfc_func.sdc`` and so on
+     - the constraints of each mode as sign-off reads them
+   * - ``pulse/``
+     - the pulse simulation's testbench and its result on the routed netlist
+
+The abstract's obstructions cover M1 to M8 over the whole block. M8 is included because the grid's M8 straps lie there. M9
+carries nothing but the VDD and VSS pins, so it has no obstruction.
+
+The flow extracts once, with the kit's single set of rules, so the three SPEF files are the same extraction under each corner's
+name.
+
+Each timing model comes from OpenSTA's ``write_timing_model`` in a run of its own, with one corner's Liberty and the final SPEF
+loaded. With several corners in one session the fast model would take the slow clock-to-output. In r10's models the clock to
+``axi_arvalid`` takes 406 ps at SS and 258 ps at FF (1.44 fF load). Setup, hold and clock-to-output figures count the clock
+tree from the block's clock pin, 475 ps to the latest ``clk_core`` sink at SS before derating. The models leave out the port budgets, the
+driving cell and the OCV derates, so the top applies its own 5% derate. The SRAM macros have a typical view only, so their
+paths in every model rest on it.
+
+``write_timing_model`` hangs arcs only on clocks defined at ports. For the models we therefore leave out the controllers'
+generated clocks and let each port clock reach its registers through its controller, with the same latency. In shift,
+OpenSTA passes no clock edge through a clock gate whose ``SE`` or ``ENA`` is held at 1, so the model holds only the scan flops'
+``SE`` pins at 1 and leaves the gates free. Enable inputs of clock gates then carry checks against ``scan_clk`` that ``SE``
+overrides in silicon, which is pessimistic. In func and capture, ``scan_in[0]`` and ``scan_in[8]`` have no arcs, because
+they reach only the count registers, whose clock gate opens only while ``scan_en`` is high.
+
+Each SDC is written by ``write_sdc`` in a session with the mode loaded at SS. Its header carries the mode file with its
+sourced files inlined and commented out, since their comments give the reason for every exception. The port budgets refer to
+the clock pin of a register inside the block (``-reference_pin``), and the generated clocks sit on the controllers' OR gates,
+so a top that reads the block's netlist must put the instance path in front of these pins.
