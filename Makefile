@@ -338,6 +338,8 @@ handoff-fault: $(HANDOFF_FILES)
 # Pictures of the routed layout and of the global router's congestion
 pictures: $(BUILD)/final/$(DESIGN).gds
 	mkdir -p $(BUILD)/gui
+	LAYOUT_DB=$(BUILD)/final/$(DESIGN).odb LAYOUT_DEF=$(BUILD)/final/$(DESIGN).def LAYOUT_PNG=runs/layout.png \
+	  LAYOUT_WIDTH_PX=1000 openroad -python -no_splash -exit scripts/layout_png.py
 	$(PYTHON_EXE) scripts/gds_png.py $< runs/routed.png 1000
 	INPUT_DB=$(BUILD)/groute/$(DESIGN).odb HEATMAP_CSV=$(BUILD)/groute/congestion.csv QT_QPA_PLATFORM=offscreen \
 	  XDG_RUNTIME_DIR=$(BUILD)/gui openroad -no_init -no_splash -threads $(NUM_THREADS) -gui scripts/congestion.tcl > /dev/null

@@ -1,6 +1,8 @@
 # Small picture of a placed or routed database, coloured by unit
-# Usage: openroad -python -no_splash -exit scripts/layout_png.py (LAYOUT_DB, LAYOUT_PNG, LAYOUT_WIDTH_PX)
+# Usage: openroad -python -no_splash -exit scripts/layout_png.py (LAYOUT_DB, LAYOUT_PNG, LAYOUT_WIDTH_PX,
+# and LAYOUT_DEF for a routed layout, whose clock wires are drawn over the cells)
 import os
+import re
 import struct
 import zlib
 
@@ -54,6 +56,46 @@ for instance in block.getInsts():
             colour = value
             break
     paint(instance.getBBox(), colour)
+
+# Routed clock wires
+# The database's wires are read from the routed DEF, since the Python API gives no walk over a wire's
+# shapes. Trunk nets are drawn wide and dark red, the nets below the taps thin and dark.
+if os.environ.get("LAYOUT_DEF"):
+    segment = re.compile(r"(?:ROUTED|NEW) (M\d)(?: TAPER)? \( (\d+) (\d+)(?: \d+)? \) \( (\S+) (\S+)(?: \d+)? \)")
+    trunk_colour = (150, 0, 0)
+    leaf_colour = (110, 110, 110)
+    in_nets = False
+    colour = None
+    drawn = 0
+    with open(os.environ["LAYOUT_DEF"]) as definition:
+        for line in definition:
+            if line.startswith("NETS "):
+                in_nets = True
+                continue
+            if not in_nets:
+                continue
+            if line.startswith("END NETS"):
+                break
+            if line.startswith("    - "):
+                name = line.split()[1]
+                colour = None
+                if "+ USE CLOCK" in line or name.endswith("_clock"):
+                    colour = trunk_colour if re.match(r"(core|mem)_trunk_", name) else leaf_colour
+                continue
+            if colour is None:
+                continue
+            match = segment.search(line)
+            if not match:
+                continue
+            layer, x0, y0, x1, y1 = match.groups()
+            x0, y0 = int(x0), int(y0)
+            x1 = x0 if x1 == "*" else int(x1)
+            y1 = y0 if y1 == "*" else int(y1)
+            half = int(scale * pixel_um * (1.0 if colour == trunk_colour else 0.3))
+            paint(odb.Rect(min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half), colour)
+            drawn += 1
+    if not drawn:
+        raise SystemExit(f"no clock wire found in {os.environ['LAYOUT_DEF']}")
 
 # core outline
 core = block.getCoreArea()
