@@ -102,5 +102,45 @@ domain's earliest arrival and the skew exceeds 80 ps. ICGx4 SLVT gates did not r
 hold buffers allowed in both cases, r10's tree took 4,830 hold buffers at the clock tree stage and t15's 2,167, since the
 registers of a gate's copy lie within 30 um and the gated registers stay level with the ungated ones of their tap.
 
-Not checked in these trials: routed figures (r12 is the first routed run of this tree), TT and FF arrivals, and shift and
-capture modes.
+Routed
+------
+
+Three trees were taken through global and detailed route and read with the clock check on the detailed route's own
+extraction (the ECO stage's first, in ``func`` mode at SS), before any ECO repair:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 12 10 18
+
+   * - Tree
+     - Design
+     - Insertion SS (ps)
+     - Skew (ps)
+     - Latest sink
+   * - r10
+     - centre-balanced binary trunk, tree builder's leaves (sign-off's figure, after the ECO)
+     - 515.1
+     - 71.1
+     - ``t3_tag_equal_reg[3]``
+   * - t15 (r12)
+     - express trunk, three taps per logic column, register-side tap buffer driven by the gate-side one
+     - 369.9 (t15), 364.2 (r12)
+     - 67.3, 69.6
+     - ungated registers of taps 4m and 4n
+   * - t18
+     - t15 with both tap buffers on the tap's input, the register side padded to its gates, and the taps balanced on
+       their later side
+     - 361.7
+     - 51.5
+     - ``t3_tag_equal_reg[3]`` under tap 5n
+
+On r12 the latest path is, at SS with the derate: controller to the OR gate 67 ps, trunk driver 26 ps, first repeater 53 ps,
+``logic_west`` branch 41 ps, a tap delay buffer with its wire 44 ps, the gate-side tap buffer 34 ps (18 loads, 71 fF), the
+register-side tap buffer 41 ps (16 loads, 60 fF), and a leaf buffer with 27 registers 52 ps, of which most is the leaf
+net's wire on M2 and M3. On t18 the latest path runs through the ``logic_east`` branch (67 ps, 10 loads), the tap buffer
+(58 ps, 19 loads, 72 fF), a leaf buffer (47 ps) and an ICGx4 (30 ps). Both spend about 40 ps more than the plan's budget
+below the trunk, in tap nets of 60 to 72 fF that span a third of a logic column and in leaf nets on the lower metals, so the
+next tree would give each logic third two tap buffers and cap a register leaf at about 16 registers within 20 um. The
+trunk itself runs close to its budget: 67 to 217 ps from the OR gate to the tap input on t18, about 150 ps for 400 um.
+
+Not checked in these trials: TT and FF arrivals on the estimates, and shift and capture modes.
