@@ -141,6 +141,7 @@ net's wire on M2 and M3. On t18 the latest path runs through the ``logic_east`` 
 (58 ps, 19 loads, 72 fF), a leaf buffer (47 ps) and an ICGx4 (30 ps). Both spend about 40 ps more than the plan's budget
 below the trunk, in tap nets of 60 to 72 fF that span a third of a logic column and in leaf nets on the lower metals, so the
 next tree would give each logic third two tap buffers and cap a register leaf at about 16 registers within 20 um. The
-trunk itself runs close to its budget: 67 to 217 ps from the OR gate to the tap input on t18, about 150 ps for 400 um.
+trunk runs near its budget of 0.40 ps/um: on t18, 150 ps from the OR gate to the output of the ``logic_east`` branch, about
+270 um of trunk and three buffers away.
 
 Not checked in these trials: TT and FF arrivals on the estimates, and shift and capture modes.
