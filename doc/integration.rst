@@ -31,6 +31,58 @@ port as follows.
    * - ``arprot``, ``awprot``, ``arqos``, ``awqos``
      - 0
 
+Clocks
+------
+
+``clk_core`` and ``clk_mem`` enter at the west edge and pass through the block's own controllers before their trees, so the
+chip top sees each as an input pin with the insertion below. The figures are the project's clock check on run r12's routed
+and extracted layout, late arrivals with the 5% derate, from the clock pin to the register and macro clock pins. The
+functional and capture modes give the same figures, since both pass the PLL clock through the controller's PLL leg.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Corner
+     - Earliest (ps)
+     - Latest (ps)
+     - Skew (ps)
+   * - ``clk_core``
+     - SS
+     - 294.8
+     - 364.9
+     - 70.1
+   * - ``clk_core``
+     - TT
+     - 237.3
+     - 293.9
+     - 56.7
+   * - ``clk_core``
+     - FF
+     - 204.3
+     - 257.6
+     - 53.3
+   * - ``clk_mem``
+     - SS
+     - 265.7
+     - 297.5
+     - 31.8
+   * - ``clk_mem``
+     - TT
+     - 210.7
+     - 236.2
+     - 25.5
+   * - ``clk_mem``
+     - FF
+     - 181.0
+     - 204.6
+     - 23.6
+
+The ``clk_core`` insertion at SS misses the specification's 350 ps by 14.9 ps, and the block is not signed off on it
+(``signoff/pending``). The port budgets count from each domain's mean arrival, as the mode SDCs state, so a top that
+balances the sixteen slices should do so at the mean rather than at the latest figure. ``scan_clk`` reaches the same trees
+through each controller's scan leg in the shift mode.
+
 Resets
 ------
 
