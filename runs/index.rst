@@ -7,7 +7,7 @@ placement parasitics with ideal clocks unless its record says otherwise. Worst s
 estimates. Runs from r4 on load both corners; their hold figure is the worst of SS and FF on the same estimates. r8's figures
 are the sign-off timer's on the extracted routed layout, without its ECO stage, on twelve threads; r9's are the sign-off
 timer's after the ECO stage, on ten threads, and its utilization is the cell check's on the routed layout without filler;
-r10 and r11 are alike on eight threads.
+r10 to r12 are alike on eight threads.
 
 .. list-table::
    :header-rows: 1
@@ -145,3 +145,14 @@ r10 and r11 are alike on eight threads.
      - 88,109
      - 58.0%
      - ``r11-eco-hold-margin.rst``
+   * - r12
+     - d331103
+     - GDS and the whole sign-off run (make signoff from a clean checkout of 14bd632, sign-off step at 4d0f960)
+     - -25.9
+     - -123.6
+     - +10.1 (FF)
+     - 0
+     - no router marker; no DRC marker in a judged rule; 2 M6 spacing markers in sign-off's routing check
+     - 69,844
+     - 55.3%
+     - ``r12-clean-checkout.rst``, tree trials before it in ``r12-tree-trials.rst``
