@@ -134,7 +134,31 @@ wide wire. The markers were found after the run and are now in ``signoff/pending
 Own checks
 ----------
 
-OWN_CHECKS
+``make signoff`` then ran the project's checks on the same results. Each passed and each fault variant failed as it must,
+except the clock check, which fails on ``clk_core`` insertion (364.9 ps at SS in func and capture, ``r12-clock/``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on r12
+   * - floorplan, pins, keep-outs, layers, chains
+     - pass; 13 chains of 919 to 921 stages in ``clk_core`` and 3 of 642 to 645 in ``clk_mem``
+   * - SLVT share, utilization
+     - 3.41% SLVT, 52.44% at the floorplan, 55.28% routed without filler, 69,844 standard cells
+   * - clock insertion, skew, slew
+     - fails on ``clk_core`` insertion at SS; skew 70.1 ps and 31.8 ps
+   * - scan shift
+     - pass, 1,906 shift cycles
+   * - controller pulses
+     - pass, counts 0 to 3 in each controller, none in shift
+   * - reset
+     - pass, both resets together and each alone
+   * - RTL co-simulation
+     - pass, 17,057 ``clk_core`` cycles, 61,387 samples, no mismatch
+
+The flow took 1 hour 44 minutes from synthesis to GDS on eight threads, and the second sign-off step with the own checks
+1 hour 18 minutes.
 
 Not run in r12: the hand-off views (``make handoff`` was built on r10's final results only), and a whole ``signoff`` run
 with the final pending list.

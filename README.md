@@ -6,64 +6,59 @@ memory over a 128-bit AXI4 master, and a stride detector per port fetches up to 
 block is built flat in ASAP7 at 1.0 GHz (`clk_core`), with an asynchronous 800 MHz memory clock (`clk_mem`) and scan on
 `scan_clk`. It holds 14 SRAM macros and, after placement, about 63,000 standard cells.
 
-![Placed layout, run r3](runs/placed.png)
+![Routed layout, run r12](runs/layout.png)
 
-The placed strip (run r3): banks 0 to 3 and 4 to 7 in facing pairs at the ends, the tag, stream and prefetch RAMs in the
+The routed strip (run r12): banks 0 to 3 and 4 to 7 in facing pairs at the ends, the tag, stream and prefetch RAMs in the
 middle, the pipeline (blue) under the ports on the north edge, the frame store's channels (orange) between the banks, and the
-fill engine (green) over the AXI pins on the south edge.
+fill engine (green) over the AXI pins on the south edge. The `clk_core` trunk (dark red) runs east along the middle row from
+the controller at the west edge, with branches to three taps in each logic column, and the `clk_mem` trunk runs below it to
+the fill engine; the thin grey wires are the clock nets below the taps.
 
 The specification is in `doc/`: `plan.rst` (the design, floorplan and clocking), `interface.rst` (what is seen at the ports
 and registers), `design_review.rst` (review findings and the tests that cover them) and `integration.rst`.
 
 ## Targets
 
-RTL figures come from the frozen RTL, commit d331103. Layout figures come from run r10 (`runs/r10-clean-checkout.rst`), a
-`make signoff` from a clean checkout of commit 91fd6b9 that went through every stage, the whole `signoff` run and the
-project's own checks without a stop; `runs/signoff.csv` holds its recorded figures. Later commits change only records,
-documents, `signoff/pending` and comments, except the ECO stage, which now routes only the nets that its repairs touched and
-extracts again in passes (`runs/r10-eco-passes.rst`); r10's figures were made with the earlier stage, which routed every net
-again. Run r11 (`runs/r11-eco-hold-margin.rst`) tried a larger ECO hold margin on r10's routed database, and its setting was
-not kept. Every figure on SRAM paths rests on the macros' typical-only views with a 10%
-derate and is an estimate, as are the power and IR figures, which rest on the specification's macro power. Nothing is signed
-off.
+RTL figures come from the frozen RTL, commit d331103. Layout figures come from run r12 (`runs/r12-clean-checkout.rst`), a
+`make signoff` from a clean checkout of commit 14bd632 whose sign-off step ran at commit 4d0f960 (which changes only the
+pending list, records and documents); `runs/signoff.csv` holds its recorded figures. Later commits change only records,
+documents and `signoff/pending`. Every figure on SRAM paths rests on the macros' typical-only views with a 10% derate and is
+an estimate, as are the power and IR figures, which rest on the specification's macro power. Nothing is signed off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, every mode, SS, TT and FF | no violation | met, worst +0.02 ps at SS; -11.7 ps at global route | r10 |
-| Hold, every mode, SS, TT and FF | no violation | -4.6 ps at FF on 3 data inputs of bank 6 (missed); met at SS and TT | r10 |
-| Crossings bounded in every mode (`constrained`) | pass | pass, 26 of 26 | r10 |
-| Clock insertion per domain, func and capture, SS | 350 ps | 515.1 ps `clk_core` (missed), 334.6 ps `clk_mem`; within it at FF and TT | r10 |
-| Clock skew per domain, func and capture, SS | 80 ps | 71.1 ps `clk_core`, 36.4 ps `clk_mem` | r10 |
-| Clock-pin slew, TT | 60 ps (sign-off, ASAP7) | 71.4 ps, 85 of 13,899 clock pins over (missed) | r10 |
-| Data slew and capacitance, every corner | Liberty's limits (320 ps) | met, worst 296 ps | r10 |
-| SLVT share | 28% of cells | 1.18% | r10 |
-| Utilization at the floorplan | 52% | 52.4% (56.1% routed, without filler) | r10 |
-| Global-route overflow | none | none, 827 mm | r10 |
-| Router markers | none | none after detailed route and after the ECO stage | r10 |
-| DRC | no marker | none in a judged rule (97 of 484 windows judged) | r10 |
-| LVS, equivalence with synthesis, crossings, structure, size, grid, placement, macros, routing | pass | pass (`signoff`) | r10 |
-| Match with the RTL (`rtl`) | pass | fails with the default draw (no partner for 7,677 registers), passes 7 of 7 with `--seed 2` on the same layout (see Status) | r10 |
-| RTL and routed netlist side by side, functional mode | no mismatch | none in 17,057 `clk_core` cycles (`rtl-sim`) | r10 |
-| Scan shift, sixteen chains | every bit out after its chain's length | pass on the routed netlist | r10 |
-| Controller pulses per capture | the loaded count, none in shift | pass on the routed netlist, counts 0 to 3 | r10 |
-| No control output unknown after reset | none | pass on the routed netlist (`scan_out` left out) | r10 |
-| Static IR drop per rail | 2.5% | 2.09% VDD, 2.38% VSS | r10 |
-| Power on the workload | reported | 101.6 mW (`signoff`'s power check passes) | r10 |
-| Gate-level simulation, synthesis and routed netlists | every run from three random starts and all ones | pass, 24 of 24 | r10 |
-| Mutants | the specification's share caught | pass | r10 |
+| Setup, every mode, SS, TT and FF | no violation | -25.9 ps at SS in func and capture on 7 port-input endpoints (missed); met in shift and at TT and FF | r12 |
+| Hold, every mode, SS, TT and FF | no violation | met, worst +10.1 ps at FF | r12 |
+| Crossings bounded in every mode (`constrained`) | pass | pass, 26 of 26 | r12 |
+| Clock insertion per domain, func and capture, SS | 350 ps | 364.9 ps `clk_core` (missed; r10: 515.1), 297.5 ps `clk_mem`; within it at TT and FF | r12 |
+| Clock skew per domain, func and capture, SS | 80 ps | 70.1 ps `clk_core`, 31.8 ps `clk_mem` | r12 |
+| Clock-pin slew, TT | 60 ps (sign-off, ASAP7) | met (`clocks`, 33 of 33), worst 31.9 ps on the detailed route's extraction (r10: 71.4 ps, 85 pins over) | r12 |
+| Data slew and capacitance, every corner | Liberty's limits (320 ps) | met (`electrical`, 19 of 19) | r12 |
+| SLVT share | 28% of cells | 3.41% | r12 |
+| Die area | 43,868 um2 (locked) | pass (`goals`), 436.75 x 100.44 um | r12 |
+| Router markers | none | none after detailed route and after each ECO pass | r12 |
+| Routing rules (`routing`) | no marker | 2 M6 spacing markers between the `logic_east` trunk branch and two leaf nets (missed) | r12 |
+| DRC | no marker | none in a judged rule (97 of 484 windows judged) | r12 |
+| LVS, equivalence with synthesis, crossings, structure, size, grid, placement, macros | pass | pass (`signoff`) | r12 |
+| Match with the RTL (`rtl`) | pass | pass, 7 of 7 | r12 |
+| RTL and routed netlist side by side, functional mode | no mismatch | none in 17,057 `clk_core` cycles (`rtl-sim`) | r12 |
+| Scan shift, sixteen chains (13 `clk_core`, 3 `clk_mem`) | every bit out after its chain's length | pass on the routed netlist, 1,906 shift cycles | r12 |
+| Controller pulses per capture | the loaded count, none in shift | pass on the routed netlist, counts 0 to 3 | r12 |
+| No control output unknown after reset | none | pass on the routed netlist (`scan_out` left out) | r12 |
+| Static IR drop per rail | 2.5% | 2.38% VDD, 2.39% VSS | r12 |
+| Power on the workload | reported | 101.7 mW (`signoff`'s power check passes) | r12 |
+| Gate-level simulation, synthesis and routed netlists | every run from three random starts and all ones | pass, 24 of 24 | r12 |
+| Mutants | the specification's share caught | pass | r12 |
 | Pipeline rate, `accesses_per_kcycle` | 990 or more | 993.9 | bench, workload |
 | Fill rate, `fill_mem_cycles_per_frame` at 120 ns | 16.0 or less | 16.0 | bench, workload |
 | Stall decision / hit data latency | 6 / 8 core cycles | 6 / 7 | bench, latency |
 | Latency coverage at 8 trackers (140 ns) | full rate | 16.0 cycles per frame | bench, coverage |
 | Line and branch coverage | 90% | 100% and 100%, two exclusions | bench |
-| Cells | about 50,000 planned | 62,934 synthesized, 77,145 in the final layout | r10 |
-| Die area at RTL freeze | 52% at 4.5:1 | 43,867 um2 (436.75 x 100.44 um) | floorplan |
+| Cells | about 50,000 planned | 62,583 synthesized, 69,844 in the final layout (r10: 77,145) | r12 |
 
-![Routed layout, run r10](runs/routed.png)
-
-The routed strip (run r10), metals M2 to M7 with the supply straps on them. `runs/congestion.png` is its global router's
-congestion map, hottest under the port pins on the north edge. The worst setup and hold path of each mode is in
-`runs/r10-paths/`, and the clock tree check's reports in `runs/r10-clock/` (earlier runs' in `runs/r8-*` and `runs/r9-*`).
+The worst setup and hold path of each mode is in `runs/r12-paths/`, and the clock tree check's reports in `runs/r12-clock/`
+(earlier runs' in `runs/r8-*` to `runs/r10-*`). `runs/routed.png` is the GDS of r12 and `runs/congestion.png` its global
+router's congestion map, hottest under the port pins on the north edge.
 
 The planned size of about 50,000 cells was not reached by any tracker count: synthesis gave 65,118 cells at 16 trackers and
 63,722 at 8, so `TRACKERS` is 8, the count nearest, and the plan now gives about 64,000 cells. 8 trackers keep full fill rate
@@ -106,11 +101,12 @@ is no timing across a hierarchy to check.
 
 ## Status
 
-Nothing is signed off. `make ci` passes on a clean clone (commit 91fd6b9). `make signoff` ran from a clean checkout to the
-end (r10, commit 91fd6b9): every stage to GDS, the whole `signoff` run in func, shift and capture at SS, TT and FF, and the
-project's own checks. Its verdict was SIGNOFF FAIL, on the misses below and on two pending rows that no longer had a miss,
-which were then removed; `signoff/pending` lists every miss with its figure, and a whole `signoff` run on r10's layout with
-that list ends in SIGNOFF OPEN. The level is flat, so there is no timing across a hierarchy to check.
+Nothing is signed off. `make ci` passes on a clean clone (commit 9adb850, which has the flow of r12). `make signoff` ran from
+a clean checkout to the end (r12): every stage to GDS, the whole `signoff` run in func, shift and capture at SS, TT and FF,
+and the project's own checks. Its verdict was SIGNOFF FAIL: `routing` failed on two M6 spacing markers that were not yet in
+the pending list, and `slack` was open on the listed setup miss. `signoff/pending` now lists every miss with its figure; a
+run of `routing` and `slack` alone on r12's layout with that list gives both as open (SIGNOFF PARTIAL, 0 failed). The level is flat, so there is no
+timing across a hierarchy to check.
 
 Closed:
 - specification, interface, review table (DR-1 to DR-17, SR-1 to SR-5, PM-1 to PM-3), and the throughput limits that the
@@ -119,40 +115,34 @@ Closed:
 - the full RTL with all 14 macros, frozen at d331103; a bench whose twelve runs pass, which catches every drawn mutant that
   is not proved equivalent or set aside, with 100% line and branch coverage in CI;
 - constraints for func, shift and capture, and a repair mode for the flow in which both controller legs are present;
-- sixteen scan chains stitched by placement and put in clock-leaf order after the tree, balanced within each domain;
-- the designed clock trunks, a binary tree from the middle of the strip on M6 and M7, with the tree builder on the leaves;
-  global route with no overflow; detailed route with no marker; an ECO stage on the routed database (slew, hold and setup
-  repair with margins on the extracted wires, legalization with the unchanged cells locked, an incremental route of the
-  touched nets and a new extraction, repeated for up to three passes until the extracted check is clean); a GDS with filler
-  in the platform's layer map, signals on M2 to M7;
-- on r10's GDS, `signoff` passes setup in every mode and corner, DRC, LVS, equivalence with synthesis, crossings,
-  constrained, structure, size, grid, placement, macros, routing, corners, parasitics, power, IR drop on both rails,
-  electrical limits, sdc, exceptions, mutants and gate-level simulation (24 of 24); clock skew is within 80 ps and `clk_mem`
-  insertion within 350 ps; the scan shift, pulse, reset, RTL co-simulation, SLVT and utilization checks pass on its netlist and
-  database.
+- sixteen scan chains stitched by placement, shared 13 to 3 between `clk_core` and `clk_mem` so that a full load takes 921
+  `scan_clk` cycles (r10: 1,496), and put in clock-leaf order after the tree;
+- the clock trees: an express trunk east along the middle row with branch buffers for the logic columns, three taps per logic
+  column, the flow's own leaf level, ICGx4 SLVT gates, a buffer per macro; routed `clk_core` insertion 515.1 -> 364.9 ps at
+  SS, clock-pin slew under 60 ps at TT (`clocks` passes), skew within 80 ps in both domains;
+- hold: met in every mode and corner (the bank 6 miss of r10 is gone), with 3,571 hold buffers at the clock tree stage
+  against r10's 10,401, since hold repair may use the kit's hold buffers (`make hold-report` gives them by class);
+- the ECO stage routes only the nets that its repairs touched and extracts again in up to three passes;
+- the match with the RTL (`rtl`) passes 7 of 7 with the default draw, now that the netlist keeps Yosys' flop names;
+- on r12's GDS, `signoff` passes DRC, LVS, equivalence with synthesis, crossings, constrained, structure, size, grid,
+  placement, macros, corners, parasitics, power, IR drop on both rails, electrical limits, clocks, sdc, exceptions, goals
+  (the locked die area), mutants, gate-level simulation (24 of 24) and `rtl`; the floorplan, cell, scan shift, pulse, reset
+  and RTL co-simulation checks pass on its database and netlist, and each fails on its bad input;
+- hand-off views by `make handoff` (built and checked on r10's final results), and the measured clock figures in
+  `doc/integration.rst`.
 
 Open:
-- the chains are now shared 13 to 3 between `clk_core` and `clk_mem`, which shortens a full load from 1,496 shift cycles
-  (r10, eight chains per domain) to 921. The split has passed the floorplan check and the scan shift simulation on a placed
-  netlist, but no routed run has been made with it yet;
-- hold: -4.6 ps at FF in every mode on 3 data inputs of bank 6, whose clock pin ends a leaf net of 54 fF. The ECO stage
-  repaired hold to 10 ps on its own extraction; at 20 ps (r11) it added 11,540 buffers, left setup at -15.9 ps and the same
-  inputs at -5.4 ps;
-- `clk_core` insertion: 515.1 ps at SS against 350 (r9: 606). The trunk takes about 220 ps from the controller's OR gate to
-  the taps and the leaf level with its clock gate about 200, against the plan's 140 and 110;
-- clock-pin slew: 71.4 ps at TT on 85 pins against 60 (r9: 90.7 ps on 145), mostly behind ICGx2 gates with 8 to 12 registers
-  and on leaf nets that drive a bank's clock pins. The ICGx4 gates and per-macro clock buffers that brought the slew under
-  60 ps on the placement estimates raised hold repair past its buffer limit in r7, so they are off
-  (`runs/r7-tree-trials.rst`);
-- the match with the RTL (`rtl`) fails on r9's and r10's layouts with the default draw, finding no partner for nearly every
-  register of the final netlist, and passes 7 of 7 on the same files of both with `--seed 2`. The verdict rests on the
-  command's random draw, so the row is pending as a tool item. Standing in is `make rtl-sim` (`scripts/rtl_cosim.py`): the
-  RTL and the routed netlist side by side in Icarus in functional mode, every output but `scan_out` compared at every clock
-  edge, which passes on r10 and fails there with a tracker's frame bit tied low (on r9's netlist, with each of three such
-  faults). It is a zero-delay comparison at one phase of the two clocks and does not reach shift or capture
-  (`runs/r10-trials.rst`);
+- `clk_core` insertion: 364.9 ps at SS against 350. Three routed tree designs missed it (515.1, 364.2 and 361.7 ps after
+  detailed route, `runs/r12-tree-trials.rst`); the latest sinks sit below tap nets of 60 to 72 fF and leaf nets on the lower
+  metals, about 40 ps over the plan's budget below the trunk;
+- setup: -25.9 ps at SS in func and capture on 7 port-input endpoints. A port input's 0 ps minimum budget took about 200 ps
+  of hold buffers at SS on paths that also carry its 400 ps maximum budget, and the ECO stage's passes did not converge
+  (setup and hold repair undid each other);
+- routing: 2 M6 spacing markers between the `logic_east` trunk branch (wide wire) and two leaf clock nets, which neither the
+  router nor the ECO stage reported;
 - the reset simulation leaves `scan_out` out: in the functional modes it follows the last register of its chain, a data
   register without reset;
 - `pN_req_ready` is the AND of two registers, not a register;
 - the scan-leg enable of each controller is taken straight from the pins, not from a flop as the plan describes, because a
-  flop on `scan_clk` drops the first shift edge.
+  flop on `scan_clk` drops the first shift edge;
+- release 1.0 and its integration notes (pins, resets, supply and test sections with r12's figures) are not done.
