@@ -7,8 +7,8 @@ cache folder. The RTL is the frozen d331103. Beside r10's flow it has the expres
 again in up to three passes (``r10-eco-passes.rst``), the scan chains shared 13 to 3 between the domains, and Yosys' own
 flop names (``NAME[N]_reg``), so that the RTL match pairs the registers by name. The flow went from synthesis to GDS in
 1 hour 44 minutes. The sign-off step had started with r10's pending list when the ECO stage's figures came in; it was
-stopped after its first item, the clone was moved to commit 4d0f960, which differs from 14bd632 only in
-``signoff/pending``, records and documents, and ``make signoff`` was started again. Every stage's input hash was unchanged,
+stopped after its first item, the clone was moved to commit 4d0f960, which adds the hand-off rules and changes
+``signoff/pending``, records and documents but no stage's input, and ``make signoff`` was started again. Every stage's input hash was unchanged,
 so it went straight to the sign-off run and the project's own checks.
 
 ECO passes
@@ -158,7 +158,7 @@ except the clock check, which fails on ``clk_core`` insertion (364.9 ps at SS in
      - pass, 17,057 ``clk_core`` cycles, 61,387 samples, no mismatch
 
 The flow took 1 hour 44 minutes from synthesis to GDS on eight threads, and the second sign-off step with the own checks
-1 hour 18 minutes.
+1 hour 16 minutes.
 
 Not run in r12: the hand-off views (``make handoff`` was built on r10's final results only), and a whole ``signoff`` run
 with the final pending list.

@@ -4,7 +4,7 @@ Badenite-PFC is the stride-and-stream prefetching page cache slice of the emulat
 emulated DRAM through one tag pipeline. Pages of 256 bytes live in 128 frames of on-block SRAM and are filled from board
 memory over a 128-bit AXI4 master, and a stride detector per port fetches up to four pages ahead of a confirmed stream. The
 block is built flat in ASAP7 at 1.0 GHz (`clk_core`), with an asynchronous 800 MHz memory clock (`clk_mem`) and scan on
-`scan_clk`. It holds 14 SRAM macros and, after placement, about 63,000 standard cells.
+`scan_clk`. It holds 14 SRAM macros and about 63,000 standard cells from synthesis (69,844 in r12's routed layout).
 
 ![Routed layout, run r12](runs/layout.png)
 
@@ -20,8 +20,8 @@ and registers), `design_review.rst` (review findings and the tests that cover th
 ## Targets
 
 RTL figures come from the frozen RTL, commit d331103. Layout figures come from run r12 (`runs/r12-clean-checkout.rst`), a
-`make signoff` from a clean checkout of commit 14bd632 whose sign-off step ran at commit 4d0f960 (which changes only the
-pending list, records and documents); `runs/signoff.csv` holds its recorded figures. Later commits change only records,
+`make signoff` from a clean checkout of commit 14bd632 whose sign-off step ran at commit 4d0f960 (which adds the hand-off
+rules and changes the pending list, records and documents, but no stage's input); `runs/signoff.csv` holds its recorded figures. Later commits change only records,
 documents and `signoff/pending`. Every figure on SRAM paths rests on the macros' typical-only views with a 10% derate and is
 an estimate, as are the power and IR figures, which rest on the specification's macro power. Nothing is signed off.
 
