@@ -6,8 +6,8 @@ cache folder. The RTL is the frozen d331103. Beside r10's flow it has the expres
 (``r12-tree-trials.rst``), the kit's hold buffers in hold repair, the ECO stage that routes only what it touched and extracts
 again in up to three passes (``r10-eco-passes.rst``), the scan chains shared 13 to 3 between the domains, and Yosys' own
 flop names (``NAME[N]_reg``), so that the RTL match pairs the registers by name. The flow went from synthesis to GDS in
-1 hour 44 minutes. The sign-off step had started with r10's pending list when the ECO stage's figures came in; it was
-stopped after its first item, the clone was moved to commit 4d0f960, which adds the hand-off rules and changes
+1 hour 44 minutes. The sign-off step started with the pending list of 14bd632, which still held r10's rows; it was
+stopped after its first item once the ECO stage's last figures had been read, the clone was moved to commit 4d0f960, which adds the hand-off rules and changes
 ``signoff/pending``, records and documents but no stage's input, and ``make signoff`` was started again. Every stage's input hash was unchanged,
 so it went straight to the sign-off run and the project's own checks.
 
