@@ -518,7 +518,7 @@ Delay buffers may only be added to early sinks, since any on the latest path cou
 As built, r12 reaches 364.9 ps at SS. Its latest path spends 67 ps in the controller, about 120 ps in the trunk to the
 branch buffer of logic columns 3 and 4, a delay buffer of 44 ps on a tap that the balancing judged early, then two tap
 buffers of 34 and 41 ps on nets of 60 to 71 fF and a leaf buffer of 52 ps whose 27 registers lie on M2 and M3. The trunk
-keeps to its budget, and the stages below it take about 40 ps more than the budget's 107 ps. ``runs/r12-tree-trials.rst``
+keeps to its budget, and the stages below it, with the delay buffer, take about 178 ps against the budget's 107 ps. ``runs/r12-tree-trials.rst``
 gives the trials behind this tree and the two others that were routed.
 
 Power
