@@ -515,10 +515,10 @@ little room. Every 100 um of trunk path beyond 400 um costs about 40 ps, and r10
 most: its last buffer drove 18 clock gates on 92 fF and left 80 ps of slew, which made an ICGx2 LVT with 8 registers take 73 ps.
 Delay buffers may only be added to early sinks, since any on the latest path counts in full.
 
-As built, r12 reaches 364.9 ps at SS. Its latest path spends 67 ps in the controller, about 120 ps in the trunk to the
-branch buffer of logic columns 3 and 4, a delay buffer of 44 ps on a tap that the balancing judged early, then two tap
-buffers of 34 and 41 ps on nets of 60 to 71 fF and a leaf buffer of 52 ps whose 27 registers lie on M2 and M3. The trunk
-keeps to its budget, and the stages below it, with the delay buffer, take about 178 ps against the budget's 107 ps. ``runs/r12-tree-trials.rst``
+As built, r12 reaches 364.9 ps at SS. Its latest path spends 67 ps in the controller, about 120 ps in the trunk to the branch
+buffer of logic columns 3 and 4, a delay buffer of 44 ps on a tap that the balancing judged early, then two tap buffers of 34
+and 41 ps on nets of 60 to 71 fF and a leaf buffer of 52 ps whose 27 registers lie on M2 and M3. The trunk keeps to its budget,
+and the stages below it, with the delay buffer, take about 178 ps against the budget's 107 ps. ``runs/r12-tree-trials.rst``
 gives the trials behind this tree and the two others that were routed.
 
 Power
