@@ -41,7 +41,7 @@ place_settings := FLOW_SDC DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS SETUP_MARGI
 reports_inputs := flow/report.tcl flow/parasitics.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) \
   $(BUILD)/place/$(DESIGN).odb
 reports_settings := SIGNAL_LAYERS CLOCK_LAYERS
-cts_inputs := flow/cts.tcl flow/cts_repair.tcl flow/clock_trunk.tcl flow/scan_reorder.tcl flow/parasitics.tcl $(OPENROAD_COMMON) \
+cts_inputs := flow/cts.tcl flow/cts_repair.tcl flow/hold.tcl flow/clock_trunk.tcl flow/scan_reorder.tcl flow/parasitics.tcl $(OPENROAD_COMMON) \
   $(CONSTRAINTS) $(BUILD)/place/$(DESIGN).odb $(BUILD)/stitch/chains.txt
 cts_settings := FLOW_SDC DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS CLOCK_TRUNK_WIDTHS CTS_SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS CLOCK_CONTROLLER_CELLS CLOCK_TRUNK_CELL CLOCK_TAP_CELL CLOCK_GROUP_CELL \
   CLOCK_LEAF_CELL CLOCK_LEAF_GATES CLOCK_LEAF_REGISTERS CLOCK_TAP_FANOUT CLOCK_LOGIC_ROWS CLOCK_CLUSTER_DIAMETER_UM CLOCK_GATE_FANOUT CLOCK_GATE_SPAN_UM CLOCK_GATE_CELL CLOCK_MACRO_CELL CLOCK_PAD_CELL CLOCK_PAD_PS SCAN_FLOP SCAN_CHAINS
@@ -49,7 +49,7 @@ groute_inputs := flow/groute.tcl flow/parasitics.tcl $(OPENROAD_COMMON) $(CONSTR
 groute_settings := FLOW_SDC DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENTS SETUP_MARGIN_PS
 droute_inputs := flow/droute.tcl flow/parasitics.tcl $(OPENROAD_COMMON) $(BUILD)/groute/$(DESIGN).odb
 droute_settings := DROUTE_END_ITERATION
-eco_inputs := flow/eco.tcl flow/extract.tcl flow/parasitics.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) $(BUILD)/droute/$(DESIGN).odb
+eco_inputs := flow/eco.tcl flow/extract.tcl flow/hold.tcl flow/parasitics.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) $(BUILD)/droute/$(DESIGN).odb
 eco_settings := FLOW_SDC DONT_USE_CELLS HOLD_CELLS ECO_HOLD_MARGIN_PS ECO_REPAIR_TNS_PCT ECO_SETUP_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_PASSES DROUTE_END_ITERATION
 final_inputs := flow/finish.tcl scripts/stream_gds.py $(OPENROAD_COMMON) $(BUILD)/eco/$(DESIGN).odb
 final_settings := FILL_CELLS TAP_CELL MACROS
@@ -354,9 +354,10 @@ bench:
 
 # Whole sign-off
 # Every result is rebuilt from the committed files up to GDS, then the command and the project's own
-# checks run. All of them run, and the target fails if any failed.
+# checks run, and the hand-off views are built and checked. All of them run, and the target fails if
+# any failed.
 SIGNOFF_CHECKS := check-floorplan check-floorplan-fault check-cells check-cells-fault clock-check clock-check-fault \
-  scan-sim scan-sim-fault pulse-sim pulse-sim-fault reset-sim reset-sim-fault rtl-sim rtl-sim-fault
+  scan-sim scan-sim-fault pulse-sim pulse-sim-fault reset-sim reset-sim-fault rtl-sim rtl-sim-fault handoff handoff-fault
 signoff: $(BUILD)/final/$(DESIGN).gds
 	status=0; \
 	$(SIGNOFF) || status=1; \

@@ -25,16 +25,24 @@ source $flow/clock_trunk.tcl
 # Trunk nets run on M6 and M7, whose resistance is the lowest below the grid's layers (about 12
 # ohm/um against 19 to 20 on M4 and M5); on run r9 they took M2 to M5 and about 60 ps a segment.
 # They take the first wide width of the layers' width tables (CLOCK_TRUNK_WIDTHS) at double the
-# layer's spacing. The extraction rules hold one width a layer, so the wide wire's lower resistance
-# does not show in the extracted figures. A width outside the tables, such as double width, left
-# RECTONLY router markers and width-rule DRC errors in run r8. The tree builder's own rule stays
-# off for the leaves, since repair after the tree can stop on it (ODB-0445).
+# layer's spacing, or the spacing table's figure for that width where it is larger. The extraction
+# rules hold one width a layer, so the wide wire's lower resistance does not show in the extracted
+# figures. A width outside the tables, such as double width, left RECTONLY router markers and
+# width-rule DRC errors in run r8. The tree builder's own rule stays off for the leaves, since
+# repair after the tree can stop on it (ODB-0445).
+#
+# The router takes a rule's spacing as given. On run r12 the rule asked for 64 nm beside a 160 nm
+# wire where the M6 table asks for 72 nm, so two leaf wires sat 64 nm from the trunk with no
+# router marker, and sign-off's rule check found both.
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
 foreach {layer width} $::env(CLOCK_TRUNK_WIDTHS) {
+  set tech_layer [$tech findLayer $layer]
+  set table_spacing [$tech_layer getSpacing [ord::microns_to_dbu $width]]
+  set spacing [expr {max(2 * [$tech_layer getSpacing], $table_spacing)}]
   lappend widths $layer $width
-  lappend spacings $layer [expr {2 * [ord::dbu_to_microns [[$tech findLayer $layer] getSpacing]]}]
+  lappend spacings $layer [ord::dbu_to_microns $spacing]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
 foreach net $trunk_nets {

@@ -6,6 +6,7 @@
 
 set flow [file dirname [info script]]
 source $flow/checks.tcl
+source $flow/hold.tcl
 set_thread_count $::env(NUM_THREADS)
 read_db $::env(STAGE_DIR)/tree.odb
 source $flow/libraries.tcl
@@ -28,12 +29,7 @@ if {![llength $trunk_nets]} {
 set_dont_touch $trunk_nets
 repair_design
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_PS)
-# The kit's hold buffers fall under the dont-use pattern of the thin cells, and without them hold
-# repair strings BUFx2 cells. They are allowed for this step alone; on r10's tree they took 4,830
-# cells where BUFx2 took 10,318, for two thirds of the area.
-unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
-set_dont_use $::env(HOLD_CELLS)
+repair_hold $::env(HOLD_MARGIN_PS)
 
 # Legal placement
 detailed_placement

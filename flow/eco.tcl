@@ -1,5 +1,6 @@
 set flow [file dirname [info script]]
 source $flow/checks.tcl
+source $flow/hold.tcl
 set_thread_count $::env(NUM_THREADS)
 read_db $::env(INPUT_DB)
 source $flow/libraries.tcl
@@ -96,9 +97,7 @@ for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_SLEW_MARGIN_PCT)
   }
   if {$pass == 1 || [dict get $figures hold] < 0} {
-    unset_dont_use $::env(HOLD_CELLS)
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -allow_setup_violations
-    set_dont_use $::env(HOLD_CELLS)
+    repair_hold $::env(ECO_HOLD_MARGIN_PS) -allow_setup_violations
   }
   if {$pass == 1 || [dict get $figures setup] < 0} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -sequence "sizeup,swap,buffer" \
@@ -127,8 +126,12 @@ for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
   check_placement
 
   # Touched nets
-  # A net loses its wires when one of its cells is new, resized, moved, rewired or removed, and is
-  # routed again. A removed cell's nets are found by the names they had before.
+  # A net loses its wires when one of its cells is new, resized, moved or removed, and is routed
+  # again. A removed cell's nets are found by the names they had before. A cell that was only
+  # rewired, such as a register whose D pin now takes a hold buffer, touches only the nets whose
+  # pins changed. On run r12 every such register's clock net was routed again, and the incremental
+  # route left two leaf clock wires 32 nm from the trunk's wide M6 wire, which sign-off marks and
+  # the router did not.
   set touched {}
   set changed 0
   set present {}
@@ -138,6 +141,17 @@ for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
     set now [cell_state $inst]
     if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
     incr changed
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 3] eq [lrange $now 0 3]} {
+      set old_pins [lindex [dict get $before $name] end]
+      set new_pins [lindex $now end]
+      dict for {pin net} $new_pins {
+        if {![dict exists $old_pins $pin] || [dict get $old_pins $pin] ne $net} { touch_net $net }
+      }
+      dict for {pin net} $old_pins {
+        if {![dict exists $new_pins $pin] || [dict get $new_pins $pin] ne $net} { touch_net $net }
+      }
+      continue
+    }
     foreach {pin net} [lindex $now end] { touch_net $net }
     if {[dict exists $before $name]} {
       foreach {pin net} [lindex [dict get $before $name] end] { touch_net $net }
