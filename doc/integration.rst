@@ -1,6 +1,61 @@
 Integration notes
 =================
 
+The block is a strip of 435.46 x 100.44 um with its memory ports on the north edge, the AXI4 master on the south edge and
+clocks, resets and test pins on the west edge. The chip places sixteen of them, one per board-memory channel. This page gives
+what the chip top needs to place, connect, time and test one slice. Figures come from run r12, the latest full run from a
+clean checkout, and every figure on an SRAM path is an estimate, since the macros have a typical view only.
+
+Pins
+----
+
+Signal pins lie on the die edge, in order along it. The north and south pins are on M5 and the west pins on M4. Port
+budgets count from the mean clock arrival inside the block, so a top that balances its own registers against the block's
+mean insertion (see Clocks) meets them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 8 22 42
+
+   * - Pins
+     - Edge
+     - Layer
+     - Position (um)
+     - Budget
+   * - ``p0_*`` to ``p7_*``
+     - north
+     - M5
+     - port N from x = 125.6 + 27.2 N, 16.6 wide
+     - 400 ps in and out of ``clk_core``, 0 ps minimum; in shift the same against ``scan_clk``
+   * - ``axi_*``
+     - south
+     - M5
+     - x = 205.5 to 241.8
+     - 560 ps in and out of ``clk_mem``, 0 ps minimum; in shift the same against ``scan_clk``
+   * - ``clk_core``, ``clk_mem``, ``scan_clk``
+     - west
+     - M4
+     - y = 47.3 to 47.5
+     - clock pins; one buffer each at the pin
+   * - ``rst_core_n``, ``rst_mem_n``
+     - west
+     - M4
+     - y = 47.6 to 47.7
+     - asynchronous; the net reaches every reset synchronizer within 1 ns (5 ns in the test modes)
+   * - ``test_mode``, ``scan_en``
+     - west
+     - M4
+     - y = 47.8 to 47.9
+     - static in each mode
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - west
+     - M4
+     - y = 48.0 to 51.0
+     - 5 ns in and out of ``scan_clk``, 0 ps minimum
+
+Inputs are modelled as driven by a BUFx2 of the kit and outputs as loaded with 5 fF. The three low address bits of each port,
+``axi_bresp`` and ``axi_rresp[0]`` are not read, and ``axi_araddr[5:0]`` and ``axi_awaddr[3:0]`` are always zero.
+
 Tie-offs of the AXI interface
 -----------------------------
 
@@ -86,8 +141,20 @@ through each controller's scan leg in the shift mode.
 Resets
 ------
 
-``rst_mem_n`` must also reset the board-memory controller's AXI port, since it is the interface's ARESETn. Either reset must be
-held low for at least 8 cycles of ``clk_core`` and 8 cycles of ``clk_mem``.
+``rst_core_n`` resets the core domain and ``rst_mem_n`` the memory domain. Each is asserted asynchronously and released
+through a synchronizer in its own domain, and each must be held low for at least 8 cycles of ``clk_core`` and 8 cycles of
+``clk_mem`` with both clocks running (10 ns at full rate), alone or together. ``rst_mem_n`` is also the AXI interface's ARESETn,
+so it must reset the board-memory controller's port too. What each reset alone does is specified in ``interface.rst``, section
+Resets.
+
+At power-on both resets are held low together while the clocks start, and may be released in either order. The ports raise
+``pN_req_ready`` once both domains are out of reset and their handshake has completed, a few cycles of the slower clock
+later. Either reset may later be asserted alone in mid-traffic. The ports then drop ready, and raise it again once the domain
+has come back and the handshake has completed. No transfer is lost at a port, since a port takes no request while it is not
+ready.
+
+In the test modes the synchronizers are bypassed and the reset pins drive the registers' synchronous resets directly, so the
+tester changes them only while every clock is stopped.
 
 Test
 ----
@@ -129,9 +196,20 @@ flop inverts, so a chain with an odd number of scan flops returns its input inve
 A full load or unload therefore takes 921 cycles of ``scan_clk``. The lengths are worked out for r10's 13,875 scan flops. The
 clock tree stage writes the final order of every chain to ``chains.txt`` in its build folder.
 
-``test_mode`` is static in each mode and changes only while ``scan_clk`` is low. In capture, ``scan_clk`` is held low while
-``scan_en`` is low, and ``scan_en`` rises again only after the last capture pulse and at least 8 cycles of the slower PLL clock
-after it fell, which covers the controllers' synchronizer, the count load and three pulses.
+``test_mode`` is static in each mode and changes only while ``scan_clk`` is low. A test runs as follows, with both PLL clocks
+running throughout.
+
+1. Set ``test_mode`` high and ``scan_en`` high with ``scan_clk`` low.
+2. Shift 921 cycles of ``scan_clk``. The last two bits into chains 0 and 8 load the pulse counts of controllers A and B (two
+   for launch-on-capture).
+3. Hold ``scan_clk`` low and lower ``scan_en``. Each controller takes the falling edge into its PLL domain and passes exactly
+   its loaded count of PLL pulses, then stops.
+4. Raise ``scan_en`` again after the last pulse, and at least 8 cycles of the slower PLL clock after it fell, which covers the
+   controllers' synchronizer, the count load and three pulses.
+5. Shift 921 cycles again, which unloads the captured state and loads the next pattern.
+
+The pulse simulation in the hand-off views runs this sequence on the routed netlist for every count that the register can
+hold, and counts the pulses that reach the registers.
 
 In the functional modes each ``scan_out`` bit follows the last register of its chain, a data register without reset, so it may
 be unknown after reset until that register is first written.
@@ -152,6 +230,12 @@ strip (y = 50.22 um), with a 1.6 um feed point at the strap's inner edge, and st
      - 10.56, 53.76, 96.96, 140.16, 183.36, 226.56, 269.76, 312.96, 356.16, 399.36
    * - VSS
      - 8.16, 51.36, 94.56, 137.76, 180.96, 224.16, 267.36, 310.56, 353.76, 396.96
+
+Static IR drop is judged by sign-off with the standard cells' power from the workload's activity and the specification's macro
+power, 3.0 mW for each of the eight banks and 0.6 mW for each of the six other macros (27.6 mW in all). On run r12 the
+block took 101.7 mW, and the worst drop was 2.38% on VDD and 2.39% on VSS against a limit of 2.5% per rail. The limit is the
+block's own, so the chip's grid down to the M9 pins must stay within its own share. Both figures rest on the macro power
+above and are estimates.
 
 Hand-off views
 --------------
@@ -186,6 +270,27 @@ carries nothing but the VDD and VSS pins, so it has no obstruction.
 The flow extracts once, with the kit's single set of rules, so the three SPEF files are the same extraction under each corner's
 name.
 
+The timing models serve the chip top's modes as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Chip mode
+     - Views
+     - Conditions
+   * - functional
+     - ``pfc_func_ss.lib``, ``pfc_func_tt.lib``, ``pfc_func_ff.lib``
+     - ``test_mode`` and ``scan_en`` low; ``clk_core`` and ``clk_mem`` at full rate
+   * - scan shift
+     - ``pfc_shift_ss.lib``, ``pfc_shift_tt.lib``, ``pfc_shift_ff.lib``
+     - ``test_mode`` and ``scan_en`` high; ``scan_clk`` at 10 ns reaches every register
+   * - at-speed capture
+     - ``pfc_capture_ss.lib``, ``pfc_capture_tt.lib``, ``pfc_capture_ff.lib``
+     - ``test_mode`` high, ``scan_en`` low; the loaded count of PLL pulses in each domain
+
+Setup at the top is checked with the SS views and hold with the FF views, each with the mode's SDC.
+
 Each timing model comes from OpenSTA's ``write_timing_model`` in a run of its own, with one corner's Liberty and the final SPEF
 loaded. With several corners in one session the fast model would take the slow clock-to-output. In r10's models the clock to
 ``axi_arvalid`` takes 406 ps at SS and 258 ps at FF (1.44 fF load). Setup, hold and clock-to-output figures count the clock
@@ -204,3 +309,34 @@ Each SDC is written by ``write_sdc`` in a session with the mode loaded at SS. It
 sourced files inlined and commented out, since their comments give the reason for every exception. The port budgets refer to
 the clock pin of a register inside the block (``-reference_pin``), and the generated clocks sit on the controllers' OR gates,
 so a top that reads the block's netlist must put the instance path in front of these pins.
+
+Estimates
+---------
+
+The SRAM macros come with a typical Liberty view only. Every timing figure on a path to or from a macro therefore rests on that
+view with a 10% derate at SS and FF, and is an estimate. This includes the tag compare, the bank reads and writes, the stream
+table and the prefetch queue, in the timing models too. The IR drop and power figures rest on the specification's macro power
+and are estimates as well.
+
+Open items
+----------
+
+The block is not signed off. These items stand open in ``signoff/pending``, with the figures of run r12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Item
+     - Figure
+     - Cause
+   * - ``clk_core`` insertion at SS, func and capture
+     - 364.9 ps against 350 ps
+     - The latest registers sit two tap buffers and one leaf buffer below the trunk, on tap nets of 60 to 72 fF. Three tree
+       designs were routed and each missed by 12 to 165 ps.
+   * - Setup at SS, func and capture
+     - -25.9 ps on 7 endpoints
+     - Hold buffers on port 7's address inputs, ahead of its base adder
+   * - Routing rules, M6 spacing
+     - 2 markers
+     - Two leaf clock wires beside the trunk's wide M6 wire

@@ -354,8 +354,8 @@ trunk delays all that lies beyond it:
 
 The four logic columns hold five sixths of the registers, so each has three taps, one for each third of the strip's height,
 while each bank channel has one. Trunk nets route on M6 and M7, the layers of least resistance below the grid's, 0.16 um wide
-(the first wide width of those layers' width tables) at double spacing. The extraction rules hold one width a layer, so no
-figure counts the wider wire. ``clk_mem`` clocks only the south band of the logic region: its driver runs to a repeater just
+(the first wide width of those layers' width tables) at 72 nm spacing, the figure that the layers' spacing tables give for
+that width. The extraction rules hold one width a layer, so no figure counts the wider wire. ``clk_mem`` clocks only the south band of the logic region: its driver runs to a repeater just
 east of the west banks and on to a split between two taps.
 
 Each tap is a pair of BUFx24 buffers. The first drives the clock gates of its region, and the second, driven by the first,
