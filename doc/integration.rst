@@ -3,7 +3,7 @@ Integration notes
 
 The block is a strip of 435.46 x 100.44 um with its memory ports on the north edge, the AXI4 master on the south edge and
 clocks, resets and test pins on the west edge. The chip places sixteen of them, one per board-memory channel. This page gives
-what the chip top needs to place, connect, time and test one slice. Figures come from run r12, the latest full run from a
+what the chip top needs to place, connect, time and test one slice. Figures come from run r13, the release 1.0 run from a
 clean checkout, and every figure on an SRAM path is an estimate, since the macros have a typical view only.
 
 Pins
@@ -90,7 +90,7 @@ Clocks
 ------
 
 ``clk_core`` and ``clk_mem`` enter at the west edge and pass through the block's own controllers before their trees, so the
-chip top sees each as an input pin with the insertion below. The figures are the project's clock check on run r12's routed
+chip top sees each as an input pin with the insertion below. The figures are the project's clock check on run r13's routed
 and extracted layout, late arrivals with the 5% derate, from the clock pin to the register and macro clock pins. The
 functional and capture modes give the same figures, since both pass the PLL clock through the controller's PLL leg.
 
@@ -104,38 +104,40 @@ functional and capture modes give the same figures, since both pass the PLL cloc
      - Skew (ps)
    * - ``clk_core``
      - SS
-     - 294.8
-     - 364.9
-     - 70.1
+     - 297.5
+     - 361.9
+     - 64.5
    * - ``clk_core``
      - TT
-     - 237.3
-     - 293.9
-     - 56.7
+     - 240.6
+     - 293.1
+     - 52.5
    * - ``clk_core``
      - FF
-     - 204.3
-     - 257.6
-     - 53.3
+     - 205.2
+     - 258.0
+     - 52.8
    * - ``clk_mem``
      - SS
-     - 265.7
-     - 297.5
-     - 31.8
+     - 263.9
+     - 298.8
+     - 34.9
    * - ``clk_mem``
      - TT
-     - 210.7
-     - 236.2
-     - 25.5
+     - 211.3
+     - 237.4
+     - 26.1
    * - ``clk_mem``
      - FF
-     - 181.0
-     - 204.6
-     - 23.6
+     - 181.3
+     - 205.7
+     - 24.5
 
-The ``clk_core`` insertion at SS misses the specification's 350 ps by 14.9 ps, and the block is not signed off on it
-(``signoff/pending``). The port budgets count from each domain's mean arrival, as the mode SDCs state, so a top that
-balances the sixteen slices should do so at the mean rather than at the latest figure. ``scan_clk`` reaches the same trees
+The ``clk_core`` insertion at SS misses the specification's 350 ps by 11.9 ps, and the block is not signed off on it
+(``signoff/pending``). The port budgets count from each domain's mean arrival at the port registers, as the mode SDCs state,
+so a top that balances the sixteen slices should do so at the mean rather than at the latest figure. Sign-off measured that
+mean at SS as 306.9 ps for ``clk_core`` and 262.0 ps for ``clk_mem``, with every port register within 21.2 ps and 13.8 ps
+of it. ``scan_clk`` reaches the same trees
 through each controller's scan leg in the shift mode.
 
 Resets
@@ -232,8 +234,8 @@ strip (y = 50.22 um), with a 1.6 um feed point at the strap's inner edge, and st
      - 8.16, 51.36, 94.56, 137.76, 180.96, 224.16, 267.36, 310.56, 353.76, 396.96
 
 Static IR drop is judged by sign-off with the standard cells' power from the workload's activity and the specification's macro
-power, 3.0 mW for each of the eight banks and 0.6 mW for each of the six other macros (27.6 mW in all). On run r12 the
-block took 101.7 mW, and the worst drop was 2.38% on VDD and 2.39% on VSS against a limit of 2.5% per rail. The limit is the
+power, 3.0 mW for each of the eight banks and 0.6 mW for each of the six other macros (27.6 mW in all). On run r13 the
+block took 101.6 mW, and the worst drop was 2.37% on VDD and 2.39% on VSS against a limit of 2.5% per rail. The limit is the
 block's own, so the chip's grid down to the M9 pins must stay within its own share. Both figures rest on the macro power
 above and are estimates.
 
@@ -292,10 +294,10 @@ The timing models serve the chip top's modes as follows.
 Setup at the top is checked with the SS views and hold with the FF views, each with the mode's SDC.
 
 Each timing model comes from OpenSTA's ``write_timing_model`` in a run of its own, with one corner's Liberty and the final SPEF
-loaded. With several corners in one session the fast model would take the slow clock-to-output. In r10's models the clock to
-``axi_arvalid`` takes 406 ps at SS and 258 ps at FF (1.44 fF load). Setup, hold and clock-to-output figures count the clock
-tree from the block's clock pin, 475 ps to the latest ``clk_core`` sink at SS before derating. The models leave out the port budgets, the
-driving cell and the OCV derates, so the top applies its own 5% derate. The SRAM macros have a typical view only, so their
+loaded. With several corners in one session the fast model would take the slow clock-to-output. In r13's models the clock to
+``axi_arvalid`` takes 379 ps at SS and 239 ps at FF (1.44 fF load). Setup, hold and clock-to-output figures count the clock
+tree from the block's clock pin, without derates. The models leave out the port budgets, the driving cell and the OCV
+derates, so the top applies its own 5% derate. The SRAM macros have a typical view only, so their
 paths in every model rest on it.
 
 ``write_timing_model`` hangs arcs only on clocks defined at ports. For the models we therefore leave out the controllers'
@@ -321,7 +323,8 @@ and are estimates as well.
 Open items
 ----------
 
-The block is not signed off. These items stand open in ``signoff/pending``, with the figures of run r12.
+The block is not signed off. Sign-off's own run passes on r13, and one target of the project's clock check stands open in
+``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -331,12 +334,9 @@ The block is not signed off. These items stand open in ``signoff/pending``, with
      - Figure
      - Cause
    * - ``clk_core`` insertion at SS, func and capture
-     - 364.9 ps against 350 ps
-     - The latest registers sit two tap buffers and one leaf buffer below the trunk, on tap nets of 60 to 72 fF. Three tree
-       designs were routed and each missed by 12 to 165 ps.
-   * - Setup at SS, func and capture
-     - -25.9 ps on 7 endpoints
-     - Hold buffers on port 7's address inputs, ahead of its base adder
-   * - Routing rules, M6 spacing
-     - 2 markers
-     - Two leaf clock wires beside the trunk's wide M6 wire
+     - 361.9 ps against 350 ps
+     - The latest registers sit below a tap's register buffer (62 fF, 43 ps at SS) and a leaf of 18 registers (39 ps).
+       Three tree designs were routed and each missed, the best by 11.7 ps.
+
+The thinnest margin met is setup at SS, +0.3 ps, on a port address bit into its base adder, so the port budgets of 400 ps
+have no room to spare on the address inputs.

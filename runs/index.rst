@@ -7,7 +7,7 @@ placement parasitics with ideal clocks unless its record says otherwise. Worst s
 estimates. Runs from r4 on load both corners; their hold figure is the worst of SS and FF on the same estimates. r8's figures
 are the sign-off timer's on the extracted routed layout, without its ECO stage, on twelve threads; r9's are the sign-off
 timer's after the ECO stage, on ten threads, and its utilization is the cell check's on the routed layout without filler;
-r10 to r12 are alike on eight threads.
+r10 to r13 are alike on eight threads.
 
 .. list-table::
    :header-rows: 1
@@ -156,3 +156,14 @@ r10 to r12 are alike on eight threads.
      - 69,844
      - 55.3%
      - ``r12-clean-checkout.rst``, tree trials before it in ``r12-tree-trials.rst``
+   * - r13
+     - d331103
+     - GDS, the whole sign-off run and the ``--release`` run (make signoff from a clean checkout of 9c921cb, sign-off step at 90fb287, release run at 543a17c)
+     - +0.3
+     - 0
+     - +9.9 (FF)
+     - 0
+     - no router marker; no DRC marker in a judged rule; no routing rule marker
+     - 69,786
+     - 55.3%
+     - ``r13-clean-checkout.rst``

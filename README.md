@@ -4,60 +4,70 @@ Badenite-PFC is the stride-and-stream prefetching page cache slice of the emulat
 emulated DRAM through one tag pipeline. Pages of 256 bytes live in 128 frames of on-block SRAM and are filled from board
 memory over a 128-bit AXI4 master, and a stride detector per port fetches up to four pages ahead of a confirmed stream. The
 block is built flat in ASAP7 at 1.0 GHz (`clk_core`), with an asynchronous 800 MHz memory clock (`clk_mem`) and scan on
-`scan_clk`. It holds 14 SRAM macros and about 63,000 standard cells from synthesis (69,844 in r12's routed layout).
+`scan_clk`. It holds 14 SRAM macros and about 63,000 standard cells from synthesis (69,786 in the routed layout of r13).
 
-![Routed layout, run r12](runs/layout.png)
+![Routed layout, run r13](runs/layout.png)
 
-The routed strip (run r12): banks 0 to 3 and 4 to 7 in facing pairs at the ends, the tag, stream and prefetch RAMs in the
+The routed strip (run r13): banks 0 to 3 and 4 to 7 in facing pairs at the ends, the tag, stream and prefetch RAMs in the
 middle, the pipeline (blue) under the ports on the north edge, the frame store's channels (orange) between the banks, and the
 fill engine (green) over the AXI pins on the south edge. The `clk_core` trunk (dark red) runs east along the middle row from
 the controller at the west edge, with branches to three taps in each logic column, and the `clk_mem` trunk runs below it to
 the fill engine; the thin grey wires are the clock nets below the taps.
 
 The specification is in `doc/`: `plan.rst` (the design, floorplan and clocking), `interface.rst` (what is seen at the ports
-and registers), `design_review.rst` (review findings and the tests that cover them) and `integration.rst`.
+and registers), `design_review.rst` (review findings and the tests that cover them) and `integration.rst` (what the chip top
+needs to place, connect, time and test a slice).
+
+## Release 1.0
+
+Release 1.0 is commit 543a17c. Its layout comes from run r13 (`runs/r13-clean-checkout.rst`), a `make signoff` from a clean
+checkout of commit 9c921cb whose sign-off step ran at 90fb287; neither later commit changes a stage's input, so all three
+build the same layout. `signoff` gave SIGNOFF PASS on it, and `signoff run signoff/pfc.toml --release` at 543a17c gave
+SIGNOFF PASS (29 checks passed, among them `record` against r13's figures). The block is not signed off, because the project's own clock check fails on one target:
+
+| Open item | Best figure | Cause |
+|---|---|---|
+| `clk_core` insertion at SS, func and capture | 361.9 ps against 350 ps (r13) | the latest registers sit below a tap's register buffer (62 fF, 43 ps at SS) and a leaf of 18 registers (39 ps); three routed tree designs missed it (515.1, 364.9 and 361.7 ps) |
 
 ## Targets
 
-RTL figures come from the frozen RTL, commit d331103. Layout figures come from run r12 (`runs/r12-clean-checkout.rst`), a
-`make signoff` from a clean checkout of commit 14bd632 whose sign-off step ran at commit 4d0f960 (which adds the hand-off
-rules and changes the pending list, records and documents, but no stage's input); `runs/signoff.csv` holds its recorded figures. Later commits change only records,
-documents and `signoff/pending`. Every figure on SRAM paths rests on the macros' typical-only views with a 10% derate and is
-an estimate, as are the power and IR figures, which rest on the specification's macro power. Nothing is signed off.
+RTL figures come from the frozen RTL, commit d331103. Layout figures come from run r13 of commit 9c921cb (sign-off step at
+90fb287); `runs/signoff.csv` holds its recorded figures. Every figure on SRAM paths rests on the macros' typical-only views
+with a 10% derate and is an estimate, as are the power and IR figures, which rest on the specification's macro power.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, every mode, SS, TT and FF | no violation | -25.9 ps at SS in func and capture on 7 port-input endpoints (missed); met in shift and at TT and FF | r12 |
-| Hold, every mode, SS, TT and FF | no violation | met, worst +10.1 ps at FF | r12 |
-| Crossings bounded in every mode (`constrained`) | pass | pass, 26 of 26 | r12 |
-| Clock insertion per domain, func and capture, SS | 350 ps | 364.9 ps `clk_core` (missed; r10: 515.1), 297.5 ps `clk_mem`; within it at TT and FF | r12 |
-| Clock skew per domain, func and capture, SS | 80 ps | 70.1 ps `clk_core`, 31.8 ps `clk_mem` | r12 |
-| Clock-pin slew, TT | 60 ps (sign-off, ASAP7) | met (`clocks`, 33 of 33), worst 31.9 ps on the detailed route's extraction (r10: 71.4 ps, 85 pins over) | r12 |
-| Data slew and capacitance, every corner | Liberty's limits (320 ps) | met (`electrical`, 19 of 19) | r12 |
-| SLVT share | 28% of cells | 3.41% | r12 |
-| Die area | 43,868 um2 (locked) | pass (`goals`), 436.75 x 100.44 um | r12 |
-| Router markers | none | none after detailed route and after each ECO pass | r12 |
-| Routing rules (`routing`) | no marker | 2 M6 spacing markers between the `logic_east` trunk branch and two leaf nets (missed) | r12 |
-| DRC | no marker | none in a judged rule (97 of 484 windows judged) | r12 |
-| LVS, equivalence with synthesis, crossings, structure, size, grid, placement, macros | pass | pass (`signoff`) | r12 |
-| Match with the RTL (`rtl`) | pass | pass, 7 of 7 | r12 |
-| RTL and routed netlist side by side, functional mode | no mismatch | none in 17,057 `clk_core` cycles (`rtl-sim`) | r12 |
-| Scan shift, sixteen chains (13 `clk_core`, 3 `clk_mem`) | every bit out after its chain's length | pass on the routed netlist, 1,906 shift cycles | r12 |
-| Controller pulses per capture | the loaded count, none in shift | pass on the routed netlist, counts 0 to 3 | r12 |
-| No control output unknown after reset | none | pass on the routed netlist (`scan_out` left out) | r12 |
-| Static IR drop per rail | 2.5% | 2.38% VDD, 2.39% VSS | r12 |
-| Power on the workload | reported | 101.7 mW (`signoff`'s power check passes) | r12 |
-| Gate-level simulation, synthesis and routed netlists | every run from three random starts and all ones | pass, 24 of 24 | r12 |
-| Mutants | the specification's share caught | pass | r12 |
-| Pipeline rate, `accesses_per_kcycle` | 990 or more | 993.9 | bench, workload |
-| Fill rate, `fill_mem_cycles_per_frame` at 120 ns | 16.0 or less | 16.0 | bench, workload |
-| Stall decision / hit data latency | 6 / 8 core cycles | 6 / 7 | bench, latency |
-| Latency coverage at 8 trackers (140 ns) | full rate | 16.0 cycles per frame | bench, coverage |
-| Line and branch coverage | 90% | 100% and 100%, two exclusions | bench |
-| Cells | about 50,000 planned | 62,583 synthesized, 69,844 in the final layout (r10: 77,145) | r12 |
+| Setup, every mode, SS, TT and FF | no violation | met, worst +0.3 ps at SS in func and capture (a port address into its base adder), +10.0 ps in shift | r13, 9c921cb |
+| Hold, every mode, SS, TT and FF | no violation | met, worst +9.9 ps at FF | r13, 9c921cb |
+| Crossings bounded in every mode (`constrained`) | pass | pass, 26 of 26 | r13, 9c921cb |
+| Clock insertion per domain, func and capture, SS | 350 ps | 361.9 ps `clk_core` (missed; r10: 515.1), 298.8 ps `clk_mem`; within it at TT and FF | r13, 9c921cb |
+| Clock skew per domain, func and capture, SS | 80 ps | 64.5 ps `clk_core`, 34.9 ps `clk_mem` | r13, 9c921cb |
+| Clock-pin slew, TT | 60 ps (sign-off, ASAP7) | met (`clocks`, 33 of 33), worst 37.6 ps | r13, 9c921cb |
+| Data slew and capacitance, every corner | Liberty's limits (320 ps) | met (`electrical`, 19 of 19), worst 294.7 ps | r13, 9c921cb |
+| SLVT share | 28% of cells | 3.14% | r13, 9c921cb |
+| Die area | 43,868 um2 (locked) | 43,737 um2, 435.46 x 100.44 um (`goals`) | r13, 9c921cb |
+| Router markers | none | none after detailed route and after each ECO pass | r13, 9c921cb |
+| Routing rules (`routing`) | no marker | none | r13, 9c921cb |
+| DRC | no marker | none in a judged rule (97 of 484 windows judged) | r13, 9c921cb |
+| LVS, equivalence with synthesis, crossings, structure, size, grid, placement, macros | pass | pass (`signoff`) | r13, 9c921cb |
+| Match with the RTL (`rtl`) | pass | pass, 7 of 7 | r13, 9c921cb |
+| RTL and routed netlist side by side, functional mode | no mismatch | none in 17,057 `clk_core` cycles (`rtl-sim`) | r13, 9c921cb |
+| Scan shift, sixteen chains (13 `clk_core`, 3 `clk_mem`) | every bit out after its chain's length | pass on the routed netlist, 1,906 shift cycles | r13, 9c921cb |
+| Controller pulses per capture | the loaded count, none in shift | pass on the routed netlist, counts 0 to 3 | r13, 9c921cb |
+| No control output unknown after reset | none | pass on the routed netlist (`scan_out` left out) | r13, 9c921cb |
+| Static IR drop per rail | 2.5% | 2.37% VDD, 2.39% VSS | r13, 9c921cb |
+| Power on the workload | reported | 101.6 mW (`signoff`'s power check passes) | r13, 9c921cb |
+| Gate-level simulation, synthesis and routed netlists | every run from three random starts and all ones | pass, 24 of 24 | r13, 9c921cb |
+| Mutants | the specification's share caught | pass | r13, 9c921cb |
+| Pipeline rate, `accesses_per_kcycle` | 990 or more | 993.9 | bench, workload, d331103 |
+| Fill rate, `fill_mem_cycles_per_frame` at 120 ns | 16.0 or less | 16.0 | bench, workload, d331103 |
+| Stall decision / hit data latency | 6 / 8 core cycles | 6 / 7 | bench, latency, d331103 |
+| Latency coverage at 8 trackers (140 ns) | full rate | 16.0 cycles per frame | bench, coverage, d331103 |
+| Line and branch coverage | 90% | 100% and 100%, two exclusions | bench, d331103 |
+| Cells | about 50,000 planned | 62,583 synthesized, 69,786 in the final layout (r10: 77,145) | r13, 9c921cb |
 
-The worst setup and hold path of each mode is in `runs/r12-paths/`, and the clock tree check's reports in `runs/r12-clock/`
-(earlier runs' in `runs/r8-*` to `runs/r10-*`). `runs/routed.png` is the GDS of r12 and `runs/congestion.png` its global
+The worst setup and hold path of each mode is in `runs/r13-paths/`, and the clock tree check's reports in `runs/r13-clock/`
+(earlier runs' in `runs/r8-*` to `runs/r12-*`). `runs/routed.png` is the GDS of r13 and `runs/congestion.png` its global
 router's congestion map, hottest under the port pins on the north edge.
 
 The planned size of about 50,000 cells was not reached by any tracker count: synthesis gave 65,118 cells at 16 trackers and
@@ -101,12 +111,10 @@ is no timing across a hierarchy to check.
 
 ## Status
 
-Nothing is signed off. `make ci` passes on a clean clone (commit 9adb850, which has the flow of r12). `make signoff` ran from
-a clean checkout to the end (r12): every stage to GDS, the whole `signoff` run in func, shift and capture at SS, TT and FF,
-and the project's own checks. Its verdict was SIGNOFF FAIL: `routing` failed on two M6 spacing markers that were not yet in
-the pending list, and `slack` was open on the listed setup miss. `signoff/pending` now lists every miss with its figure; a
-run of `routing` and `slack` alone on r12's layout with that list gives both as open (SIGNOFF PARTIAL, 0 failed). The level is flat, so there is no
-timing across a hierarchy to check.
+Nothing is signed off: `signoff` passes on r13, and the project's clock check fails on `clk_core` insertion. `make ci`
+passes on a clean clone (commit 9c921cb, which has r13's flow). `make signoff` ran from a clean checkout to the end (r13):
+every stage to GDS, the whole `signoff` run in func, shift and capture at SS, TT and FF, the project's own checks and the
+hand-off views. The level is flat, so there is no timing across a hierarchy to check.
 
 Closed:
 - specification, interface, review table (DR-1 to DR-17, SR-1 to SR-5, PM-1 to PM-3), and the throughput limits that the
@@ -118,31 +126,24 @@ Closed:
 - sixteen scan chains stitched by placement, shared 13 to 3 between `clk_core` and `clk_mem` so that a full load takes 921
   `scan_clk` cycles (r10: 1,496), and put in clock-leaf order after the tree;
 - the clock trees: an express trunk east along the middle row with branch buffers for the logic columns, three taps per logic
-  column, the flow's own leaf level, ICGx4 SLVT gates, a buffer per macro; routed `clk_core` insertion 515.1 -> 364.9 ps at
+  column, the flow's own leaf level, ICGx4 SLVT gates, a buffer per macro; routed `clk_core` insertion 515.1 -> 361.9 ps at
   SS, clock-pin slew under 60 ps at TT (`clocks` passes), skew within 80 ps in both domains;
-- hold: met in every mode and corner (the bank 6 miss of r10 is gone), with 3,571 hold buffers at the clock tree stage
-  against r10's 10,401, since hold repair may use the kit's hold buffers (`make hold-report` gives them by class);
-- the ECO stage routes only the nets that its repairs touched and extracts again in up to three passes;
+- setup and hold in every mode and corner (r13): hold buffers of the ports sit behind their input buffers, and the ECO stage
+  reroutes only the nets whose pins changed and closes its loop in two passes;
+- routing rules: the trunk's non-default rule keeps the spacing tables' 72 nm beside its wide wires;
 - the match with the RTL (`rtl`) passes 7 of 7 with the default draw, now that the netlist keeps Yosys' flop names;
-- on r12's GDS, `signoff` passes DRC, LVS, equivalence with synthesis, crossings, constrained, structure, size, grid,
-  placement, macros, corners, parasitics, power, IR drop on both rails, electrical limits, clocks, sdc, exceptions, goals
-  (the locked die area), mutants, gate-level simulation (24 of 24) and `rtl`; the floorplan, cell, scan shift, pulse, reset
-  and RTL co-simulation checks pass on its database and netlist, and each fails on its bad input;
-- hand-off views by `make handoff` (built and checked on r10's final results), and the measured clock figures in
-  `doc/integration.rst`.
+- on r13's GDS, `signoff` passes every check that applies (28), among them DRC, LVS, equivalence, crossings, slack, clocks,
+  electrical, IR drop, power, routing and goals; the floorplan, cell, scan shift, pulse, reset and RTL co-simulation checks
+  pass on its database and netlist, and each fails on its bad input;
+- hand-off views by `make handoff`, built and checked on r13's final results by its `make signoff`, and the integration
+  notes with r13's figures.
 
 Open:
-- `clk_core` insertion: 364.9 ps at SS against 350. Three routed tree designs missed it (515.1, 364.2 and 361.7 ps after
-  detailed route, `runs/r12-tree-trials.rst`); the latest sinks sit below tap nets of 60 to 72 fF and leaf nets on the lower
-  metals, about 40 ps over the plan's budget below the trunk;
-- setup: -25.9 ps at SS in func and capture on 7 port-input endpoints. A port input's 0 ps minimum budget took about 200 ps
-  of hold buffers at SS on paths that also carry its 400 ps maximum budget, and the ECO stage's passes did not converge
-  (setup and hold repair undid each other);
-- routing: 2 M6 spacing markers between the `logic_east` trunk branch (wide wire) and two leaf clock nets, which neither the
-  router nor the ECO stage reported;
+- `clk_core` insertion: 361.9 ps at SS against 350 (see Release 1.0);
+- the worst setup path has 0.3 ps of margin: a port address bit reaches its base adder through two hold buffers that the
+  adder's own shortest path needs for the port's 0 ps minimum budget;
 - the reset simulation leaves `scan_out` out: in the functional modes it follows the last register of its chain, a data
   register without reset;
 - `pN_req_ready` is the AND of two registers, not a register;
 - the scan-leg enable of each controller is taken straight from the pins, not from a flop as the plan describes, because a
-  flop on `scan_clk` drops the first shift edge;
-- release 1.0 and its integration notes (pins, resets, supply and test sections with r12's figures) are not done.
+  flop on `scan_clk` drops the first shift edge.
