@@ -521,6 +521,12 @@ and 41 ps on nets of 60 to 71 fF and a leaf buffer of 52 ps whose 27 registers l
 and the stages below it, with the delay buffer, take about 178 ps against the budget's 107 ps. ``runs/r12-tree-trials.rst``
 gives the trials behind this tree and the two others that were routed.
 
+Release 1.0 (r13) has the same tree and reaches 361.9 ps. Its latest register, in the bank scheduler under tap 4m, sees 56 ps
+in the controller, 106 ps in the trunk to the branch of logic columns 3 and 4, a delay buffer of 37 ps, the tap's two
+buffers at 24 and 43 ps (the second on 62 fF) and a leaf buffer of 39 ps for 18 registers. The insertion target is not met
+after three tree designs and stays open. The stages below the trunk, which took 144 ps here, are where a fourth design would
+have to save: one tap buffer for each side of a logic third in place of the pair in series, and leaves of about 16 registers.
+
 Power
 -----
 
