@@ -136,9 +136,11 @@ functional and capture modes give the same figures, since both pass the PLL cloc
 The ``clk_core`` insertion at SS misses the specification's 350 ps by 11.9 ps, and the block is not signed off on it
 (``signoff/pending``). The port budgets count from each domain's mean arrival at the port registers, as the mode SDCs state,
 so a top that balances the sixteen slices should do so at the mean rather than at the latest figure. Sign-off measured that
-mean at SS as 306.9 ps for ``clk_core`` and 262.0 ps for ``clk_mem``, with every port register within 21.2 ps and 13.8 ps
-of it. ``scan_clk`` reaches the same trees
-through each controller's scan leg in the shift mode.
+mean at SS as 306.9 ps for ``clk_core`` and 262.0 ps for ``clk_mem``, with every port register within 21.2 ps and 13.8 ps of
+it. ``scan_clk`` reaches the same trees through each controller's scan leg in the shift mode. Its insertion was not measured
+on its own, since the specification sets no insertion limit for the 10 ns shift clock. Sign-off measured its mean arrival at
+the port registers at SS as 306.3 ps in ``clk_core``'s tree and 260.6 ps in ``clk_mem``'s, within 1.4 ps of the PLL legs'
+figures.
 
 Resets
 ------
