@@ -22,8 +22,9 @@ needs to place, connect, time and test a slice).
 
 Release 1.0 is commit 543a17c. Its layout comes from run r13 (`runs/r13-clean-checkout.rst`), a `make signoff` from a clean
 checkout of commit 9c921cb whose sign-off step ran at 90fb287; neither later commit changes a stage's input, so all three
-build the same layout. `signoff` gave SIGNOFF PASS on it, and `signoff run signoff/pfc.toml --release` at 543a17c gave
-SIGNOFF PASS (29 checks passed, among them `record` against r13's figures). The block is not signed off, because the project's own clock check fails on one target:
+build the same layout. `signoff` gave SIGNOFF PASS on it, and `signoff run signoff/pfc.toml --release` at 543a17c gave SIGNOFF
+PASS (29 checks passed, among them `record` against r13's figures). The block is not signed off, because the project's own
+clock check fails on one target, so `make signoff` ends in an error:
 
 | Open item | Best figure | Cause |
 |---|---|---|
