@@ -112,8 +112,8 @@ is no timing across a hierarchy to check.
 
 ## Status
 
-Nothing is signed off: `signoff` passes on r13, and the project's clock check fails on `clk_core` insertion. `make ci`
-passes on a clean clone (commit 9c921cb, which has r13's flow). `make signoff` ran from a clean checkout to the end (r13):
+Nothing is signed off: `signoff` passes on r13, and the project's clock check fails on `clk_core` insertion. `make ci` passes
+on a clean clone (commit b7c3d84, 23 minutes on four threads). `make signoff` ran from a clean checkout to the end (r13):
 every stage to GDS, the whole `signoff` run in func, shift and capture at SS, TT and FF, the project's own checks and the
 hand-off views. The level is flat, so there is no timing across a hierarchy to check.
 
