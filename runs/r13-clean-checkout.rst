@@ -176,4 +176,7 @@ build, took 55 minutes. The tool's own lines::
 only. The project's clock check is not among them and still fails on ``clk_core`` insertion, so release 1.0 is not signed
 off.
 
-Not run in r13: a fourth clock tree design.
+Not run in r13: a fourth clock tree design. Two placement-level trials on r13's placement followed it, with the tap's two
+buffers side by side on the trunk (as in t18) and the M6 clock wire estimate of the tree trials: with three taps per logic
+column the estimate gave 362.8 ps at SS, no better than r13, and with four taps per column the tree script stopped after
+placing the macro buffers without an error message, which was not looked into.
