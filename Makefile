@@ -5,7 +5,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
 PYTHON_EXE ?= python3
-.PHONY: synth floorplan place reports cts groute droute eco final picture pictures check-cells check-cells-fault clock-check clock-check-fault scan-sim scan-sim-fault pulse-sim pulse-sim-fault reset-sim reset-sim-fault rtl-sim rtl-sim-fault check-floorplan check-floorplan-fault hold-report hold-report-fault handoff handoff-fault early bench signoff ci FORCE
+.PHONY: synth floorplan place reports cts groute droute eco final picture pictures check-cells check-cells-fault clock-check clock-check-fault scan-sim scan-sim-fault pulse-sim pulse-sim-fault reset-sim reset-sim-fault rtl-sim rtl-sim-fault check-floorplan check-floorplan-fault hold-report hold-report-fault handoff handoff-fault early bench signoff ci ci-bench ci-layout FORCE
 
 BUILD := build/$(DESIGN)
 export FLOW_HOME ?= /opt/orfs/flow
@@ -366,8 +366,15 @@ signoff: $(BUILD)/final/$(DESIGN).gds
 	done; \
 	exit $$status
 
+# The bench, mutant and coverage run needs no layout, so it runs beside synthesis, placement and
+# the early run, each on NUM_THREADS; one after the other they took 23 minutes.
 ci:
+	$(MAKE) -j2 ci-bench ci-layout
+	$(MAKE) check-floorplan
+
+ci-bench:
 	$(MAKE) bench
+
+ci-layout:
 	$(MAKE) place
 	$(MAKE) early
-	$(MAKE) check-floorplan
