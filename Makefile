@@ -10,6 +10,9 @@ PYTHON_EXE ?= python3
 BUILD := build/$(DESIGN)
 export FLOW_HOME ?= /opt/orfs/flow
 export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# OpenROAD writes a Tcl error to its standard output and not to its log, so every session keeps its
+# standard output beside its log, as NAME.out, and a failing stage shows the end of it. With the
+# output thrown away, a tree stage stopped after the macro buffers with no message.
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
 # make signoff SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -43,8 +46,8 @@ reports_inputs := flow/report.tcl flow/parasitics.tcl $(OPENROAD_COMMON) $(CONST
 reports_settings := SIGNAL_LAYERS CLOCK_LAYERS
 cts_inputs := flow/cts.tcl flow/cts_repair.tcl flow/hold.tcl flow/clock_trunk.tcl flow/scan_reorder.tcl flow/parasitics.tcl $(OPENROAD_COMMON) \
   $(CONSTRAINTS) $(BUILD)/place/$(DESIGN).odb $(BUILD)/stitch/chains.txt
-cts_settings := FLOW_SDC DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS CLOCK_TRUNK_WIDTHS CTS_SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS CLOCK_CONTROLLER_CELLS CLOCK_TRUNK_CELL CLOCK_TAP_CELL CLOCK_GROUP_CELL \
-  CLOCK_LEAF_CELL CLOCK_LEAF_GATES CLOCK_LEAF_REGISTERS CLOCK_TAP_FANOUT CLOCK_LOGIC_ROWS CLOCK_CLUSTER_DIAMETER_UM CLOCK_GATE_FANOUT CLOCK_GATE_SPAN_UM CLOCK_GATE_CELL CLOCK_MACRO_CELL CLOCK_PAD_CELL CLOCK_PAD_PS SCAN_FLOP SCAN_CHAINS
+cts_settings := FLOW_SDC DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS CLOCK_TRUNK_WIDTHS CTS_SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS CLOCK_CONTROLLER_CELLS CLOCK_TRUNK_CELL CLOCK_TAP_CELL \
+  CLOCK_LEAF_CELL CLOCK_LEAF_GATES CLOCK_LEAF_REGISTERS CLOCK_TAP_LOAD_FF CLOCK_BRANCH_LOAD_FF CLOCK_WIRE_FF_PER_UM CLOCK_LOGIC_ROWS CLOCK_CLUSTER_DIAMETER_UM CLOCK_GATE_FANOUT CLOCK_GATE_SPAN_UM CLOCK_GATE_CELL CLOCK_MACRO_CELL CLOCK_PAD_CELL CLOCK_PAD_PS SCAN_FLOP SCAN_CHAINS
 groute_inputs := flow/groute.tcl flow/parasitics.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) $(BUILD)/cts/$(DESIGN).odb
 groute_settings := FLOW_SDC DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENTS SETUP_MARGIN_PS
 droute_inputs := flow/droute.tcl flow/parasitics.tcl $(OPENROAD_COMMON) $(BUILD)/groute/$(DESIGN).odb
@@ -78,28 +81,28 @@ $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
 
 $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha
 	STAGE_DIR=$(@D) SYNTH_NETLIST=$(BUILD)/synth/$(DESIGN).v \
-	  $(OPENROAD) -log $(@D)/floorplan.log flow/floorplan.tcl > /dev/null || { tail -20 $(@D)/floorplan.log; exit 1; }
+	  $(OPENROAD) -log $(@D)/floorplan.log flow/floorplan.tcl > $(@D)/floorplan.out 2>&1 || { tail -20 $(@D)/floorplan.out; exit 1; }
 
 $(BUILD)/grid/$(DESIGN).odb: $(BUILD)/grid/inputs.sha
 	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/floorplan/$(DESIGN).odb \
-	  $(OPENROAD) -log $(@D)/grid.log flow/grid.tcl > /dev/null || { tail -20 $(@D)/grid.log; exit 1; }
+	  $(OPENROAD) -log $(@D)/grid.log flow/grid.tcl > $(@D)/grid.out 2>&1 || { tail -20 $(@D)/grid.out; exit 1; }
 
 $(BUILD)/globalplace/$(DESIGN).odb: $(BUILD)/globalplace/inputs.sha
 	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/grid/$(DESIGN).odb \
-	  $(OPENROAD) -log $(@D)/globalplace.log flow/globalplace.tcl > /dev/null || { tail -20 $(@D)/globalplace.log; exit 1; }
+	  $(OPENROAD) -log $(@D)/globalplace.log flow/globalplace.tcl > $(@D)/globalplace.out 2>&1 || { tail -20 $(@D)/globalplace.out; exit 1; }
 
 $(BUILD)/stitch/$(DESIGN).odb: $(BUILD)/stitch/inputs.sha
 	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/globalplace/$(DESIGN).odb \
-	  $(OPENROAD) -log $(@D)/stitch.log flow/scan_stitch.tcl > /dev/null || { tail -20 $(@D)/stitch.log; exit 1; }
+	  $(OPENROAD) -log $(@D)/stitch.log flow/scan_stitch.tcl > $(@D)/stitch.out 2>&1 || { tail -20 $(@D)/stitch.out; exit 1; }
 
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
 	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/stitch/$(DESIGN).odb \
-	  $(OPENROAD) -log $(@D)/place.log flow/place.tcl > /dev/null || { tail -20 $(@D)/place.log; exit 1; }
+	  $(OPENROAD) -log $(@D)/place.log flow/place.tcl > $(@D)/place.out 2>&1 || { tail -20 $(@D)/place.out; exit 1; }
 
 $(BUILD)/reports/summary.rpt: $(BUILD)/reports/inputs.sha
 	for mode in func shift capture; do \
 	  STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/place/$(DESIGN).odb MODE=$$mode \
-	    $(OPENROAD) -log $(@D)/$$mode.log flow/report.tcl > /dev/null || { tail -20 $(@D)/$$mode.log; exit 1; }; \
+	    $(OPENROAD) -log $(@D)/$$mode.log flow/report.tcl > $(@D)/$$mode.out 2>&1 || { tail -20 $(@D)/$$mode.out; exit 1; }; \
 	done
 	cat $(@D)/func.rpt $(@D)/shift.rpt $(@D)/capture.rpt > $@
 	@cat $@
@@ -108,25 +111,25 @@ $(BUILD)/reports/summary.rpt: $(BUILD)/reports/inputs.sha
 # back. Global route repairs setup at the slow corner alone, which keeps its repair to minutes.
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
 	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/place/$(DESIGN).odb CHAINS_IN=$(BUILD)/stitch/chains.txt FLOW_CORNERS="ss ff" \
-	  $(OPENROAD) -log $(@D)/cts.log flow/cts.tcl > /dev/null || { tail -20 $(@D)/cts.log; exit 1; }
+	  $(OPENROAD) -log $(@D)/cts.log flow/cts.tcl > $(@D)/cts.out 2>&1 || { tail -20 $(@D)/cts.out; exit 1; }
 	STAGE_DIR=$(@D) FLOW_CORNERS="ss ff" \
-	  $(OPENROAD) -log $(@D)/cts_repair.log flow/cts_repair.tcl > /dev/null || { tail -20 $(@D)/cts_repair.log; exit 1; }
+	  $(OPENROAD) -log $(@D)/cts_repair.log flow/cts_repair.tcl > $(@D)/cts_repair.out 2>&1 || { tail -20 $(@D)/cts_repair.out; exit 1; }
 
 $(BUILD)/groute/$(DESIGN).odb: $(BUILD)/groute/inputs.sha
 	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/cts/$(DESIGN).odb FLOW_CORNERS=ss \
-	  $(OPENROAD) -log $(@D)/groute.log flow/groute.tcl > /dev/null || { tail -20 $(@D)/groute.log; exit 1; }
+	  $(OPENROAD) -log $(@D)/groute.log flow/groute.tcl > $(@D)/groute.out 2>&1 || { tail -20 $(@D)/groute.out; exit 1; }
 
 $(BUILD)/droute/$(DESIGN).odb: $(BUILD)/droute/inputs.sha
 	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/groute/$(DESIGN).odb FLOW_CORNERS=ss \
-	  $(OPENROAD) -log $(@D)/droute.log flow/droute.tcl > /dev/null || { tail -20 $(@D)/droute.log; exit 1; }
+	  $(OPENROAD) -log $(@D)/droute.log flow/droute.tcl > $(@D)/droute.out 2>&1 || { tail -20 $(@D)/droute.out; exit 1; }
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
 	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/droute/$(DESIGN).odb FLOW_CORNERS="ss ff" \
-	  $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl > /dev/null || { tail -20 $(@D)/eco.log; exit 1; }
+	  $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl > $(@D)/eco.out 2>&1 || { tail -20 $(@D)/eco.out; exit 1; }
 
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/inputs.sha
 	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/eco/$(DESIGN).odb FLOW_CORNERS=ss \
-	  $(OPENROAD) -log $(@D)/final.log flow/finish.tcl > /dev/null || { tail -20 $(@D)/final.log; exit 1; }
+	  $(OPENROAD) -log $(@D)/final.log flow/finish.tcl > $(@D)/final.out 2>&1 || { tail -20 $(@D)/final.out; exit 1; }
 	$(PYTHON_EXE) scripts/stream_gds.py $(@D)/$(DESIGN).def $@
 
 synth: $(BUILD)/synth/$(DESIGN).v
@@ -198,7 +201,7 @@ hold-report: $(HOLD_DB)
 	mkdir -p $(HOLD_WORK)
 	for mode in flow func shift capture; do \
 	  HOLD_DB=$(HOLD_DB) HOLD_SPEF=$(HOLD_SPEF) HOLD_MODE=$$mode HOLD_WORK=$(HOLD_WORK) \
-	    $(OPENROAD) -log $(HOLD_WORK)/$$mode.log scripts/hold_report.tcl > /dev/null || { tail -20 $(HOLD_WORK)/$$mode.log; exit 1; }; \
+	    $(OPENROAD) -log $(HOLD_WORK)/$$mode.log scripts/hold_report.tcl > $(HOLD_WORK)/$$mode.out 2>&1 || { tail -20 $(HOLD_WORK)/$$mode.out; exit 1; }; \
 	  sed -n '/^Hold report/,$$p' $(HOLD_WORK)/$$mode.log; \
 	done
 
@@ -281,8 +284,8 @@ $(HANDOFF)/$(DESIGN).gds: $(FINAL)/$(DESIGN).odb
 $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_physical.v &: $(FINAL)/$(DESIGN).odb flow/abstract.tcl
 	mkdir -p $(HANDOFF)/logs
 	@start=$$(date +%s); \
-	SUPPLY_PIN_LAYER=M9 $(VIEW_RUN) -log $(HANDOFF)/logs/abstract.log flow/abstract.tcl > /dev/null \
-	  || { tail -20 $(HANDOFF)/logs/abstract.log; exit 1; }; \
+	SUPPLY_PIN_LAYER=M9 $(VIEW_RUN) -log $(HANDOFF)/logs/abstract.log flow/abstract.tcl > $(HANDOFF)/logs/abstract.out 2>&1 \
+	  || { tail -20 $(HANDOFF)/logs/abstract.out; exit 1; }; \
 	echo "abstract and netlists: $$(( $$(date +%s) - start )) s"
 
 # pfc_func_ss.lib and the like, with library names to match
@@ -290,15 +293,15 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).spef flow/
 	mkdir -p $(HANDOFF)/logs
 	@start=$$(date +%s); \
 	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
-	  $(VIEW_RUN) -log $(HANDOFF)/logs/$*.log flow/timing_view.tcl > /dev/null \
-	  || { tail -20 $(HANDOFF)/logs/$*.log; exit 1; }; \
+	  $(VIEW_RUN) -log $(HANDOFF)/logs/$*.log flow/timing_view.tcl > $(HANDOFF)/logs/$*.out 2>&1 \
+	  || { tail -20 $(HANDOFF)/logs/$*.out; exit 1; }; \
 	echo "timing view $(DESIGN)_$*: $$(( $$(date +%s) - start )) s"
 
 $(HANDOFF_SDCS): $(HANDOFF)/$(DESIGN)_%.sdc: $(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).spef flow/mode_sdc.tcl $(CONSTRAINTS)
 	mkdir -p $(HANDOFF)/logs
 	@start=$$(date +%s); \
-	VIEW_MODE=$* $(VIEW_RUN) -log $(HANDOFF)/logs/sdc_$*.log flow/mode_sdc.tcl > /dev/null \
-	  || { tail -20 $(HANDOFF)/logs/sdc_$*.log; exit 1; }; \
+	VIEW_MODE=$* $(VIEW_RUN) -log $(HANDOFF)/logs/sdc_$*.log flow/mode_sdc.tcl > $(HANDOFF)/logs/sdc_$*.out 2>&1 \
+	  || { tail -20 $(HANDOFF)/logs/sdc_$*.out; exit 1; }; \
 	echo "constraints $(DESIGN)_$*: $$(( $$(date +%s) - start )) s"
 
 # The flow extracts once, with the kit's single set of rules, so every corner gets the same SPEF
