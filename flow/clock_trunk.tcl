@@ -65,10 +65,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The cell goes on the free site nearest its spot, by Manhattan distance, in the rows within 4 um of
-# the spot's row; only the nearest row was searched before, and a delay buffer that found no free
-# site there was left overlapping and legalized 38 um away, on trial t31. A cell with no free site
-# within reach stops the stage.
+# The cell goes on the free site nearest its spot, by Manhattan distance, in any row: rows are
+# searched by their distance from the spot, each within 400 sites of the spot or of its nearer end.
+# Only the nearest row was searched before, and a delay buffer that found no free site there was
+# left overlapping and legalized 38 um away, on trial t31. A cell with no free site within reach
+# stops the stage.
 proc place_cell {name master x y} {
   global block rows taken dbu
   set inst [odb::dbInst_create $block $master $name]
@@ -77,10 +78,13 @@ proc place_cell {name master x y} {
   set target_y [expr {round($y * $dbu)}]
   set best {}
   set best_distance 1e18
-  foreach row $rows {
+  set by_distance [lsort -integer -index 0 [lmap row $rows {list [expr {abs([lindex $row 0] - $target_y)}] $row}]]
+  foreach entry $by_distance {
+    lassign $entry row_distance row
+    if {$row_distance >= $best_distance} break
     lassign $row row_y row_left row_right orient site
-    if {$target_x < $row_left || $target_x > $row_right || abs($row_y - $target_y) > 4 * $dbu} continue
-    set column [expr {round(($target_x - $row_left - $width / 2.0) / $site)}]
+    set start_x [expr {min(max($target_x, $row_left + $width / 2.0), $row_right - $width / 2.0)}]
+    set column [expr {round(($start_x - $row_left - $width / 2.0) / $site)}]
     for {set step 0} {$step < 400} {incr step} {
       set left [expr {$row_left + ($column + ($step % 2 ? -($step + 1) / 2 : $step / 2)) * $site}]
       set clear [expr {$left >= $row_left && $left + $width <= $row_right}]
@@ -93,7 +97,7 @@ proc place_cell {name master x y} {
         }
       }
       if {$clear} {
-        set distance [expr {abs($left + $width / 2.0 - $target_x) + abs($row_y - $target_y)}]
+        set distance [expr {abs($left + $width / 2.0 - $target_x) + $row_distance}]
         if {$distance < $best_distance} {
           set best [list $row_y $left $orient]
           set best_distance $distance
@@ -103,7 +107,7 @@ proc place_cell {name master x y} {
     }
   }
   if {$best eq ""} {
-    error "no free site for $name within 4 um of rows and 400 sites of ($x, $y)"
+    error "no free site for $name within 400 sites of ($x, $y) in any row"
   }
   lassign $best row_y left orient
   dict lappend taken $row_y $left [expr {$left + $width}]
