@@ -344,7 +344,10 @@ trunk delays all that lies beyond it:
      - taps 1 and 2 (west bank channels), the first repeater
    * - ``core_trunk_repeater_west``
      - a third of the way
-     - branch ``logic_west`` (taps of logic columns 3 and 4), branch ``logic_east``, the second repeater
+     - the second repeater
+   * - ``core_trunk_repeater_logic``
+     - beside the first repeater
+     - branch ``logic_west`` (taps of logic columns 3 and 4) and branch ``logic_east``, with their parts
    * - ``core_trunk_repeater_east``
      - two thirds of the way
      - taps 7 and 8 (east bank channels)
@@ -358,15 +361,18 @@ while each bank channel has one. Trunk nets route on M6 and M7, the layers of le
 that width. The extraction rules hold one width a layer, so no figure counts the wider wire. ``clk_mem`` clocks only the south band of the logic region: its driver runs to a repeater just
 east of the west banks and on to a split between two taps.
 
-Each tap is a pair of BUFx24 buffers. The first drives the clock gates of its region, and the second, driven by the first,
-drives the ungated registers, so those come a buffer later, about as late as the gated registers come after their gate. Below
-each, the sinks are cut in halves across the longer side until a part holds at most 12 clock gates or 32 registers within
-30 um, and each part gets a BUFx12f leaf buffer at its centre. Every tap drives its leaves directly. Clock gates are ICGx4
-SLVT, copied until each copy drives at most 12 registers within 30 um, and sit at the centre of their registers. Each macro
-gets a BUFx16f of its own beside its clock pins, driven from its tap's gate side. Delay buffers (BUFx12f LVT, about 17 ps)
-then bring each tap level with the latest tap of its domain, as measured before any is added, to within a quarter of a delay
-buffer late or three quarters early. Once the leaves stand, each scan chain is put in order of the leaf nets that clock its
-flops, keeping its members, its ends and its synchronizer pairs, so that hold repair has only the steps between leaves to pad.
+Each tap is a pair of BUFx24 buffers side by side on the tap input: one drives the clock gates of its region and the
+other its ungated registers. A register side that fits one leaf (16 registers) hangs behind its gate side instead and drives
+its registers itself. Below each side, the sinks are cut in halves across the longer side until a part holds at most 12
+clock gates or 16 registers within 20 um, and each part gets a BUFx12f leaf buffer at its centre. A tap side whose load
+exceeds 40 fF, or a branch over 60 fF, is cut the same way into buffers side by side on one input (section Insertion
+delay). Clock gates are ICGx4 SLVT, copied until each copy drives at most 12 registers within 30 um, and sit at the centre
+of their registers. Each macro gets a BUFx16f of its own beside its clock pins, driven from its tap's gate side. Delay
+buffers (BUFx12f LVT, about 17 to 22 ps) then go in front of a register side whose latest sink is a whole delay buffer ahead
+of its gate side's, and in front of every tap whose latest sink is a whole delay buffer ahead of the domain's latest, as
+measured before any tap is delayed, measuring again after each round. Tree cells take the nearest free site and stay FIRM.
+Once the leaves stand, each scan chain is put in order of the leaf nets that clock its flops, keeping its members, its ends
+and its synchronizer pairs, so that hold repair has only the steps between leaves to pad.
 
 We tried giving each macro's buffer the tap's input, a tap stage earlier than the registers that write it. Hold repair then
 took a third as many buffers (773 against 2,167 on the same tree), since the SRAM views ask for 50 ps of hold on every input, but the macros
@@ -521,11 +527,127 @@ and 41 ps on nets of 60 to 71 fF and a leaf buffer of 52 ps whose 27 registers l
 and the stages below it, with the delay buffer, take about 178 ps against the budget's 107 ps. ``runs/r12-tree-trials.rst``
 gives the trials behind this tree and the two others that were routed.
 
-Release 1.0 (r13) has the same tree and reaches 361.9 ps. Its latest register, in the bank scheduler under tap 4m, sees 56 ps
-in the controller, 106 ps in the trunk to the branch of logic columns 3 and 4, a delay buffer of 37 ps, the tap's two
-buffers at 24 and 43 ps (the second on 62 fF) and a leaf buffer of 39 ps for 18 registers. The insertion target is not met
-after three tree designs and stays open. The stages below the trunk, which took 144 ps here, are where a fourth design would
-have to save: one tap buffer for each side of a logic third in place of the pair in series, and leaves of about 16 registers.
+Release 1.0 (r13) has the same tree and reaches 361.9 ps at SS. Read by OpenSTA on r13's final database and SPEF, with the
+SDC's derates, its latest register (``u_frame_store/bank[0].u_channel/merge_age[2]_reg``, in the bank scheduler under tap
+4m) sees the stages in the table below, each a cell with the wire after it. The insertion target was not met after three
+tree designs.
+
+Fourth tree design
+^^^^^^^^^^^^^^^^^^
+
+Three of r13's stages below the trunk need not be on the latest path:
+
+- Tap 4m was levelled by the mean arrival of its gated registers, but its ungated registers sat later than that mean, so
+  its delay buffer landed on the domain's latest sink. Delay buffers now go only where a tap's latest sink is a whole
+  delay buffer ahead of the domain's latest, measured again after each round, and the register side of a tap is
+  padded only when its latest sink is a whole buffer ahead of its gate side's.
+- The register side's tap buffer was driven by the gate side's, so ungated registers saw two tap buffers. Both sides now
+  hang side by side on the tap input. A register side that fits one leaf (the bank taps have one or two ungated
+  registers) hangs behind its gate side instead and drives its registers itself, so that its branch or trunk sees one
+  pin less.
+- Tap and branch nets were loaded without a limit (62 fF on r13's register-side tap buffer).
+
+Load limits come from the SS table of BUFx24 SLVT at 40 ps of input slew: 31.8 ps and 24 ps of output slew at 23 fF,
+37.4 ps and 37 ps at 46 fF, 48.0 ps and 63 ps at 92 fF. Each fF costs 0.23 ps in the buffer and 1.2 ps of output slew, of
+which the next buffer pays 0.16 to 0.22 ps per ps, so about 0.45 ps per fF in all before the wire. A tap side is held to
+40 fF (about 36 ps, with the leaves' input slew under 40 ps after the tap net's wire). A branch is held to 60 fF (about
+41 ps), since its nets span two logic columns and each part cut from it adds a pin and a stub on the repeater that
+drives it. Load is the pins' capacitance from the Liberty plus 0.15 fF per um of a rectilinear spanning tree from the
+buffer, and a side or branch over its limit is cut in halves across its longer side, each part with its own buffer side
+by side on the same input. The branch buffers hang on a repeater of their own beside the first trunk repeater, so that
+their parts do not load the way to the east bank taps: with them on the first repeater's wire, the east bank taps'
+inputs came 9 ps later on trial t22.
+
+Register leaves are capped at 16 registers within 20 um: about 10 fF of clock pins and 5 fF of wire, where r13's leaf of 18
+took 39 ps and r12's of 27 took 52 ps. Leaf nets drive registers and so route on the signal layers, mostly M2 and M3; a
+net of 20 um gains nothing from the clock layers' lower resistance and would pay two via stacks of about 125 ohm to reach
+them. Gate leaves keep 12 clock gates: with 8 (trial t27) the extra leaves loaded the taps and branches and the latest
+sink did not move.
+
+With the register side beside the gate side, a gated register becomes the latest under each tap (tap buffer, gate leaf,
+clock gate), and the east bank taps, at the end of the trunk, come as late as the logic taps. The budget below takes
+r13's figures where a stage is unchanged and the SS tables where it is new; every figure is after derate, and each stage is
+a cell with the wire after it. The trial t33 column is the placement estimate of the built tree (``runs/r14-tree-trials.rst``),
+for the latest register of the logic taps and of the east bank taps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 10 10 10 24
+
+   * - Stage
+     - r13 routed (ps)
+     - Budget (ps)
+     - t33 logic tap 5n (ps)
+     - t33 bank tap 8 (ps)
+     - Basis of the budget
+   * - Controller: pin buffer, ICGx2 and OR2x2, to the trunk driver's input
+     - 67.7
+     - 68
+     - 67.6
+     - 67.6
+     - unchanged
+   * - Trunk driver
+     - 45.5
+     - 50
+     - 52.7
+     - 52.7
+     - 133 um at 0.40 ps/um, with two more pins
+   * - First repeater, or the logic repeater beside it
+     - 43.2
+     - 53
+     - 61.7
+     - 56.7
+     - 133 um at 0.40 ps/um
+   * - Second repeater, to the east bank taps
+     - 
+     - 53
+     - 
+     - 55.3
+     - 133 um at 0.40 ps/um
+   * - Branch buffer, at most 60 fF
+     - 49.7
+     - 49
+     - 52.0
+     - 
+     - 41 ps and 8 ps of wire
+   * - Tap delay buffer
+     - 27.2
+     - 0
+     - 0
+     - 0
+     - only where a tap's latest sink is a buffer early
+   * - Tap buffers, at most 40 fF
+     - 98.3 (two in series)
+     - 42
+     - 47.0
+     - 49.8
+     - 36 ps and 6 ps of wire
+   * - Leaf buffer, 12 clock gates or 16 registers within 20 um
+     - 30.3 (18 registers)
+     - 29
+     - 29.2
+     - 28.7
+     - BUFx12f SLVT at 30 fF and 40 ps of input slew
+   * - Clock gate, ICGx4 SLVT, at most 12 registers
+     - 
+     - 30
+     - 32.6
+     - 24.8
+     - r10's gates at 15 fF
+   * - Total at SS, against 350
+     - 361.9
+     - 321 (logic), 325 (bank)
+     - 342.8
+     - 335.6
+     -
+
+t33 misses the budget by about 22 ps on the logic path. The driver's wire now carries four pins (two west bank taps, the
+first repeater and the logic repeater) and leaves 82 ps of slew at the repeaters' inputs, where the plan's rule is 70 ps, so
+the logic repeater takes 38 ps and its 133 um of wire to the ``logic_east`` branch 24 ps; and the tap nets of a logic third
+run up to 12 ps of wire to their leaves. Below the trunk the stages are within a few ps of the budget. The east bank taps
+are 232 ps from the pin at their tap input and about 100 ps above it; they set the floor of this tree at about 335 ps on
+the placement estimate, which reads about 8 ps below the routed and extracted figure (r13's tree: 354.2 ps estimated,
+361.9 ps routed).
 
 Power
 -----
