@@ -12,7 +12,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 # OpenROAD writes a Tcl error to its standard output and not to its log, so every session keeps its
 # standard output beside its log, as NAME.out, and a failing stage shows the end of it. With the
-# output thrown away, a tree stage stopped after the macro buffers with no message.
+# output thrown away, the clock tree stage with four taps per logic column stopped after the macro
+# buffers with no message.
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
 # make signoff SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -46,8 +47,8 @@ reports_inputs := flow/report.tcl flow/parasitics.tcl $(OPENROAD_COMMON) $(CONST
 reports_settings := SIGNAL_LAYERS CLOCK_LAYERS
 cts_inputs := flow/cts.tcl flow/cts_repair.tcl flow/hold.tcl flow/clock_trunk.tcl flow/scan_reorder.tcl flow/parasitics.tcl $(OPENROAD_COMMON) \
   $(CONSTRAINTS) $(BUILD)/place/$(DESIGN).odb $(BUILD)/stitch/chains.txt
-cts_settings := FLOW_SDC DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS CLOCK_TRUNK_WIDTHS CTS_SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS CLOCK_CONTROLLER_CELLS CLOCK_TRUNK_CELL CLOCK_TAP_CELL \
-  CLOCK_LEAF_CELL CLOCK_LEAF_GATES CLOCK_LEAF_REGISTERS CLOCK_TAP_LOAD_FF CLOCK_BRANCH_LOAD_FF CLOCK_WIRE_FF_PER_UM CLOCK_LOGIC_ROWS CLOCK_CLUSTER_DIAMETER_UM CLOCK_GATE_FANOUT CLOCK_GATE_SPAN_UM CLOCK_GATE_CELL CLOCK_MACRO_CELL CLOCK_PAD_CELL CLOCK_PAD_PS SCAN_FLOP SCAN_CHAINS
+cts_settings := FLOW_SDC DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS CLOCK_TRUNK_WIDTHS CTS_SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS CLOCK_CONTROLLER_CELLS CLOCK_TRUNK_CELL CLOCK_TAP_CELL CLOCK_GROUP_CELL \
+  CLOCK_LEAF_CELL CLOCK_LEAF_GATES CLOCK_LEAF_REGISTERS CLOCK_TAP_FANOUT CLOCK_LOGIC_ROWS CLOCK_CLUSTER_DIAMETER_UM CLOCK_GATE_FANOUT CLOCK_GATE_SPAN_UM CLOCK_GATE_CELL CLOCK_MACRO_CELL CLOCK_PAD_CELL CLOCK_PAD_PS SCAN_FLOP SCAN_CHAINS
 groute_inputs := flow/groute.tcl flow/parasitics.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) $(BUILD)/cts/$(DESIGN).odb
 groute_settings := FLOW_SDC DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENTS SETUP_MARGIN_PS
 droute_inputs := flow/droute.tcl flow/parasitics.tcl $(OPENROAD_COMMON) $(BUILD)/groute/$(DESIGN).odb

@@ -45,97 +45,6 @@ proc timing_clean {figures} {
         && [dict get $figures slew] == 0 && [dict get $figures cap] == 0}
 }
 
-# Pin access
-# A cell that legalization put where one of its pins has no access point stops the router
-# (DRT-1231): in r14's first ECO pass a scan flop's SI pin had none after the repairs moved cells
-# beside it. Such a cell moves to the nearest free stretch of its row or the two rows on either
-# side, away from where it was; its nets lose their wires and the touched nets are routed again,
-# at most four times in a pass. Any other router error stops the stage as before.
-proc move_off {inst} {
-  set box [$inst getBBox]
-  set width [expr {[$box xMax] - [$box xMin]}]
-  set x0 [$box xMin]
-  set y0 [$box yMin]
-  set height [expr {[$box yMax] - [$box yMin]}]
-  set reach 20000
-  set occupied {}
-  foreach other [$::block getInsts] {
-    if {$other eq $inst} continue
-    set other_box [$other getBBox]
-    if {[$other_box yMax] <= $y0 - 2 * $height || [$other_box yMin] >= $y0 + 3 * $height
-        || [$other_box xMax] < $x0 - $reach || [$other_box xMin] > $x0 + $reach} continue
-    lappend occupied [list [$other_box xMin] [$other_box yMin] [$other_box xMax] [$other_box yMax]]
-  }
-  set best {}
-  set best_distance 1e18
-  foreach row [$::block getRows] {
-    set row_box [$row getBBox]
-    set row_y [$row_box yMin]
-    if {abs($row_y - $y0) > 2 * $height} continue
-    set site [[$row getSite] getWidth]
-    set row_left [$row_box xMin]
-    set row_right [$row_box xMax]
-    for {set step 1} {$step <= 2 * $reach / $site} {incr step} {
-      set offset [expr {($step % 2 ? ($step + 1) / 2 : -$step / 2) * $site}]
-      set left [expr {$x0 + $offset}]
-      set distance [expr {abs($offset) + abs($row_y - $y0)}]
-      if {$distance >= $best_distance} break
-      if {$left < $row_left || $left + $width > $row_right || ($row_y == $y0 && $offset == 0)} continue
-      set clear 1
-      foreach other $occupied {
-        lassign $other other_left other_bottom other_right other_top
-        if {$left < $other_right && $left + $width > $other_left && $row_y < $other_top && $row_y + $height > $other_bottom} {
-          set clear 0
-          break
-        }
-      }
-      if {$clear} {
-        set best [list $left $row_y [$row getOrient]]
-        set best_distance $distance
-        break
-      }
-    }
-  }
-  if {$best eq ""} {
-    error "ECO: no free site near [$inst getName] to give its pins access"
-  }
-  lassign $best left row_y orient
-  $inst setPlacementStatus PLACED
-  $inst setOrient $orient
-  $inst setLocation $left $row_y
-}
-
-proc route_touched_nets {} {
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -output_drc $::env(STAGE_DIR)/violations.rpt \
-        -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
-    } message]
-    set text [utl::teeStringEnd]
-    if {!$failed} return
-    if {$attempt > 4 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $text -> name]} {
-      error $message
-    }
-    set inst [$::block findInst $name]
-    if {$inst eq "NULL"} {
-      error "ECO: the router names $name, which is not in the design"
-    }
-    global_route -start_incremental
-    move_off $inst
-    lassign [$inst getLocation] x y
-    puts [format "ECO: %s had a pin without access point; moved to (%.3f, %.3f) and routed again" \
-      [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
-  }
-}
-
 extract_wires $::env(INPUT_DB)
 set figures [eco_figures]
 report_pass 0 $figures - - -
@@ -264,7 +173,8 @@ for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
     }
   }
   global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
-  route_touched_nets
+  detailed_route -output_drc $::env(STAGE_DIR)/violations.rpt \
+    -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
   set markers [regexp -all -line {^violation type} [read [open $::env(STAGE_DIR)/violations.rpt]]]
 
   write_db $::env(STAGE_DIR)/routed.odb
