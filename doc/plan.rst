@@ -344,10 +344,7 @@ trunk delays all that lies beyond it:
      - taps 1 and 2 (west bank channels), the first repeater
    * - ``core_trunk_repeater_west``
      - a third of the way
-     - the second repeater
-   * - ``core_trunk_repeater_logic``
-     - beside the first repeater
-     - branch ``logic_west`` (taps of logic columns 3 and 4) and branch ``logic_east``, with their parts
+     - branch ``logic_west`` (taps of logic columns 3 and 4), branch ``logic_east``, the second repeater
    * - ``core_trunk_repeater_east``
      - two thirds of the way
      - taps 7 and 8 (east bank channels)
@@ -361,18 +358,15 @@ while each bank channel has one. Trunk nets route on M6 and M7, the layers of le
 that width. The extraction rules hold one width a layer, so no figure counts the wider wire. ``clk_mem`` clocks only the south band of the logic region: its driver runs to a repeater just
 east of the west banks and on to a split between two taps.
 
-Each tap is a pair of BUFx24 buffers side by side on the tap input: one drives the clock gates of its region and the
-other its ungated registers. A register side that fits one leaf (16 registers) hangs behind its gate side instead and drives
-its registers itself. Below each side, the sinks are cut in halves across the longer side until a part holds at most 12
-clock gates or 16 registers within 20 um, and each part gets a BUFx12f leaf buffer at its centre. A tap side whose load
-exceeds 40 fF, or a branch over 60 fF, is cut the same way into buffers side by side on one input (section Insertion
-delay). Clock gates are ICGx4 SLVT, copied until each copy drives at most 12 registers within 30 um, and sit at the centre
-of their registers. Each macro gets a BUFx16f of its own beside its clock pins, driven from its tap's gate side. Delay
-buffers (BUFx12f LVT, about 17 to 22 ps) then go in front of a register side whose latest sink is a whole delay buffer ahead
-of its gate side's, and in front of every tap whose latest sink is a whole delay buffer ahead of the domain's latest, as
-measured before any tap is delayed, measuring again after each round. Tree cells take the nearest free site and stay FIRM.
-Once the leaves stand, each scan chain is put in order of the leaf nets that clock its flops, keeping its members, its ends
-and its synchronizer pairs, so that hold repair has only the steps between leaves to pad.
+Each tap is a pair of BUFx24 buffers. The first drives the clock gates of its region, and the second, driven by the first,
+drives the ungated registers, so those come a buffer later, about as late as the gated registers come after their gate. Below
+each, the sinks are cut in halves across the longer side until a part holds at most 12 clock gates or 32 registers within
+30 um, and each part gets a BUFx12f leaf buffer at its centre. Every tap drives its leaves directly. Clock gates are ICGx4
+SLVT, copied until each copy drives at most 12 registers within 30 um, and sit at the centre of their registers. Each macro
+gets a BUFx16f of its own beside its clock pins, driven from its tap's gate side. Delay buffers (BUFx12f LVT, about 17 ps)
+then bring each tap level with the latest tap of its domain, as measured before any is added, to within a quarter of a delay
+buffer late or three quarters early. Once the leaves stand, each scan chain is put in order of the leaf nets that clock its
+flops, keeping its members, its ends and its synchronizer pairs, so that hold repair has only the steps between leaves to pad.
 
 We tried giving each macro's buffer the tap's input, a tap stage earlier than the registers that write it. Hold repair then
 took a third as many buffers (773 against 2,167 on the same tree), since the SRAM views ask for 50 ps of hold on every input, but the macros
@@ -535,14 +529,17 @@ tree designs.
 Fourth tree design
 ^^^^^^^^^^^^^^^^^^
 
-Three of r13's stages below the trunk need not be on the latest path:
+The flow still builds release 1.0's tree. A fourth design, described here, was routed as run r14 (commit c22a700, kept on
+the branch ``clock-tree-4``) and reached 352.7 ps at SS after detailed route; its ECO stage did not finish, so it is not
+the flow's tree (``runs/r14-routed.rst``). It starts from three of r13's stages below the trunk that need not be on the
+latest path:
 
 - Tap 4m was levelled by the mean arrival of its gated registers, but its ungated registers sat later than that mean, so
-  its delay buffer landed on the domain's latest sink. Delay buffers now go only where a tap's latest sink is a whole
-  delay buffer ahead of the domain's latest, measured again after each round, and the register side of a tap is
-  padded only when its latest sink is a whole buffer ahead of its gate side's.
-- The register side's tap buffer was driven by the gate side's, so ungated registers saw two tap buffers. Both sides now
-  hang side by side on the tap input. A register side that fits one leaf (the bank taps have one or two ungated
+  its delay buffer landed on the domain's latest sink. In the fourth design delay buffers go only where a tap's latest
+  sink is a whole delay buffer ahead of the domain's latest, measured again after each round, and the register side of a
+  tap is padded only when its latest sink is a whole buffer ahead of its gate side's.
+- The register side's tap buffer was driven by the gate side's, so ungated registers saw two tap buffers. In the fourth
+  design both sides hang side by side on the tap input. A register side that fits one leaf (the bank taps have one or two ungated
   registers) hangs behind its gate side instead and drives its registers itself, so that its branch or trunk sees one
   pin less.
 - Tap and branch nets were loaded without a limit (62 fF on r13's register-side tap buffer).
@@ -648,6 +645,48 @@ run up to 12 ps of wire to their leaves. Below the trunk the stages are within a
 are 232 ps from the pin at their tap input and about 100 ps above it; they set the floor of this tree at about 335 ps on
 the placement estimate, which reads about 8 ps below the routed and extracted figure (r13's tree: 354.2 ps estimated,
 361.9 ps routed).
+
+Routed and extracted (r14, after detailed route and before any ECO change), the tree reaches 352.7 ps and the floor moves.
+The trunk routes faster than estimated and the east bank taps reach only 323.9 ps, but the branch and tap nets of the
+``logic_east`` branch's north taps route slower, and only taps 5m and 5n end above 340 ps. The latest register, under a
+part of tap 5m's gate side, compares as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (cell and the wire after it)
+     - t33 estimate (ps)
+     - r14 routed (ps)
+   * - Controller, to the trunk driver's input
+     - 67.6
+     - 67.5
+   * - Trunk driver
+     - 52.7
+     - 48.3
+   * - Logic repeater
+     - 61.7
+     - 58.2
+   * - ``logic_east`` branch part (36.3 ps cell, 21.9 ps wire routed)
+     - 48.8
+     - 58.2
+   * - Tap buffer part (37.0 ps cell, 17.2 ps wire routed)
+     - 42.1
+     - 54.2
+   * - Leaf buffer, 11 clock gates
+     - 32.0
+     - 35.4
+   * - Clock gate, 8 registers
+     - 29.5
+     - 30.9
+   * - Total at SS
+     - 334.4
+     - 352.7
+
+So on the routed layout the floor of the fourth design is held by the wires of the branch and tap nets on the clock
+layers: the part of tap 5m's gate side sits at the tap, west of the leaves it drives (5 to 20 um east of it), and the
+branch part reaches it from 22 um east, so both nets run out and back, and their via stacks and the slew they leave (73 ps
+at the tap input, 60 ps at the leaf) cost 21 ps more than the estimate. Moving each part's buffer to the centre of its
+leaves (trial t34) lengthened the branch nets instead and read 357.2 ps on the estimate.
 
 Power
 -----

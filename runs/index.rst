@@ -167,3 +167,14 @@ r10 to r13 are alike on eight threads.
      - 69,786
      - 55.3%
      - ``r13-clean-checkout.rst``
+   * - r14
+     - d331103
+     - detailed route with the fourth clock tree design; the ECO stage stopped in its first pass (make final from a fresh clone of d9b6688, pulled to c22a700 before the tree stage)
+     - -39.3 (the ECO stage's extracted check, before repair)
+     - -231.9
+     - -8.4 (FF)
+     - 0
+     - no router marker after detailed route; DRC not run
+     - 69,764 after detailed route (r13: 69,396)
+     - 55%
+     - ``r14-routed.rst``, tree trials before it in ``r14-tree-trials.rst``

@@ -123,10 +123,15 @@ their own (t30).
 What was kept
 -------------
 
-t33 went into r14. Its latest register, ``u_pipeline/g_port[4].u_port/head_sum[11]_reg`` under tap 5n, sees the controller
+t33 went into run r14. Its latest register, ``u_pipeline/g_port[4].u_port/head_sum[11]_reg`` under tap 5n, sees the controller
 67.6 ps, the trunk driver 52.7 ps, the logic repeater 61.7 ps, a ``logic_east`` branch part 52.0 ps, the tap buffer 47.0 ps,
 a leaf of 8 clock gates 29.2 ps and an ICGx4 with 12 registers 32.6 ps. The east bank tap 8 reaches 335.6 ps through the
 driver, both repeaters (56.7 and 55.3 ps), the tap buffer (49.8 ps), a leaf (28.7 ps) and a gate (24.8 ps). With r13's
 difference between estimate and routed figure, r14 would reach about 350 ps.
+
+Routed (r14, ``r14-routed.rst``), the same tree gives 352.7 ps at SS after detailed route and extraction, at a register under
+tap 5m that the estimate put at 334.4 ps: the estimate read 9.9 ps low on the tree's latest sink (r13's tree: 7.7 ps) and
+18.3 ps low on that register. The trunk routed 4 to 12 ps faster than estimated and the east bank taps reached only 323.9
+ps, while the branch and tap nets of taps 5m and 5n routed 21 ps slower.
 
 Not checked in these trials: FF arrivals, and shift and capture modes.

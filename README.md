@@ -28,7 +28,14 @@ clock check fails on one target, so `make signoff` ends in an error:
 
 | Open item | Best figure | Cause |
 |---|---|---|
-| `clk_core` insertion at SS, func and capture | 361.9 ps against 350 ps (r13) | the latest registers sit below a tap's register buffer (62 fF, 43 ps at SS) and a leaf of 18 registers (39 ps); three routed tree designs missed it (515.1, 364.9 and 361.7 ps) |
+| `clk_core` insertion at SS, func and capture | 361.9 ps against 350 ps (r13, the flow's tree); 352.7 ps after detailed route with a fourth tree design (r14), which is not in the flow | r13: the latest registers sit below a tap's register buffer (62 fF, 43 ps at SS) and a leaf of 18 registers (39 ps). r14: the routed branch and tap wires of two logic taps; its ECO stage stopped on a pin without access point |
+
+No release 1.1 was made. A fourth clock tree design (the plan's section Insertion delay; commit c22a700, also on the branch
+`clock-tree-4`) was judged at placement in fifteen trials (`runs/r14-tree-trials.rst`) and routed as run r14
+(`runs/r14-routed.rst`): 352.7 ps at SS after detailed route and extraction, against r13's 361.9 ps, so it still misses 350 ps,
+and its ECO stage stopped in its first pass on a scan flop whose SI pin the router found no access point for. A recovery in
+the ECO stage (commit cccd626) moved the flop and routed again, but the route then broke and the next repair stopped, so the
+flow keeps release 1.0's tree and ECO stage, and `make signoff` builds release 1.0's layout.
 
 ## Targets
 
@@ -41,7 +48,7 @@ with a 10% derate and is an estimate, as are the power and IR figures, which res
 | Setup, every mode, SS, TT and FF | no violation | met, worst +0.3 ps at SS in func and capture (a port address into its base adder), +10.0 ps in shift | r13, 9c921cb |
 | Hold, every mode, SS, TT and FF | no violation | met, worst +9.9 ps at FF | r13, 9c921cb |
 | Crossings bounded in every mode (`constrained`) | pass | pass, 26 of 26 | r13, 9c921cb |
-| Clock insertion per domain, func and capture, SS | 350 ps | 361.9 ps `clk_core` (missed; r10: 515.1), 298.8 ps `clk_mem`; within it at TT and FF | r13, 9c921cb |
+| Clock insertion per domain, func and capture, SS | 350 ps | 361.9 ps `clk_core` (missed; r10: 515.1; the fourth tree design 352.7 after detailed route, r14, c22a700, not in the flow), 298.8 ps `clk_mem`; within it at TT and FF | r13, 9c921cb |
 | Clock skew per domain, func and capture, SS | 80 ps | 64.5 ps `clk_core`, 34.9 ps `clk_mem` | r13, 9c921cb |
 | Clock-pin slew, TT | 60 ps (sign-off, ASAP7) | met (`clocks`, 33 of 33), worst 37.6 ps | r13, 9c921cb |
 | Data slew and capacitance, every corner | Liberty's limits (320 ps) | met (`electrical`, 19 of 19), worst 294.7 ps | r13, 9c921cb |
@@ -137,10 +144,21 @@ Closed:
   electrical, IR drop, power, routing and goals; the floorplan, cell, scan shift, pulse, reset and RTL co-simulation checks
   pass on its database and netlist, and each fails on its bad input;
 - hand-off views by `make handoff`, built and checked on r13's final results by its `make signoff`, and the integration
-  notes with r13's figures.
+  notes with r13's figures;
+- `make ci` within 20 minutes: the bench, mutant and coverage run now runs beside synthesis, placement and the early run
+  (16.3 minutes on a clean clone of c22a700, where it took 22.9 one after the other), with every check, mutant and coverage
+  figure kept;
+- every OpenROAD session of the flow keeps its standard output beside its log (`NAME.out`), since a Tcl error goes there
+  and not to the log, and a failing stage shows it; the tree stage stops with a message on a logic row count that its tree
+  cannot take.
 
 Open:
-- `clk_core` insertion: 361.9 ps at SS against 350 (see Release 1.0);
+- `clk_core` insertion: 361.9 ps at SS against 350 with the flow's tree (r13), 352.7 ps after detailed route with the fourth
+  design (r14), held there by the routed branch and tap wires of taps 5m and 5n (see Release 1.0 and the plan's section
+  Insertion delay);
+- the ECO stage stops when its legalization leaves a pin without an access point for the router, as on r14's layout (r13's
+  does not); the recovery tried in the stage (commit cccd626) broke the route and is not in the flow;
+- the fourth design's `clk_core` skew at SS is 75.7 ps, within 80 ps but above the 60 ps aimed at;
 - the worst setup path has 0.3 ps of margin: a port address bit reaches its base adder through two hold buffers that the
   adder's own shortest path needs for the port's 0 ps minimum budget;
 - the reset simulation leaves `scan_out` out: in the functional modes it follows the last register of its chain, a data
