@@ -120,9 +120,10 @@ is no timing across a hierarchy to check.
 ## Status
 
 Nothing is signed off: `signoff` passes on r13, and the project's clock check fails on `clk_core` insertion. `make ci` passes
-on a clean clone (commit b7c3d84, 23 minutes on four threads). `make signoff` ran from a clean checkout to the end (r13):
+on a clean clone (commit a63d53a, 14.4 minutes on four threads, with an empty HOME). `make signoff` ran from a clean checkout to the end (r13):
 every stage to GDS, the whole `signoff` run in func, shift and capture at SS, TT and FF, the project's own checks and the
-hand-off views. The level is flat, so there is no timing across a hierarchy to check.
+hand-off views. r14, the fourth tree design, ran from a clean clone to detailed route, and its ECO stage stopped
+(`runs/r14-routed.rst`). The level is flat, so there is no timing across a hierarchy to check.
 
 Closed:
 - specification, interface, review table (DR-1 to DR-17, SR-1 to SR-5, PM-1 to PM-3), and the throughput limits that the
@@ -146,7 +147,7 @@ Closed:
 - hand-off views by `make handoff`, built and checked on r13's final results by its `make signoff`, and the integration
   notes with r13's figures;
 - `make ci` within 20 minutes: the bench, mutant and coverage run now runs beside synthesis, placement and the early run
-  (16.3 minutes on a clean clone of c22a700, where it took 22.9 one after the other), with every check, mutant and coverage
+  (14.4 minutes on a clean clone of a63d53a and 16.3 on c22a700, where it took 22.9 one after the other), with every check, mutant and coverage
   figure kept;
 - every OpenROAD session of the flow keeps its standard output beside its log (`NAME.out`), since a Tcl error goes there
   and not to the log, and a failing stage shows it; the tree stage stops with a message on a logic row count that its tree
