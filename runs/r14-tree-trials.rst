@@ -59,7 +59,7 @@ What was tried
      - t24 with tap sides cut at 60 fF
      - 368.9
      - 55.0
-     - a west bank tap padded nine times ends 15 ps past its target
+     - a west bank tap padded eight times ends 15 ps past its target
    * - t27
      - t24 with gate leaves of 8 clock gates
      - 352.2
