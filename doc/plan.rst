@@ -530,8 +530,9 @@ Fourth tree design
 ^^^^^^^^^^^^^^^^^^
 
 The flow still builds release 1.0's tree. A fourth design, described here, was routed as run r14 (commit c22a700, kept on
-the branch ``clock-tree-4``) and reached 352.7 ps at SS after detailed route; its ECO stage did not finish, so it is not
-the flow's tree (``runs/r14-routed.rst``). It starts from three of r13's stages below the trunk that need not be on the
+the branch ``clock-tree-4``) and reached 352.7 ps at SS after detailed route, still above 350 ps; its ECO stage stopped on
+a pin without access point, a fault that later stopped release 1.0's tree too (r15), so the fourth design has no finished
+layout and is not the flow's tree (``runs/r14-routed.rst``). It starts from three of r13's stages below the trunk that need not be on the
 latest path:
 
 - Tap 4m was levelled by the mean arrival of its gated registers, but its ungated registers sat later than that mean, so

@@ -178,3 +178,14 @@ r10 to r13 are alike on eight threads.
      - 69,764 after detailed route (r13: 69,396)
      - 55%
      - ``r14-routed.rst``, tree trials before it in ``r14-tree-trials.rst``
+   * - r15
+     - d331103
+     - the flow at a63d53a (release 1.0's tree) from r13's placed stages, to the ECO stage, which stopped in its first pass on a pin without access point
+     - -5.4 (the ECO stage's extracted check, before repair)
+     - -10.7
+     - -48.9 (FF)
+     - 0
+     - not run
+     - not counted
+     - not measured
+     - ``r15-flow-check.rst``

@@ -165,7 +165,9 @@ work and is not in the flow.
 Outcome
 -------
 
-The flow's tree stays release 1.0's, which routes and closes (r13), and the ECO stage is r13's. The fourth design is kept on
+The flow's tree stays release 1.0's, the tree of the released layout, and the ECO stage is r13's. The same pin access
+fault later stopped the ECO stage with release 1.0's tree as well (r15, ``r15-flow-check.rst``), so it is a fault of the
+ECO stage and not of this tree. The fourth design is kept on
 the branch ``clock-tree-4`` (commit c22a700, with the ECO recovery at cccd626). Its routed insertion, 352.7 ps, is the best
 figure of the four designs, but it is not a signed-off layout: the ECO stage, sign-off, the hand-off views and the
 project's other checks did not run on it, and release 1.0 stays the release.

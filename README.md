@@ -35,7 +35,8 @@ No release 1.1 was made. A fourth clock tree design (the plan's section Insertio
 (`runs/r14-routed.rst`): 352.7 ps at SS after detailed route and extraction, against r13's 361.9 ps, so it still misses 350 ps,
 and its ECO stage stopped in its first pass on a scan flop whose SI pin the router found no access point for. A recovery in
 the ECO stage (commit cccd626) moved the flop and routed again, but the route then broke and the next repair stopped, so the
-flow keeps release 1.0's tree and ECO stage, and `make signoff` builds release 1.0's layout.
+flow keeps release 1.0's tree and ECO stage. The same pin access fault then stopped the ECO stage of a run of this flow
+with release 1.0's tree (r15, `runs/r15-flow-check.rst`), so it is the flow's, not the fourth design's, and it is open.
 
 ## Targets
 
@@ -157,8 +158,10 @@ Open:
 - `clk_core` insertion: 361.9 ps at SS against 350 with the flow's tree (r13), 352.7 ps after detailed route with the fourth
   design (r14), held there by the routed branch and tap wires of taps 5m and 5n (see Release 1.0 and the plan's section
   Insertion delay);
-- the ECO stage stops when its legalization leaves a pin without an access point for the router, as on r14's layout (r13's
-  does not); the recovery tried in the stage (commit cccd626) broke the route and is not in the flow;
+- the ECO stage stops when its legalization leaves a pin without an access point for the router: on r14's layout, and on
+  r15, the flow at a63d53a with release 1.0's tree, whose route diverged from r13's after the tree's repair
+  (`runs/r15-flow-check.rst`), so `make signoff` from this commit can stop in the ECO stage; r13 and a later clean checkout
+  of 959cbdb passed it. The recovery tried in the stage (commit cccd626) broke the route and is not in the flow;
 - the fourth design's `clk_core` skew at SS is 75.7 ps, within 80 ps but above the 60 ps aimed at;
 - the worst setup path has 0.3 ps of margin: a port address bit reaches its base adder through two hold buffers that the
   adder's own shortest path needs for the port's 0 ps minimum budget;
