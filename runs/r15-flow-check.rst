@@ -6,8 +6,8 @@ r13's synthesis, floorplan, grid, global placement, scan stitching and placement
 tree stage ran again because its script now checks the logic row count.
 
 - The tree stage's database (``tree.odb``) is the same as r13's, byte for byte.
-- After the tree's repair the database differs from r13's, although the repair's log gives the same figures (1,157 hold
-  buffers at SS and FF, the same worst slacks and area), and global and detailed route then diverge from r13's.
+- After the tree's repair the database differs from r13's, although the repair's log gives the same figures (422 hold
+  buffers, the same worst slacks and area), and global and detailed route then diverge from r13's.
 - The ECO stage's first check::
 
       ECO pass 0: setup -5.44 ps, TNS -10.65 ps, hold -48.89 ps, slew 95, cap 0, cells -, nets -, router -
