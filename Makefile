@@ -53,8 +53,8 @@ groute_inputs := flow/groute.tcl flow/parasitics.tcl $(OPENROAD_COMMON) $(CONSTR
 groute_settings := FLOW_SDC DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENTS SETUP_MARGIN_PS
 droute_inputs := flow/droute.tcl flow/parasitics.tcl $(OPENROAD_COMMON) $(BUILD)/groute/$(DESIGN).odb
 droute_settings := DROUTE_END_ITERATION
-eco_inputs := flow/eco.tcl flow/extract.tcl flow/hold.tcl flow/parasitics.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) $(BUILD)/droute/$(DESIGN).odb
-eco_settings := FLOW_SDC DONT_USE_CELLS HOLD_CELLS ECO_HOLD_MARGIN_PS ECO_REPAIR_TNS_PCT ECO_SETUP_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_PASSES DROUTE_END_ITERATION
+eco_inputs := flow/eco.tcl flow/eco_pass.tcl flow/eco_route.tcl flow/extract.tcl flow/hold.tcl flow/parasitics.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) $(BUILD)/droute/$(DESIGN).odb
+eco_settings := FLOW_SDC DONT_USE_CELLS HOLD_CELLS ECO_HOLD_MARGIN_PS ECO_REPAIR_TNS_PCT ECO_SETUP_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_PASSES ECO_ROUTE_ATTEMPTS DROUTE_END_ITERATION
 final_inputs := flow/finish.tcl scripts/stream_gds.py $(OPENROAD_COMMON) $(BUILD)/eco/$(DESIGN).odb
 final_settings := FILL_CELLS TAP_CELL MACROS
 

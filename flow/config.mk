@@ -91,6 +91,8 @@ export ECO_SETUP_MARGIN_PS = 10
 export ECO_SLEW_MARGIN_PCT = 10
 # Repair, route and extraction rounds of the ECO at most
 export ECO_PASSES = 3
+# Routes of one ECO pass at most, each after the last stopped on a pin without access point
+export ECO_ROUTE_ATTEMPTS = 4
 
 # Finish
 export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

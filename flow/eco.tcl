@@ -1,195 +1,98 @@
+# ECO stage: repair, incremental route and extraction rounds on the routed database
+#
+# Each pass is two sessions on checkpoints: eco_pass.tcl extracts the route it is given, reports
+# its figures, repairs and legalizes, takes the wires off the nets it touched and gives them guides;
+# eco_route.tcl routes those nets again. A last eco_pass.tcl session reports the last route and
+# writes the stage's database. This session only runs them and keeps their lines.
+#
+# The router runs in a session of its own because a route that stops cannot be taken up again in
+# the same session. On runs r14 and r15 the first pass's route stopped on DRT-1231: a scan flop
+# that the pass had not touched (on r15 neither the flop, its neighbours nor its SE net) had a wire
+# ending on its pin in a router window that held none of the pin's access points. Routed again in
+# the same session after the error, the router began with 21,493 violations (r14). Here a route
+# that stops on DRT-1231 is run again from the pass's checkpoint in a new session, with the named
+# pin's net taken off too, so that the router routes it from its guides and its access points.
+# Reproduced on r15's pass 1 checkpoint, the route stopped on the same pin; with that pin's net
+# routed again it finished (see runs/r16-eco-route.rst). Any other error stops the stage, and so does a
+# pin named twice or more than ECO_ROUTE_ATTEMPTS attempts in a pass.
 set flow [file dirname [info script]]
-source $flow/checks.tcl
-source $flow/hold.tcl
-set_thread_count $::env(NUM_THREADS)
-read_db $::env(INPUT_DB)
-source $flow/libraries.tcl
-set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC)
-source $flow/parasitics.tcl
-set_dont_use $::env(DONT_USE_CELLS)
-sta::set_recovery_removal_checks_enabled 1
-sta::set_gated_clk_checks_enabled 1
+set stage $::env(STAGE_DIR)
 
-# Extracted timing
-# The routed wires are extracted with the platform's rules, which hold for both corners. Every pass
-# extracts again, so each repair and each check sees the wires that sign-off will see.
-# Extraction runs in a session of its own on a checkpoint, because extract_parasitics rewrites
-# every net's wire as a tree from its driver and drops the router's patches. An incremental route
-# over wires so rewritten found 2.4 million violations in its first pass on r10's database, broke
-# 2,186 nets and crashed.
-proc extract_wires {db} {
-  set ::env(EXTRACT_DB) $db
-  set ::env(EXTRACT_SPEF) $::env(STAGE_DIR)/routed.spef
-  exec openroad -no_init -no_splash -exit -threads 1 -log $::env(STAGE_DIR)/extract.log \
-    $::flow/extract.tcl >& /dev/null
-  foreach corner {ss ff} {
-    read_spef -corner $corner $::env(STAGE_DIR)/routed.spef
-  }
-}
-
-# Figures of one pass
-# Slack is in ps. The violation counts are against the limits themselves, without the repair margins.
-proc eco_figures {} {
-  return [dict create \
-    setup [worst_slack -max] tns [total_negative_slack -max] hold [worst_slack -min] \
-    slew [sta::max_slew_violation_count] cap [sta::max_capacitance_violation_count]]
-}
-proc report_pass {pass figures cells nets markers} {
-  puts [format "ECO pass %s: setup %.2f ps, TNS %.2f ps, hold %.2f ps, slew %d, cap %d, cells %s, nets %s, router %s" \
-    $pass [dict get $figures setup] [dict get $figures tns] [dict get $figures hold] \
-    [dict get $figures slew] [dict get $figures cap] $cells $nets $markers]
-}
-proc timing_clean {figures} {
-  expr {[dict get $figures setup] >= 0 && [dict get $figures hold] >= 0
-        && [dict get $figures slew] == 0 && [dict get $figures cap] == 0}
-}
-
-extract_wires $::env(INPUT_DB)
-set figures [eco_figures]
-report_pass 0 $figures - - -
-
-# Cell snapshot
-# Every cell's master, place and pin connections before the repairs, to find what they touched. The
-# connections count as much as the place: a pin swap leaves master and place as they were and moves
-# the nets between the pins.
-set block [ord::get_db_block]
-proc cell_state {inst} {
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      lappend pins [[$iterm getMTerm] getName] [$net getName]
+# Runs one session, keeps its standard output as NAME.out beside its log NAME.log, and copies its
+# ECO lines to this session's output. A session that fails shows the end of its output.
+proc run_session {name script} {
+  global flow stage
+  set failed [catch {
+    exec openroad -no_init -no_splash -exit -threads $::env(NUM_THREADS) -log $stage/$name.log \
+      $flow/$script > $stage/$name.out 2>@1
+  }]
+  set text [read [set channel [open $stage/$name.out]]]
+  close $channel
+  foreach line [split $text "\n"] {
+    if {[string match "ECO*" $line]} {
+      puts $line
     }
   }
-  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] $pins]
+  return [list $failed $text]
 }
 
-proc touch_net {name} {
-  set net [[ord::get_db_block] findNet $name]
-  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-    dict set ::touched $name $net
+proc result_of {file key} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line "^$key (\\S+)$" $text -> value]} {
+    error "ECO: no $key in $file"
   }
+  return $value
 }
 
-# Repair passes
-# Each pass repairs on the extracted wires, legalizes, routes only the nets it touched and extracts
-# the result again. The first pass repairs slew and capacitance, then hold with a margin, then the
-# worst share of the setup misses. A later pass repairs only what the last route left failing, hold
-# first, so the passes stop once the extracted check is clean.
-set markers 0
-for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
-  if {$pass > 1 && [timing_clean $figures] && $markers == 0} break
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [cell_state $inst]
-  }
-
-  # Repairs
-  # On run r9 the extracted wires left 108 pins at SS over the 320 ps slew limit (up to 385 ps), 57
-  # of them on one buffer's net of 111 loads, which the estimates had passed. Repaired to the limit
-  # here, 23 pins still read up to 332 ps in sign-off's parasitics, and three endpoints -7 ps, so
-  # slew and setup are repaired with a margin. The incremental global route gives new and moved
-  # cells their guides.
-  global_route -start_incremental
-  set repair_slew [expr {$pass == 1 || [dict get $figures slew] > 0 || [dict get $figures cap] > 0}]
-  if {$pass == 1} {
-    repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_SLEW_MARGIN_PCT)
-  }
-  if {$pass == 1 || [dict get $figures hold] < 0} {
-    repair_hold $::env(ECO_HOLD_MARGIN_PS) -allow_setup_violations
-  }
-  if {$pass == 1 || [dict get $figures setup] < 0} {
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -sequence "sizeup,swap,buffer" \
-      -repair_tns $::env(ECO_REPAIR_TNS_PCT)
-  }
-  if {$pass > 1 && $repair_slew} {
-    repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_SLEW_MARGIN_PCT)
-  }
-
-  # Legalization
-  # Cells that the repairs left as they were are locked while the new and resized ones are
-  # legalized, so that only those move and the wires of their neighbours stay valid.
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-        && [lrange [dict get $before $name] 0 3] eq [lrange [cell_state $inst] 0 3]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
-
-  # Touched nets
-  # A net loses its wires when one of its cells is new, resized, moved or removed, and is routed
-  # again. A removed cell's nets are found by the names they had before. A cell that was only
-  # rewired, such as a register whose D pin now takes a hold buffer, touches only the nets whose
-  # pins changed. On run r12 every such register's clock net was routed again, and the incremental
-  # route left two leaf clock wires 32 nm from the trunk's wide M6 wire, which sign-off marks and
-  # the router did not.
-  set touched {}
-  set changed 0
-  set present {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    dict set present $name 1
-    set now [cell_state $inst]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    incr changed
-    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 3] eq [lrange $now 0 3]} {
-      set old_pins [lindex [dict get $before $name] end]
-      set new_pins [lindex $now end]
-      dict for {pin net} $new_pins {
-        if {![dict exists $old_pins $pin] || [dict get $old_pins $pin] ne $net} { touch_net $net }
-      }
-      dict for {pin net} $old_pins {
-        if {![dict exists $new_pins $pin] || [dict get $new_pins $pin] ne $net} { touch_net $net }
-      }
-      continue
-    }
-    foreach {pin net} [lindex $now end] { touch_net $net }
-    if {[dict exists $before $name]} {
-      foreach {pin net} [lindex [dict get $before $name] end] { touch_net $net }
-    }
-  }
-  dict for {name state} $before {
-    if {![dict exists $present $name]} {
-      incr changed
-      foreach {pin net} [lindex $state end] { touch_net $net }
-    }
-  }
-
-  # Incremental route
-  # Only the touched nets lose their wires. The router keeps every other net's wires and routes
-  # the touched ones from the guides of the incremental global route.
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
-  detailed_route -output_drc $::env(STAGE_DIR)/violations.rpt \
-    -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
-  set markers [regexp -all -line {^violation type} [read [open $::env(STAGE_DIR)/violations.rpt]]]
-
-  write_db $::env(STAGE_DIR)/routed.odb
-  extract_wires $::env(STAGE_DIR)/routed.odb
-  set figures [eco_figures]
-  report_pass $pass $figures $changed [dict size $touched] $markers
+proc fail {name text} {
+  puts [join [lrange [split [string trimright $text] "\n"] end-19 end] "\n"]
+  error "ECO: session $name failed; see $::stage/$name.out"
 }
 
-# The last route must be clean, since no later stage routes
-if {$markers > 0} {
-  error "ECO: $markers router violations left after the last pass"
-}
-if {![timing_clean $figures]} {
-  puts "ECO: the extracted check still fails after $::env(ECO_PASSES) passes"
-}
+set input $::env(INPUT_DB)
+set ::env(ECO_LAST_COUNTS) {- - -}
+set ::env(ECO_LAST_MARKERS) -
+set ::env(ECO_FINAL_DB) $stage/$::env(DESIGN).odb
+file delete -force $::env(ECO_FINAL_DB)
+for {set pass 1} {$pass <= $::env(ECO_PASSES) + 1} {incr pass} {
+  set ::env(ECO_PASS) $pass
+  set ::env(ECO_FINAL) [expr {$pass > $::env(ECO_PASSES)}]
+  set ::env(ECO_INPUT_DB) $input
+  set ::env(ECO_OUTPUT_DB) $stage/pass$pass.odb
+  set ::env(ECO_RESULT) $stage/pass$pass.result
+  file delete -force $::env(ECO_RESULT)
+  lassign [run_session pass$pass eco_pass.tcl] failed text
+  if {$failed} {
+    fail pass$pass $text
+  }
+  if {![catch {result_of $::env(ECO_RESULT) final}]} break
 
-check_supplies
-write_db $::env(STAGE_DIR)/$::env(DESIGN).odb
+  # Route, again from the pass's checkpoint while it stops on a pin without access point
+  set ::env(ECO_ROUTE_DB) $stage/pass$pass.odb
+  set ::env(ECO_OUTPUT_DB) $stage/routed$pass.odb
+  set ::env(ECO_RESULT) $stage/route$pass.result
+  set ::env(ECO_REROUTE_PINS) {}
+  for {set attempt 1} {1} {incr attempt} {
+    file delete -force $::env(ECO_RESULT)
+    lassign [run_session route$pass.$attempt eco_route.tcl] failed text
+    if {!$failed} break
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+      fail route$pass.$attempt $text
+    }
+    if {$pin in $::env(ECO_REROUTE_PINS) || $attempt >= $::env(ECO_ROUTE_ATTEMPTS)} {
+      puts "ECO: pin $pin still without access point after $attempt route attempts in pass $pass"
+      fail route$pass.$attempt $text
+    }
+    puts "ECO: pass $pass route attempt $attempt stopped on $pin without access point; its net is routed again"
+    lappend ::env(ECO_REROUTE_PINS) $pin
+  }
+  set ::env(ECO_LAST_MARKERS) [result_of $::env(ECO_RESULT) markers]
+  set ::env(ECO_LAST_COUNTS) [list [result_of $stage/pass$pass.result cells] \
+    [result_of $stage/pass$pass.result nets] $::env(ECO_LAST_MARKERS)]
+  set input $stage/routed$pass.odb
+}
+if {![file exists $::env(ECO_FINAL_DB)]} {
+  error "ECO: no database written"
+}

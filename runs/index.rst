@@ -189,3 +189,14 @@ r10 to r13 are alike on eight threads.
      - not counted
      - not measured
      - ``r15-flow-check.rst``
+   * - r16
+     - d331103
+     - the ECO stage in its new form on r15's detailed route, to the ECO stage's database
+     - +10.3 (the ECO stage's extracted check after pass 1)
+     - 0
+     - +4.4 (FF)
+     - 0
+     - no router marker after the ECO route; DRC not run
+     - not counted
+     - not measured
+     - ``r16-eco-route.rst``

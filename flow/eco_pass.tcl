@@ -1,0 +1,197 @@
+set flow [file dirname [info script]]
+source $flow/checks.tcl
+source $flow/hold.tcl
+set_thread_count $::env(NUM_THREADS)
+read_db $::env(ECO_INPUT_DB)
+source $flow/libraries.tcl
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+source $flow/parasitics.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+# Extracted timing
+# The routed wires are extracted with the platform's rules, which hold for both corners. Every pass
+# extracts again, so each repair and each check sees the wires that sign-off will see.
+# Extraction runs in a session of its own on a checkpoint, because extract_parasitics rewrites
+# every net's wire as a tree from its driver and drops the router's patches. An incremental route
+# over wires so rewritten found 2.4 million violations in its first pass on r10's database, broke
+# 2,186 nets and crashed.
+proc extract_wires {db} {
+  set ::env(EXTRACT_DB) $db
+  set ::env(EXTRACT_SPEF) $::env(STAGE_DIR)/routed.spef
+  exec openroad -no_init -no_splash -exit -threads 1 -log $::env(STAGE_DIR)/extract.log \
+    $::flow/extract.tcl >& /dev/null
+  foreach corner {ss ff} {
+    read_spef -corner $corner $::env(STAGE_DIR)/routed.spef
+  }
+}
+
+# Figures of one pass
+# Slack is in ps. The violation counts are against the limits themselves, without the repair margins.
+proc eco_figures {} {
+  return [dict create \
+    setup [worst_slack -max] tns [total_negative_slack -max] hold [worst_slack -min] \
+    slew [sta::max_slew_violation_count] cap [sta::max_capacitance_violation_count]]
+}
+proc report_pass {pass figures cells nets markers} {
+  puts [format "ECO pass %s: setup %.2f ps, TNS %.2f ps, hold %.2f ps, slew %d, cap %d, cells %s, nets %s, router %s" \
+    $pass [dict get $figures setup] [dict get $figures tns] [dict get $figures hold] \
+    [dict get $figures slew] [dict get $figures cap] $cells $nets $markers]
+}
+proc timing_clean {figures} {
+  expr {[dict get $figures setup] >= 0 && [dict get $figures hold] >= 0
+        && [dict get $figures slew] == 0 && [dict get $figures cap] == 0}
+}
+
+# Figures of the input
+# The pass reports the route that made its input, with the counts that the stage passes on, and
+# the stage stops when the input is clean after a pass that left no router marker.
+set pass $::env(ECO_PASS)
+extract_wires $::env(ECO_INPUT_DB)
+set figures [eco_figures]
+report_pass [expr {$pass - 1}] $figures {*}$::env(ECO_LAST_COUNTS)
+set clean [expr {[timing_clean $figures] && $::env(ECO_LAST_MARKERS) in {0 -}}]
+set result [open $::env(ECO_RESULT) w]
+puts $result "clean $clean"
+
+# The last pass's input, or a clean one after the first pass, is the stage's result. Its route
+# must be clean, since no later stage routes.
+if {$::env(ECO_FINAL) || ($pass > 1 && $clean)} {
+  puts $result "final 1"
+  close $result
+  if {$::env(ECO_LAST_MARKERS) ni {0 -}} {
+    error "ECO: $::env(ECO_LAST_MARKERS) router violations left after the last pass"
+  }
+  if {![timing_clean $figures]} {
+    puts "ECO: the extracted check still fails after $::env(ECO_PASSES) passes"
+  }
+  check_supplies
+  write_db $::env(ECO_FINAL_DB)
+  exit
+}
+
+# Cell snapshot
+# Every cell's master, place and pin connections before the repairs, to find what they touched. The
+# connections count as much as the place: a pin swap leaves master and place as they were and moves
+# the nets between the pins.
+set block [ord::get_db_block]
+proc cell_state {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend pins [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] $pins]
+}
+
+proc touch_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    dict set ::touched $name $net
+  }
+}
+
+# Repairs of one pass
+# The first pass repairs slew and capacitance, then hold with a margin, then the worst share of
+# the setup misses. A later pass repairs only what the last route left failing, hold first, so
+# the passes stop once the extracted check is clean.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [cell_state $inst]
+}
+
+# Repairs
+# On run r9 the extracted wires left 108 pins at SS over the 320 ps slew limit (up to 385 ps), 57
+# of them on one buffer's net of 111 loads, which the estimates had passed. Repaired to the limit
+# here, 23 pins still read up to 332 ps in sign-off's parasitics, and three endpoints -7 ps, so
+# slew and setup are repaired with a margin. The incremental global route gives new and moved
+# cells their guides.
+global_route -start_incremental
+set repair_slew [expr {$pass == 1 || [dict get $figures slew] > 0 || [dict get $figures cap] > 0}]
+if {$pass == 1} {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_SLEW_MARGIN_PCT)
+}
+if {$pass == 1 || [dict get $figures hold] < 0} {
+  repair_hold $::env(ECO_HOLD_MARGIN_PS) -allow_setup_violations
+}
+if {$pass == 1 || [dict get $figures setup] < 0} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -sequence "sizeup,swap,buffer" \
+    -repair_tns $::env(ECO_REPAIR_TNS_PCT)
+}
+if {$pass > 1 && $repair_slew} {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_SLEW_MARGIN_PCT)
+}
+
+# Legalization
+# Cells that the repairs left as they were are locked while the new and resized ones are
+# legalized, so that only those move and the wires of their neighbours stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lrange [dict get $before $name] 0 3] eq [lrange [cell_state $inst] 0 3]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Touched nets
+# A net loses its wires when one of its cells is new, resized, moved or removed, and is routed
+# again. A removed cell's nets are found by the names they had before. A cell that was only
+# rewired, such as a register whose D pin now takes a hold buffer, touches only the nets whose
+# pins changed. On run r12 every such register's clock net was routed again, and the incremental
+# route left two leaf clock wires 32 nm from the trunk's wide M6 wire, which sign-off marks and
+# the router did not.
+set touched {}
+set changed 0
+set present {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set present $name 1
+  set now [cell_state $inst]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  incr changed
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 0 3] eq [lrange $now 0 3]} {
+    set old_pins [lindex [dict get $before $name] end]
+    set new_pins [lindex $now end]
+    dict for {pin net} $new_pins {
+      if {![dict exists $old_pins $pin] || [dict get $old_pins $pin] ne $net} { touch_net $net }
+    }
+    dict for {pin net} $old_pins {
+      if {![dict exists $new_pins $pin] || [dict get $new_pins $pin] ne $net} { touch_net $net }
+    }
+    continue
+  }
+  foreach {pin net} [lindex $now end] { touch_net $net }
+  if {[dict exists $before $name]} {
+    foreach {pin net} [lindex [dict get $before $name] end] { touch_net $net }
+  }
+}
+dict for {name state} $before {
+  if {![dict exists $present $name]} {
+    incr changed
+    foreach {pin net} [lindex $state end] { touch_net $net }
+  }
+}
+
+# The touched nets lose their wires, and the incremental global route gives them guides. The
+# route runs in a session of its own (eco_route.tcl).
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
+puts $result "cells $changed"
+puts $result "nets [dict size $touched]"
+close $result
+write_db $::env(ECO_OUTPUT_DB)

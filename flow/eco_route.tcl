@@ -1,0 +1,38 @@
+# Incremental detailed route of one ECO pass, in a session of its own
+#
+# The router keeps every net's wires but those that the pass took off, and routes those from the
+# guides of the incremental global route. ECO_REROUTE_PINS names pins that an earlier attempt
+# found without an access point in the router's window (DRT-1231); their nets lose their wires
+# here too and are routed again from their guides (see eco.tcl).
+set flow [file dirname [info script]]
+source $flow/checks.tcl
+set_thread_count $::env(NUM_THREADS)
+read_db $::env(ECO_ROUTE_DB)
+source $flow/libraries.tcl
+source $flow/parasitics.tcl
+
+set block [ord::get_db_block]
+foreach name $::env(ECO_REROUTE_PINS) {
+  set cut [string last / $name]
+  set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]]
+  if {$inst eq "NULL"} {
+    error "ECO route: no instance for the pin $name"
+  }
+  set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "ECO route: no connected pin $name"
+  }
+  set net [$iterm getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "ECO route: net [$net getName] of $name is routed again"
+}
+
+detailed_route -output_drc $::env(STAGE_DIR)/violations.rpt \
+  -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
+set markers [regexp -all -line {^violation type} [read [open $::env(STAGE_DIR)/violations.rpt]]]
+set result [open $::env(ECO_RESULT) w]
+puts $result "markers $markers"
+close $result
+write_db $::env(ECO_OUTPUT_DB)
