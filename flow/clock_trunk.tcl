@@ -49,8 +49,8 @@ lassign $channels west_outer west_inner east_inner east_outer
 set middle_row [expr {($core_bottom + $core_top) / 2.0}]
 
 # Legal spots
-# A trunk cell goes on the nearest free site of the row nearest its spot, FIRM, so legalisation
-# moves the logic around it rather than the trunk. Well taps and other fixed cells hold their sites.
+# A trunk cell goes on the nearest free site near its spot, FIRM, so legalisation moves the logic
+# around it rather than the trunk. Well taps and other fixed cells hold their sites.
 set rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -65,6 +65,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The cell goes on the free site nearest its spot, by Manhattan distance, in any row: rows are
+# searched by their distance from the spot, each within 400 sites of the spot or of its nearer end.
+# Only the nearest row was searched before, and a delay buffer that found no free site there was
+# left overlapping and legalized 38 um away, on trial t31. A cell with no free site within reach
+# stops the stage.
 proc place_cell {name master x y} {
   global block rows taken dbu
   set inst [odb::dbInst_create $block $master $name]
@@ -72,26 +77,39 @@ proc place_cell {name master x y} {
   set target_x [expr {round($x * $dbu)}]
   set target_y [expr {round($y * $dbu)}]
   set best {}
-  foreach row $rows {
-    if {[lindex $row 1] <= $target_x && $target_x <= [lindex $row 2] &&
-        ($best eq "" || abs([lindex $row 0] - $target_y) < abs([lindex $best 0] - $target_y))} {
-      set best $row
-    }
-  }
-  lassign $best row_y row_left row_right orient site
-  set column [expr {round(($target_x - $row_left - $width / 2.0) / $site)}]
-  for {set step 0} {$step < 400} {incr step} {
-    set left [expr {$row_left + ($column + ($step % 2 ? -($step + 1) / 2 : $step / 2)) * $site}]
-    set clear [expr {$left >= $row_left && $left + $width <= $row_right}]
-    if {[dict exists $taken $row_y]} {
-      foreach {other_left other_right} [dict get $taken $row_y] {
-        if {$left < $other_right && $left + $width > $other_left} {
-          set clear 0
+  set best_distance 1e18
+  set by_distance [lsort -integer -index 0 [lmap row $rows {list [expr {abs([lindex $row 0] - $target_y)}] $row}]]
+  foreach entry $by_distance {
+    lassign $entry row_distance row
+    if {$row_distance >= $best_distance} break
+    lassign $row row_y row_left row_right orient site
+    set start_x [expr {min(max($target_x, $row_left + $width / 2.0), $row_right - $width / 2.0)}]
+    set column [expr {round(($start_x - $row_left - $width / 2.0) / $site)}]
+    for {set step 0} {$step < 400} {incr step} {
+      set left [expr {$row_left + ($column + ($step % 2 ? -($step + 1) / 2 : $step / 2)) * $site}]
+      set clear [expr {$left >= $row_left && $left + $width <= $row_right}]
+      if {$clear && [dict exists $taken $row_y]} {
+        foreach {other_left other_right} [dict get $taken $row_y] {
+          if {$left < $other_right && $left + $width > $other_left} {
+            set clear 0
+            break
+          }
         }
       }
+      if {$clear} {
+        set distance [expr {abs($left + $width / 2.0 - $target_x) + $row_distance}]
+        if {$distance < $best_distance} {
+          set best [list $row_y $left $orient]
+          set best_distance $distance
+        }
+        break
+      }
     }
-    if {$clear} break
   }
+  if {$best eq ""} {
+    error "no free site for $name within 400 sites of ($x, $y) in any row"
+  }
+  lassign $best row_y left orient
   dict lappend taken $row_y $left [expr {$left + $width}]
   $inst setOrient $orient
   $inst setLocation $left $row_y
@@ -115,15 +133,22 @@ set trunk_nets {}
 
 # Trunk builder
 # A trunk is a list of nodes {name parent x y}, one buffer each, parents first. Leaves are taps, and
-# each tap is a pair of buffers side by side: one for the clock gates of its region and one for its
-# ungated registers and macros. Both get leaves of about the same depth, so a gate is clocked with
-# the registers that launch its enable.
-proc build_trunk {domain root_net nodes} {
-  global trunk_master tap_master trunk_nets
+# each tap is a pair of buffers side by side on the tap's input: one for the clock gates of its
+# region and one for its ungated registers and macros. No register sits more than one tap buffer
+# and one leaf buffer below its branch; the register side is delayed later, by a buffer in front
+# of its tap buffer, where its registers are early against the gated ones. In run r13 the register
+# side's buffer was driven by the gate side's, and the latest register saw both (24 and 43 ps).
+proc trunk_parents {nodes} {
   set parents {}
   foreach node $nodes {
     dict set parents [lindex $node 1] 1
   }
+  return $parents
+}
+
+proc build_trunk {domain root_net nodes} {
+  global trunk_master tap_master trunk_nets
+  set parents [trunk_parents $nodes]
   set nets [dict create root $root_net]
   set taps {}
   foreach node $nodes {
@@ -137,13 +162,10 @@ proc build_trunk {domain root_net nodes} {
       lappend trunk_nets $net
       continue
     }
-    # The register side's buffer is driven by the gate side's, so its registers come a buffer later,
-    # which stands for the clock gate in front of the gated registers, and the trunk sees one pin.
     foreach side {gates registers} offset {-1.0 1.0} {
       set inst [place_cell ${domain}_tap${name}_$side $tap_master [expr {$x + $offset}] $y]
       [$inst findITerm A] connect $input
-      set input [new_clock_net ${domain}_tap${name}_$side [$inst findITerm Y]]
-      dict set taps $name $side $input
+      dict set taps $name $side [new_clock_net ${domain}_tap${name}_$side [$inst findITerm Y]]
     }
     dict set taps $name x $x
     dict set taps $name y $y
@@ -189,7 +211,9 @@ proc halves {points limit {span 1e9}} {
 }
 
 proc split_clock_gates {root_net nodes} {
-  set taps [lsearch -all -inline -regexp -index 0 $nodes {^[0-9]+[smn]?$}]
+  # The taps are the nodes that drive no other node.
+  set parents [trunk_parents $nodes]
+  set taps [lmap node $nodes {expr {[dict exists $parents [lindex $node 0]] ? [continue] : $node}}]
   set copies 0
   foreach iterm [sinks_of $root_net] {
     set gate [$iterm getInst]
@@ -270,12 +294,17 @@ proc attach_sinks {sinks taps} {
 # A strong driver beside the controller's OR gate carries the clock east along the middle row, and
 # two repeaters carry it on, so that the farthest tap is about 400 um of wire and three trunk stages
 # from the OR gate, with no segment much longer than the 150 um at which a repeated M6 wire has its
-# least delay per um. The segments carry few loads: the two west bank taps on the driver's wire, on
-# the first repeater's one branch buffer for the taps of logic columns 3 and 4 and another, beside
-# the second repeater, for those of columns 5 and 6, and on the second repeater's the two east bank
-# taps. A tap pin or stub on the trunk delays every tap beyond it; with all the logic taps on the
-# last segment, the farthest tap's input saw about 100 ps of slew at SS. The tree balanced at the
-# centre on run r10 took about 520 um and four stages to its farthest tap.
+# least delay per um. The segments carry few loads: the two west bank taps on the driver's wire,
+# the second repeater alone on the first repeater's, and the two east bank taps on the second
+# repeater's. A tap pin or stub on the trunk delays every tap beyond it; with all the logic taps on
+# the last segment, the farthest tap's input saw about 100 ps of slew at SS. The tree balanced at
+# the centre on run r10 took about 520 um and four stages to its farthest tap.
+#
+# The logic branches have a repeater of their own beside the first one, on the driver's wire: one
+# branch buffer for the taps of logic columns 3 and 4, and another, beside the second repeater, for
+# those of columns 5 and 6. Where a branch's load is cut in parts (see the clock tree stage), its
+# copies load this repeater and not the way to the east bank taps; with the copies on the first
+# repeater's wire, the east bank taps' inputs came 9 ps later on trial t22.
 set core_root [[sta::sta_to_db_pin [get_pins u_clock_ctrl_core/u_or/Y]] getNet]
 lassign [location_of [sta::sta_to_db_pin [get_pins u_clock_ctrl_core/u_or/Y]]] root_x root_y
 set tap_step [expr {$east_outer - $east_inner}]
@@ -294,21 +323,28 @@ set repeater_east_x [expr {$driver_x + 2.0 * ($tap_8 - $driver_x) / 3.0}]
 set core_nodes [list \
   [list driver root $driver_x $middle_row] \
   [list repeater_west driver $repeater_west_x $middle_row] \
+  [list repeater_logic driver $repeater_west_x $middle_row] \
   [list repeater_east repeater_west $repeater_east_x $middle_row] \
-  [list logic_west repeater_west [expr {($tap_3 + $tap_4) / 2.0}] $middle_row] \
-  [list logic_east repeater_west $repeater_east_x $middle_row] \
+  [list logic_west repeater_logic [expr {($tap_3 + $tap_4) / 2.0}] $middle_row] \
+  [list logic_east repeater_logic $repeater_east_x $middle_row] \
   [list 1 driver $tap_1 $middle_row] \
   [list 2 driver $tap_2 $middle_row] \
   [list 7 repeater_east $tap_7 $middle_row] \
   [list 8 repeater_east $tap_8 $middle_row]]
 # The four logic columns hold five sixths of the registers, so each is cut into CLOCK_LOGIC_ROWS
-# taps from south to north (s, m, n), and every tap drives its leaves directly.
-# Other counts stop the stage: with four (tried after r13, with rows added to this list) one tap was
-# nearest to no sink, and the balancing below stopped on its empty arrival.
-if {$::env(CLOCK_LOGIC_ROWS) ni {1 2 3}} {
-  error "CLOCK_LOGIC_ROWS is $::env(CLOCK_LOGIC_ROWS); this tree takes 1, 2 or 3 taps per logic column"
+# taps from south to north (s, m, n for three; numbered from 1 in the south for other counts), and
+# every tap drives its leaves directly.
+if {![string is integer -strict $::env(CLOCK_LOGIC_ROWS)] || $::env(CLOCK_LOGIC_ROWS) < 1} {
+  error "CLOCK_LOGIC_ROWS must be a positive integer, not '$::env(CLOCK_LOGIC_ROWS)'"
 }
-set row_names [dict get {1 m 2 {s n} 3 {s m n}} $::env(CLOCK_LOGIC_ROWS)]
+if {$::env(CLOCK_LOGIC_ROWS) <= 3} {
+  set row_names [dict get {1 m 2 {s n} 3 {s m n}} $::env(CLOCK_LOGIC_ROWS)]
+} else {
+  set row_names {}
+  for {set row 1} {$row <= $::env(CLOCK_LOGIC_ROWS)} {incr row} {
+    lappend row_names r$row
+  }
+}
 set row_height [expr {($core_top - $core_bottom) / $::env(CLOCK_LOGIC_ROWS)}]
 foreach tap {3 4 5 6} parent {logic_west logic_west logic_east logic_east} {
   set x [set tap_$tap]
@@ -367,12 +403,3 @@ split_clock_gates $mem_root $mem_nodes
 set mem_sinks [sinks_of $mem_root]
 set mem_taps [build_trunk mem $mem_root $mem_nodes]
 attach_sinks $mem_sinks $mem_taps
-
-# Nets for the tree builder
-# The tree builder gets both sides of every tap and nothing else.
-set leaf_nets {}
-foreach taps [list $core_taps $mem_taps] {
-  dict for {tap spot} $taps {
-    lappend leaf_nets [[dict get $spot gates] getName] [[dict get $spot registers] getName]
-  }
-}
