@@ -70,8 +70,9 @@ foreach inst [$block getInsts] {
 # Only the nearest row was searched before, and a delay buffer that found no free site there was
 # left overlapping and legalized 38 um away, on trial t31. A cell with no free site within reach
 # stops the stage.
-proc nearest_site {master x y} {
-  global rows taken dbu
+proc place_cell {name master x y} {
+  global block rows taken dbu
+  set inst [odb::dbInst_create $block $master $name]
   set width [$master getWidth]
   set target_x [expr {round($x * $dbu)}]
   set target_y [expr {round($y * $dbu)}]
@@ -106,42 +107,14 @@ proc nearest_site {master x y} {
     }
   }
   if {$best eq ""} {
-    error "no free site for a [$master getName] within 400 sites of ($x, $y) in any row"
+    error "no free site for $name within 400 sites of ($x, $y) in any row"
   }
-  return $best
-}
-
-proc put_on_site {inst site} {
-  global taken
-  lassign $site row_y left orient
-  dict lappend taken $row_y $left [expr {$left + [[$inst getMaster] getWidth]}]
-  $inst setPlacementStatus PLACED
+  lassign $best row_y left orient
+  dict lappend taken $row_y $left [expr {$left + $width}]
   $inst setOrient $orient
   $inst setLocation $left $row_y
   $inst setPlacementStatus FIRM
-}
-
-proc place_cell {name master x y} {
-  global block
-  set site [nearest_site $master $x $y]
-  set inst [odb::dbInst_create $block $master $name]
-  put_on_site $inst $site
   return $inst
-}
-
-# A placed tree cell moves to the free site nearest a new spot, and gives up the one it had.
-proc move_cell {inst x y} {
-  global taken
-  set box [$inst getBBox]
-  set row_y [$box yMin]
-  set kept {}
-  foreach {left right} [dict get $taken $row_y] {
-    if {$left != [$box xMin] || $right != [$box xMax]} {
-      lappend kept $left $right
-    }
-  }
-  dict set taken $row_y $kept
-  put_on_site $inst [nearest_site [$inst getMaster] $x $y]
 }
 
 # A net takes its driver's name with a suffix, since a netlist simulator refuses an instance and a

@@ -196,34 +196,7 @@ proc part_load {driver_xy part} {
   return $load
 }
 
-# Branch spots
-# A logic branch's buffers sit at the point of their taps' bounding box nearest to the logic
-# repeater, where the repeater's wire first reaches the branch's taps, so that no path to a tap
-# runs past its tap column and back. On run r14 the logic_east branch sat midway between tap
-# columns 5 and 6, 22 um east of column 5: the wire to tap 5m and 5n ran east past their leaves
-# and back west to the taps, whose buffers drove the leaves east again, and the routed branch and
-# tap wires took 21.9 and 17.2 ps where the placement estimate gave 8.8 and 7.1. At the column the
-# path to a tap 6 is as long as before, with more of it on the branch's wire. Trial t37 read
-# 335.5 ps on the estimate against 342.8 ps for r14's tree.
-#
-# Tap buffers stay at their tap. Moved to the point of their loads' box nearest the branch (trial
-# t36), each tap net spanned its whole box, and the routed tree reached 369.1 ps with 89 ps of
-# slew at a leaf; moved to the centre of their loads (t34), the branch wires lengthened instead.
-# Bank taps and trunk repeaters stay too: they sit on the trunk's through nets, where a buffer
-# moved off the line hangs a stub on the way to every tap beyond (t35: 131 ps of slew at the east
-# repeater and 359.5 ps).
-proc nearest_in_box {xy points} {
-  if {![llength $points]} {
-    return $xy
-  }
-  set xs [lmap point $points {lindex $point 1}]
-  set ys [lmap point $points {lindex $point 2}]
-  list [expr {min(max([lindex $xy 0], [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}] \
-    [expr {min(max([lindex $xy 1], [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]
-}
-
-proc load_halves {source_xy points limit move} {
-  set driver_xy [expr {$move ? [nearest_in_box $source_xy $points] : $source_xy}]
+proc load_halves {driver_xy points limit} {
   if {[llength $points] < 2 || [part_load $driver_xy $points] <= $limit} {
     return [list $points]
   }
@@ -234,30 +207,23 @@ proc load_halves {source_xy points limit move} {
   set axis [expr {$width >= $height ? 1 : 2}]
   set points [lsort -real -index $axis $points]
   set middle [expr {[llength $points] / 2}]
-  return [concat [load_halves $source_xy [lrange $points 0 [expr {$middle - 1}]] $limit $move] \
-    [load_halves $source_xy [lrange $points $middle end] $limit $move]]
+  return [concat [load_halves $driver_xy [lrange $points 0 [expr {$middle - 1}]] $limit] \
+    [load_halves $driver_xy [lrange $points $middle end] $limit]]
 }
 
-# Returns the output nets of the driver and of its new copies. A driver that moves (a logic
-# branch) keeps the first part and goes to that part's spot, and each copy takes the same input at
-# the spot of its own part. A driver that does not move keeps its place, with its copies beside it.
-proc split_driver {driver limit prefix move} {
+# Returns the output nets of the driver and of its new copies.
+proc split_driver {driver limit prefix} {
   set net [[$driver findITerm Y] getNet]
   set driver_xy [location_of [$driver findITerm Y]]
-  set input [[$driver findITerm A] getNet]
-  set source_xy [expr {$move ? [location_of [$input getFirstOutput]] : $driver_xy}]
   set points [clock_points [sinks_of $net]]
-  set parts [load_halves $source_xy $points $limit $move]
+  set parts [load_halves $driver_xy $points $limit]
   puts [format "Load of %s: %.1f fF on %d pins, %d part(s)" [$driver getName] [part_load $driver_xy $points] [llength $points] [llength $parts]]
-  if {$move && [llength $points]} {
-    move_cell $driver {*}[nearest_in_box $source_xy [lindex $parts 0]]
-  }
   set nets [list $net]
+  set input [[$driver findITerm A] getNet]
   set copy 0
   foreach part [lrange $parts 1 end] {
     set name ${prefix}_[incr copy]
-    set spot [expr {$move ? [nearest_in_box $source_xy $part] : $driver_xy}]
-    set buffer [place_cell $name [$driver getMaster] {*}$spot]
+    set buffer [place_cell $name [$driver getMaster] {*}$driver_xy]
     [$buffer findITerm A] connect $input
     set part_net [new_clock_net $name [$buffer findITerm Y]]
     foreach point $part {
@@ -273,12 +239,11 @@ proc split_driver {driver limit prefix move} {
 # Each tap keeps its sides' nets and the input pins by which it hangs on its branch.
 set tap_sides {}
 set split_taps 0
-set logic_branches {logic_west logic_east}
 foreach domain {core mem} taps [list $core_taps $mem_taps] {
   dict for {tap spot} $taps {
     foreach side {gates registers} {
       set driver [[[dict get $spot $side] getFirstOutput] getInst]
-      set nets [split_driver $driver $::env(CLOCK_TAP_LOAD_FF) ${domain}_tap${tap}_$side 0]
+      set nets [split_driver $driver $::env(CLOCK_TAP_LOAD_FF) ${domain}_tap${tap}_$side]
       incr split_taps [expr {[llength $nets] - 1}]
       dict set tap_sides $domain $tap $side $nets
     }
@@ -293,8 +258,7 @@ foreach domain {core mem} nodes [list $core_nodes $mem_nodes] {
     set children [lmap child $nodes {expr {[lindex $child 1] eq $name ? [lindex $child 0] : [continue]}}]
     if {[llength [lmap child $children {expr {[dict exists $parents $child] ? $child : [continue]}}]]} continue
     set driver [[ord::get_db_block] findInst ${domain}_trunk_$name]
-    set move [expr {$domain eq "core" && $name in $logic_branches}]
-    set nets [split_driver $driver $::env(CLOCK_BRANCH_LOAD_FF) ${domain}_trunk_$name $move]
+    set nets [split_driver $driver $::env(CLOCK_BRANCH_LOAD_FF) ${domain}_trunk_$name]
     incr split_branches [expr {[llength $nets] - 1}]
     lappend trunk_nets {*}[lrange $nets 1 end]
   }
