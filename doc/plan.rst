@@ -529,10 +529,10 @@ tree designs.
 Fourth tree design
 ^^^^^^^^^^^^^^^^^^
 
-The flow still builds release 1.0's tree. A fourth design, described here, was routed as run r14 (commit c22a700, kept on
-the branch ``clock-tree-4``) and reached 352.7 ps at SS after detailed route, still above 350 ps; its ECO stage stopped on
-a pin without access point, a fault that later stopped release 1.0's tree too (r15), so the fourth design has no finished
-layout and is not the flow's tree (``runs/r14-routed.rst``). It starts from three of r13's stages below the trunk that need not be on the
+The flow builds the fourth design described here since commit 27ddb8c. It was first routed as run r14 (commit c22a700)
+and reached 352.7 ps at SS after detailed route, still above 350 ps; its ECO stage stopped then on a pin without access
+point (``runs/r14-routed.rst``), a fault of the ECO stage that later stopped release 1.0's tree too (r15) and that the stage
+now routes past (``runs/r16-eco-route.rst``). It starts from three of r13's stages below the trunk that need not be on the
 latest path:
 
 - Tap 4m was levelled by the mean arrival of its gated registers, but its ungated registers sat later than that mean, so
@@ -683,11 +683,26 @@ part of tap 5m's gate side, compares as follows:
      - 334.4
      - 352.7
 
+The clean checkout of the flow with this tree (r19, ``runs/r19-clean-checkout.rst``) gives 353.8 ps after detailed route
+and 353.7 ps on its final database, at the same register. It also shows a cost of the side-by-side tap buffers: static IR
+drop of 3.04% VDD and 3.27% VSS against 2.5% at tap 4m, where six BUFx24 tap buffers stand on one input (r13: 2.37% and 2.39%).
+
 So on the routed layout the floor of the fourth design is held by the wires of the branch and tap nets on the clock
 layers: the part of tap 5m's gate side sits at the tap, west of the leaves it drives (5 to 20 um east of it), and the
 branch part reaches it from 22 um east, so both nets run out and back, and their via stacks and the slew they leave (73 ps
 at the tap input, 60 ps at the leaf) cost 21 ps more than the estimate. Moving each part's buffer to the centre of its
 leaves (trial t34) lengthened the branch nets instead and read 357.2 ps on the estimate.
+
+Where the out-and-back lies is the ``logic_east`` branch's spot: midway between tap columns 5 and 6, 22 um east of column
+5, so that the wire to taps 5m and 5n runs east past their leaves and back west to the taps. With the branch buffers
+moved to where the logic repeater's wire first reaches their taps (trial t37, ``runs/r18-branch-spots.rst``), the
+estimate reads 335.5 ps, 7.3 ps below r14's tree, with the logic repeater's stage 6.2 ps and the branch stage 15.2 ps
+shorter. The domain's latest is then the east bank taps' (335.4 ps on the estimate, about 12 ps less routed on r14), and
+the balancing pads tap 5m up to them. Those delay buffers put 38 ps of skew on data paths between logic taps, and the
+clean checkout of that tree (r18) read -79.4 ps of setup after global route, against r14's -13.4 ps, and stopped in the
+global route's repair on a router fault (GRT-0228). So the flow keeps r14's branch spots. A tree that takes t37's branch
+spots must level its logic taps with less than a delay buffer between them. Without tap delay buffers at all (trial t38)
+the west bank taps, on the trunk driver's wire, end 150 ps early, so those taps still need theirs.
 
 Power
 -----

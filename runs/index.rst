@@ -200,3 +200,36 @@ r10 to r13 are alike on eight threads.
      - not counted
      - not measured
      - ``r16-eco-route.rst``
+   * - r17
+     - d331103
+     - ``make signoff`` from a clean clone of 27ddb8c, stopped by hand in the tree stage
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not counted
+     - not measured
+     - ``r18-branch-spots.rst``
+   * - r18
+     - d331103
+     - ``make signoff`` from a clean clone of ba40933 (trial t37's tree); the global route stage's repair stopped on GRT-0228
+     - -79.4 (global route, before repair)
+     - -6,638.8 (the repair's first row, by endpoint)
+     - +25.9 (SS), -3.3 (FF), after the tree's repair
+     - 0
+     - not run
+     - not counted
+     - not measured
+     - ``r18-branch-spots.rst``
+   * - r19
+     - d331103
+     - ``make signoff`` from a clean clone of b03095a (the fourth tree design, the ECO stage of a8225f3): GDS, sign-off (FAIL on ``ir`` and ``routing``) and the project's checks (the clock check fails on ``clk_core`` insertion, 353.7 ps)
+     - +0.07 (sign-off, SS, every mode)
+     - 0
+     - +9.98 (FF)
+     - 0
+     - no router marker; no DRC marker in a judged rule; one routing rule marker (M6 spacing)
+     - 70,017
+     - 55.4%
+     - ``r19-clean-checkout.rst``

@@ -28,20 +28,25 @@ clock check fails on one target, so `make signoff` ends in an error:
 
 | Open item | Best figure | Cause |
 |---|---|---|
-| `clk_core` insertion at SS, func and capture | 361.9 ps against 350 ps (r13, the flow's tree); 352.7 ps after detailed route with a fourth tree design (r14), which is not in the flow | r13: the latest registers sit below a tap's register buffer (62 fF, 43 ps at SS) and a leaf of 18 registers (39 ps). r14: the routed branch and tap wires of two logic taps; its ECO stage stopped on a pin without access point |
+| `clk_core` insertion at SS, func and capture | 361.9 ps against 350 ps (r13); 353.7 ps with the fourth tree design, which the flow now builds (r19, final database) | r13: the latest registers sit below a tap's register buffer (62 fF, 43 ps at SS) and a leaf of 18 registers (39 ps). r19: the routed branch and tap wires of taps 5m and 5n, which run out and back |
 
-No release 1.1 was made. A fourth clock tree design (the plan's section Insertion delay; commit c22a700, also on the branch
-`clock-tree-4`) was judged at placement in fifteen trials (`runs/r14-tree-trials.rst`) and routed as run r14
-(`runs/r14-routed.rst`): 352.7 ps at SS after detailed route and extraction, against r13's 361.9 ps, so it still misses 350 ps,
-and its ECO stage stopped in its first pass on a scan flop whose SI pin the router found no access point for. A recovery in
-the ECO stage (commit cccd626) moved the flop and routed again, but the route then broke and the next repair stopped, so the
-flow keeps release 1.0's tree and ECO stage. The same pin access fault then stopped the ECO stage of a run of this flow
-with release 1.0's tree (r15, `runs/r15-flow-check.rst`), so it is the flow's, not the fourth design's, and it is open.
+No release 1.1 was made. Since commit 27ddb8c the flow builds the fourth clock tree design (the plan's section Insertion
+delay), with an ECO stage that runs each pass's route in a session of its own and routes past a pin without access point
+(a8225f3, `runs/r16-eco-route.rst`); that fault had stopped the ECO stage of r14 and r15. A `make signoff` from a clean
+checkout of b03095a on eight threads (r19, `runs/r19-clean-checkout.rst`) ran every stage to GDS, its ECO stage ended clean
+after one pass, and `signoff` failed on two checks that r13 passed: static IR drop (3.04% VDD and 3.27% VSS against 2.5%,
+at tap 4m, where the fourth design puts six BUFx24 tap buffers side by side, r13 two) and one M6 spacing marker between a net that the ECO stage
+routed again and the trunk driver's wide wire. Its `clk_core` insertion is 353.7 ps at SS. Moving the logic branches to
+where the logic repeater's wire reaches their taps (trial t37) read 335.5 ps on the placement estimate, but its clean
+checkout (r18) stopped in global route, and the trials after it did not give a tree to route
+(`runs/r18-branch-spots.rst`). Release 1.0 (543a17c) is still built by its own commit; this commit builds r19's layout.
 
 ## Targets
 
 RTL figures come from the frozen RTL, commit d331103. Layout figures come from run r13 of commit 9c921cb (sign-off step at
-90fb287); `runs/signoff.csv` holds its recorded figures. Every figure on SRAM paths rests on the macros' typical-only views
+90fb287), release 1.0's layout; `runs/signoff.csv` holds its recorded figures. The flow at this commit builds another layout,
+r19's, whose figures are in `runs/r19-clean-checkout.rst`; r19's recorded figures were not committed, since it is not a
+release. Every figure on SRAM paths rests on the macros' typical-only views
 with a 10% derate and is an estimate, as are the power and IR figures, which rest on the specification's macro power.
 
 | Target | Limit | Measured | Run |
@@ -49,7 +54,7 @@ with a 10% derate and is an estimate, as are the power and IR figures, which res
 | Setup, every mode, SS, TT and FF | no violation | met, worst +0.3 ps at SS in func and capture (a port address into its base adder), +10.0 ps in shift | r13, 9c921cb |
 | Hold, every mode, SS, TT and FF | no violation | met, worst +9.9 ps at FF | r13, 9c921cb |
 | Crossings bounded in every mode (`constrained`) | pass | pass, 26 of 26 | r13, 9c921cb |
-| Clock insertion per domain, func and capture, SS | 350 ps | 361.9 ps `clk_core` (missed; r10: 515.1; the fourth tree design 352.7 after detailed route, r14, c22a700, not in the flow), 298.8 ps `clk_mem`; within it at TT and FF | r13, 9c921cb |
+| Clock insertion per domain, func and capture, SS | 350 ps | 361.9 ps `clk_core` (missed; r10: 515.1; the fourth tree design, the flow's tree since 27ddb8c, 353.7 on r19), 298.8 ps `clk_mem`; within it at TT and FF | r13, 9c921cb |
 | Clock skew per domain, func and capture, SS | 80 ps | 64.5 ps `clk_core`, 34.9 ps `clk_mem` | r13, 9c921cb |
 | Clock-pin slew, TT | 60 ps (sign-off, ASAP7) | met (`clocks`, 33 of 33), worst 37.6 ps | r13, 9c921cb |
 | Data slew and capacitance, every corner | Liberty's limits (320 ps) | met (`electrical`, 19 of 19), worst 294.7 ps | r13, 9c921cb |
@@ -120,11 +125,13 @@ is no timing across a hierarchy to check.
 
 ## Status
 
-Nothing is signed off: `signoff` passes on r13, and the project's clock check fails on `clk_core` insertion. `make ci` passes
-on a clean clone (commit a63d53a, 14.4 minutes on four threads, with an empty HOME). `make signoff` ran from a clean checkout to the end (r13):
-every stage to GDS, the whole `signoff` run in func, shift and capture at SS, TT and FF, the project's own checks and the
-hand-off views. r14, the fourth tree design, ran from a clean clone to detailed route, and its ECO stage stopped
-(`runs/r14-routed.rst`). The level is flat, so there is no timing across a hierarchy to check.
+Nothing is signed off. Release 1.0 (r13) passes `signoff`, and the project's clock check fails on its `clk_core` insertion.
+The flow at this commit builds the fourth tree design, whose clean checkout (r19) fails `signoff` on IR drop and one routing
+rule marker and the clock check on insertion (353.7 ps). `make ci` passes on a clean clone (commit b03095a, 17.0 minutes on
+four threads with an empty HOME, while a sign-off run used eight threads beside it; 14.4 minutes on a63d53a alone). `make
+signoff` ran from a clean checkout to the end on r13 and on r19: every stage to GDS, the whole `signoff` run in func, shift
+and capture at SS, TT and FF, the project's own checks and the hand-off views. The level is flat, so there is no timing
+across a hierarchy to check.
 
 Closed:
 - specification, interface, review table (DR-1 to DR-17, SR-1 to SR-5, PM-1 to PM-3), and the throughput limits that the
@@ -153,18 +160,24 @@ Closed:
 - every OpenROAD session of the flow keeps its standard output beside its log (`NAME.out`), since a Tcl error goes there
   and not to the log, and a failing stage shows it; the tree stage stops with a message on a logic row count that its tree
   cannot take.
+- the ECO stage's stop on a pin without access point (DRT-1231, r14 and r15): each pass now routes in a session of its own
+  on a checkpoint, and a route that stops so runs again with the named pin's net routed too. On r15's detailed route the
+  stage now ends clean after one pass (r16), and r19's clean checkout passed it.
 
 Open:
-- `clk_core` insertion: 361.9 ps at SS against 350 with the flow's tree (r13), 352.7 ps after detailed route with the fourth
-  design (r14), held there by the routed branch and tap wires of taps 5m and 5n (see Release 1.0 and the plan's section
-  Insertion delay);
-- the ECO stage stops when its legalization leaves a pin without an access point for the router: on r14's layout, and on
-  r15, the flow at a63d53a with release 1.0's tree, whose route diverged from r13's after the tree's repair
-  (`runs/r15-flow-check.rst`), so `make signoff` from this commit can stop in the ECO stage; r13 and a later clean checkout
-  of 959cbdb passed it. The recovery tried in the stage (commit cccd626) broke the route and is not in the flow;
-- the fourth design's `clk_core` skew at SS is 75.7 ps, within 80 ps but above the 60 ps aimed at;
-- the worst setup path has 0.3 ps of margin: a port address bit reaches its base adder through two hold buffers that the
-  adder's own shortest path needs for the port's 0 ps minimum budget;
+- `clk_core` insertion: 361.9 ps at SS against 350 with release 1.0's tree (r13), 353.7 ps with the flow's tree, the fourth
+  design (r19), held there by the routed branch and tap wires of taps 5m and 5n (see Release 1.0 and the plan's section
+  Insertion delay). Moving the logic branches (t37) shortens that path on the estimate but levels tap 5m with delay buffers
+  that put 38 ps of skew on data paths, and its clean checkout (r18) stopped in global route on GRT-0228;
+- static IR drop on r19: 3.04% VDD and 3.27% VSS against 2.5%, at tap 4m's six side-by-side BUFx24 tap buffers (r13: 2.37%
+  and 2.39%);
+- one M6 spacing marker on r19 (`routing`) between `_020461_`, which the ECO stage routed again, and the trunk driver's
+  wide wire at 34.872, 52.272 um; the router reported none;
+- the fourth design's `clk_core` skew at SS is 76.0 ps on r19, within 80 ps but above the 60 ps aimed at;
+- the worst setup path has 0.3 ps of margin on r13: a port address bit reaches its base adder through two hold buffers that
+  the adder's own shortest path needs for the port's 0 ps minimum budget. On r19 the worst is +0.07 ps at SS
+  (`dq_frame[6]_reg` to port 0's `quarter_present[54]_reg`); r13's path is not among the paths that sign-off reports on r19,
+  and its slack there was not read;
 - the reset simulation leaves `scan_out` out: in the functional modes it follows the last register of its chain, a data
   register without reset;
 - `pN_req_ready` is the AND of two registers, not a register;
