@@ -30,7 +30,7 @@ Stages
 Clock tree
 ----------
 
-The project's clock check (``make clock-check``) on the final database and SPEF:
+The project's clock check (``make clock-check``) on the final database and SPEF (reports in ``r19-clock/``):
 
 .. list-table::
    :header-rows: 1
@@ -85,4 +85,21 @@ The tool's lines for the checks that failed::
   ``quarter_present[54]_reg``), the worst hold +9.98 ps at FF. r13's thinnest path (``p4_req_addr[21]`` into port 4's base
   adder) is not among the 25 paths that sign-off reports at SS on r19, and its slack was not read.
 
-The last lines of the sign-off run and the project's own checks are in the section Outcome below.
+The sign-off run's verdict::
+
+    PASS  clocks       33 of 33 items passed, 3003 s
+    SIGNOFF FAIL pfc (not signed off): 25 passed; failed: routing, ir; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Outcome
+-------
+
+``make signoff`` ended in an error, for two reasons: the sign-off run's verdict (FAIL on ``ir`` and ``routing``) and the
+project's clock check, which fails on ``clk_core`` insertion alone. Every other own check passed on r19's database and
+routed netlist, and each failed on its bad input: the floorplan and chain check, the cell check (SLVT share 3.50%), the scan
+shift through all sixteen chains, the controller pulses, the reset simulation, the RTL and routed netlist side by side
+(17,057 ``clk_core`` cycles, 0 mismatches) and the hand-off views (``views of pfc: PASS (0 failures)``). The make ran from
+00:14 to 03:20, about 3 hours 6 minutes with the trials beside it.
+
+So r19 closes the ECO stage's pin access fault for a clean checkout of the flow, and leaves three items open: ``clk_core``
+insertion (353.7 ps), IR drop at tap 4m, and one M6 spacing marker after the ECO stage's route. ``runs/signoff.csv`` was
+not updated from r19, since r19 is not a release; it keeps r13's figures, those of release 1.0.

@@ -35,7 +35,7 @@ delay), with an ECO stage that runs each pass's route in a session of its own an
 (a8225f3, `runs/r16-eco-route.rst`); that fault had stopped the ECO stage of r14 and r15. A `make signoff` from a clean
 checkout of b03095a on eight threads (r19, `runs/r19-clean-checkout.rst`) ran every stage to GDS, its ECO stage ended clean
 after one pass, and `signoff` failed on two checks that r13 passed: static IR drop (3.04% VDD and 3.27% VSS against 2.5%,
-at tap 4m, where the fourth design puts six BUFx24 tap buffers side by side, r13 two) and one M6 spacing marker between a net that the ECO stage
+at tap 4m, where the fourth design puts six BUFx24 tap buffers side by side where r13 had two) and one M6 spacing marker between a net that the ECO stage
 routed again and the trunk driver's wide wire. Its `clk_core` insertion is 353.7 ps at SS. Moving the logic branches to
 where the logic repeater's wire reaches their taps (trial t37) read 335.5 ps on the placement estimate, but its clean
 checkout (r18) stopped in global route, and the trials after it did not give a tree to route
@@ -162,7 +162,7 @@ Closed:
   cannot take.
 - the ECO stage's stop on a pin without access point (DRT-1231, r14 and r15): each pass now routes in a session of its own
   on a checkpoint, and a route that stops so runs again with the named pin's net routed too. On r15's detailed route the
-  stage now ends clean after one pass (r16), and r19's clean checkout passed it.
+  stage now ends clean after one pass (r16); r19's clean checkout passed the stage, its first route attempt not stopping.
 
 Open:
 - `clk_core` insertion: 361.9 ps at SS against 350 with release 1.0's tree (r13), 353.7 ps with the flow's tree, the fourth
