@@ -71,9 +71,16 @@ foreach inst [$block getInsts] {
 # left overlapping and legalized 38 um away, on trial t31. A cell with no free site within reach
 # stops the stage.
 proc place_cell {name master x y} {
-  global block rows taken dbu
+  global block
   set inst [odb::dbInst_create $block $master $name]
-  set width [$master getWidth]
+  move_cell $inst $x $y
+  return $inst
+}
+
+proc move_cell {inst x y} {
+  global rows taken dbu
+  set name [$inst getName]
+  set width [[$inst getMaster] getWidth]
   set target_x [expr {round($x * $dbu)}]
   set target_y [expr {round($y * $dbu)}]
   set best {}
@@ -111,10 +118,10 @@ proc place_cell {name master x y} {
   }
   lassign $best row_y left orient
   dict lappend taken $row_y $left [expr {$left + $width}]
+  $inst setPlacementStatus PLACED
   $inst setOrient $orient
   $inst setLocation $left $row_y
   $inst setPlacementStatus FIRM
-  return $inst
 }
 
 # A net takes its driver's name with a suffix, since a netlist simulator refuses an instance and a

@@ -55,7 +55,7 @@ export SETUP_MARGIN_PS = 20
 export FLOW_CORNERS = ss
 
 # Clock tree and repair
-export CLOCK_CONTROLLER_CELLS = u_clock_ctrl_*/u_gate_*/u_icg ICGx2_ASAP7_75t_SL u_clock_ctrl_*/u_or OR2x2_ASAP7_75t_SL
+export CLOCK_CONTROLLER_CELLS = u_clock_ctrl_*/u_gate_*/u_icg ICGx2_ASAP7_75t_SL u_clock_ctrl_*/u_or OR2x6_ASAP7_75t_SL
 export CLOCK_TRUNK_CELL = BUFx24_ASAP7_75t_SL
 export CLOCK_TAP_CELL = BUFx24_ASAP7_75t_SL
 export CLOCK_LEAF_CELL = BUFx12f_ASAP7_75t_SL

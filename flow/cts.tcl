@@ -9,7 +9,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # Controller cells
 # The pin buffer, the PLL-side clock gate and the OR gate that merges the PLL and scan clocks sit on
-# every clock path of their domain, so they take SLVT cells (CLOCK_CONTROLLER_CELLS).
+# every clock path of their domain, so they take SLVT cells (CLOCK_CONTROLLER_CELLS). The OR gate
+# is an OR2x6: at SS it takes 18.8 ps into the trunk driver against the OR2x2's 22.2, with 12 ps of
+# output slew against 20 (the Liberty tables at 8 ps of input slew and 3 fF), for 0.5 fF more on the
+# clock gate that drives it.
 foreach {pattern master} $::env(CLOCK_CONTROLLER_CELLS) {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
@@ -152,9 +155,9 @@ puts "Macro clock buffers: $macro_buffers"
 # nets of 60 to 72 fF, and t18's branch lost 67 ps on 10 loads. A tap side or branch whose load,
 # its pins' capacitance and the wire of a rectilinear spanning tree at CLOCK_WIRE_FF_PER_UM,
 # exceeds CLOCK_TAP_LOAD_FF or CLOCK_BRANCH_LOAD_FF is cut in halves across its longer side until
-# each part is within it, and each part gets a buffer of its own, side by side with the first on
-# the same input. So a logic third may have two or three tap buffers, each one stage below its
-# branch, where r13 put a second in series.
+# each part is within it, and each part gets a buffer of its own on the same input: a branch's
+# beside the first, a tap side's at its part spot (below). So a logic third may have two or three
+# tap buffers, each one stage below its branch, where r13 put a second in series.
 set pin_capacitances {}
 proc pin_capacitance {iterm} {
   global pin_capacitances
@@ -211,8 +214,43 @@ proc load_halves {driver_xy points limit} {
     [load_halves $driver_xy [lrange $points $middle end] $limit]]
 }
 
-# Returns the output nets of the driver and of its new copies.
-proc split_driver {driver limit prefix} {
+# Part spots
+# A tap side's parts start at the tap's spot, and each moves toward the centre of its own loads on
+# each axis where that also brings it nearer its source, the buffer that drives the tap: there
+# both the wire from the source and the part's own net get shorter. On other axes it stays, since
+# moving there only trades one wire for the other, and half way across (trial t46) cost the
+# latest tap 6 ps on the placement estimate. On run r19 the copies of taps 5m and 5n stood at the
+# tap column west of their leaves, with the branch that feeds them east of both, so their wires
+# ran out and back: 16.8 ps of wire from tap 5m's copy to the latest register's leaf.
+#
+# Only one part a side stays at the side's spot. On r19 tap 4m had six BUFx24 side by side there,
+# and sign-off read 3.04% of static drop on VDD and 3.27% on VSS against 2.5% (r13, with two:
+# 2.37% and 2.39%). A further part that would stay, or move less than 2 um, goes half way toward its
+# loads' centre across its source's direction, so the wire from the source grows little: half way on
+# both axes (trial t49) lengthened tap 4m's branch until it was cut in three, and the latest tap
+# came 1.4 ps later on the placement estimate.
+proc stays {spot moved} {
+  expr {abs([lindex $moved 0] - [lindex $spot 0]) + abs([lindex $moved 1] - [lindex $spot 1]) < 2.0}
+}
+
+proc part_spot {spot source part {crowded 0}} {
+  if {![llength $part]} {
+    return $spot
+  }
+  set centre [part_centre $part]
+  set moved [lmap t $spot s $source c $centre {
+    expr {($c - $t) * ($s - $t) > 0 ? $t + ($c > $t ? 1 : -1) * min(abs($c - $t), abs($s - $t)) : $t}
+  }]
+  if {$crowded && [stays $spot $moved]} {
+    set axis [expr {abs([lindex $source 0] - [lindex $spot 0]) >= abs([lindex $source 1] - [lindex $spot 1]) ? 1 : 0}]
+    lset moved $axis [expr {([lindex $spot $axis] + [lindex $centre $axis]) / 2.0}]
+  }
+  return $moved
+}
+
+# Returns the output nets of the driver and of its new copies; with move set, every part's buffer,
+# the driver's own too, goes to its part spot.
+proc split_driver {driver limit prefix {move 0}} {
   set net [[$driver findITerm Y] getNet]
   set driver_xy [location_of [$driver findITerm Y]]
   set points [clock_points [sinks_of $net]]
@@ -220,10 +258,26 @@ proc split_driver {driver limit prefix} {
   puts [format "Load of %s: %.1f fF on %d pins, %d part(s)" [$driver getName] [part_load $driver_xy $points] [llength $points] [llength $parts]]
   set nets [list $net]
   set input [[$driver findITerm A] getNet]
+  set source_xy [location_of [$input getFirstOutput]]
+  set crowded 0
+  if {$move} {
+    set spot [part_spot $driver_xy $source_xy [lindex $parts 0]]
+    if {$spot ne $driver_xy} {
+      move_cell $driver {*}$spot
+    }
+    set crowded [stays $driver_xy $spot]
+  }
   set copy 0
   foreach part [lrange $parts 1 end] {
     set name ${prefix}_[incr copy]
-    set buffer [place_cell $name [$driver getMaster] {*}$driver_xy]
+    set spot $driver_xy
+    if {$move} {
+      set spot [part_spot $driver_xy $source_xy $part $crowded]
+      if {[stays $driver_xy $spot]} {
+        set crowded 1
+      }
+    }
+    set buffer [place_cell $name [$driver getMaster] {*}$spot]
     [$buffer findITerm A] connect $input
     set part_net [new_clock_net $name [$buffer findITerm Y]]
     foreach point $part {
@@ -243,7 +297,7 @@ foreach domain {core mem} taps [list $core_taps $mem_taps] {
   dict for {tap spot} $taps {
     foreach side {gates registers} {
       set driver [[[dict get $spot $side] getFirstOutput] getInst]
-      set nets [split_driver $driver $::env(CLOCK_TAP_LOAD_FF) ${domain}_tap${tap}_$side]
+      set nets [split_driver $driver $::env(CLOCK_TAP_LOAD_FF) ${domain}_tap${tap}_$side 1]
       incr split_taps [expr {[llength $nets] - 1}]
       dict set tap_sides $domain $tap $side $nets
     }

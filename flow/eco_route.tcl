@@ -29,6 +29,22 @@ foreach name $::env(ECO_REROUTE_PINS) {
   puts "ECO route: net [$net getName] of $name is routed again"
 }
 
+# Trunk wires
+# The trunk nets' wide wires need 72 nm from any M6 or M7 wire (the layers' spacing table), but a
+# wire that this route adds beside an unchanged trunk wire got only the layer's 32 nm on run r19,
+# with no router marker, and sign-off's rule check found it. In the full route, where the router
+# lays the trunk's wires itself, the spacing held, so the trunk nets lose their wires here too and
+# are routed again from their guides with the rest. On r19's checkpoint of its ECO pass the route
+# then ended with no marker, and no wire stood within 72 nm of a trunk wire.
+set trunks 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr trunks
+  }
+}
+puts "ECO route: $trunks trunk nets are routed again"
+
 detailed_route -output_drc $::env(STAGE_DIR)/violations.rpt \
   -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
 set markers [regexp -all -line {^violation type} [read [open $::env(STAGE_DIR)/violations.rpt]]]
