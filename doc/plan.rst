@@ -704,6 +704,36 @@ global route's repair on a router fault (GRT-0228). So the flow keeps r14's bran
 spots must level its logic taps with less than a delay buffer between them. Without tap delay buffers at all (trial t38)
 the west bank taps, on the trunk driver's wire, end 150 ps early, so those taps still need theirs.
 
+Part spots and the controller's OR gate
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Since commit 5f33f87 the tree keeps r14's trunk and branch spots but moves the tap parts (``runs/r20-part-spots.rst``):
+
+- Each part of a tap side moves from the tap's spot toward the centre of its own leaves, on each axis where that also
+  brings it nearer the branch or trunk buffer that feeds the tap. There both the wire from the source and the part's own
+  net shorten; on the other axis a move only trades one wire for the other, and moving every part to its leaves' centre
+  (trial t42, as t34 before it) lengthens the branch nets until they are cut again.
+- Only one part a side stays at the side's spot (or within 2 um of it). A further one moves half way toward its leaves'
+  centre across its source's direction, so that tap 4m keeps two tap buffers and one delay buffer at its spot, where r19
+  had six tap buffers and two delay buffers within 1 um and read 3.27% of static drop.
+- The controllers' OR gate is an OR2x6: 18.8 ps into the trunk driver at SS against the OR2x2's 22.2 ps, with 12 ps of
+  output slew against 20, for 0.5 fF more on the clock gate that drives it.
+
+On the placement estimate these give 337.8 ps at SS against r14's 342.8 ps: 1.4 ps from the part spots, all at taps 5m and
+5n, and 3.6 ps from the OR gate. Trial t43, routed, read 349.5 ps: the tap and branch stages of the latest path came out
+shorter than r19's, but the logic repeater's wire to the ``logic_east`` branch detoured around the branch wires of tap 4m's
+moved parts, which lie on the trunk's row (29.8 ps of wire and 93.4 ps of slew, against 23.0 ps and 73.8 ps on r19). Faster
+clock gates (ICGx6p67DC, 9 ps faster, 5.94 fF against 2.2 fF on CLK) gave nothing on the estimate with 5 or 6 gates to a
+leaf (t44, t45), since the extra leaves loaded the taps and branches.
+
+The clean checkout with these changes (r20) reaches 346.6 ps at SS after detailed route and 347.6 ps on its final database
+(skew 74.0 ps; TT 285.9 ps, FF 255.0 ps; ``clk_mem`` 287.2 ps), so the clock check passes, and static drop at tap 4m falls
+to 2.43% on both rails after detailed route. The floor is now held by the logic repeater's wire to the ``logic_east``
+branch: 32.0 ps and 99.2 ps of slew at the branch input, where r19's wire took 23.0 ps and left 73.8 ps, since the trunk's M6
+wire leaves its row around tap 4m (``runs/r20-part-spots.rst``). By the stage figures, with that wire as routed on r19
+the latest register would read about 10 ps earlier, near the 340 ps aimed at; what holds the trunk off its row was not found. r20's ECO stage did not
+close setup (-5.68 ps after three passes, on one path from tap 5m's delayed register side to tap 4n), so r20 is no release.
+
 Power
 -----
 

@@ -28,24 +28,23 @@ clock check fails on one target, so `make signoff` ends in an error:
 
 | Open item | Best figure | Cause |
 |---|---|---|
-| `clk_core` insertion at SS, func and capture | 361.9 ps against 350 ps (r13); 353.7 ps with the fourth tree design, which the flow now builds (r19, final database) | r13: the latest registers sit below a tap's register buffer (62 fF, 43 ps at SS) and a leaf of 18 registers (39 ps). r19: the routed branch and tap wires of taps 5m and 5n, which run out and back |
+| `clk_core` insertion at SS, func and capture | 361.9 ps against 350 ps (r13) | the latest registers sit below a tap's register buffer (62 fF, 43 ps at SS) and a leaf of 18 registers (39 ps) |
 
-No release 1.1 was made. Since commit 27ddb8c the flow builds the fourth clock tree design (the plan's section Insertion
-delay), with an ECO stage that runs each pass's route in a session of its own and routes past a pin without access point
-(a8225f3, `runs/r16-eco-route.rst`); that fault had stopped the ECO stage of r14 and r15. A `make signoff` from a clean
-checkout of b03095a on eight threads (r19, `runs/r19-clean-checkout.rst`) ran every stage to GDS, its ECO stage ended clean
-after one pass, and `signoff` failed on two checks that r13 passed: static IR drop (3.04% VDD and 3.27% VSS against 2.5%,
-at tap 4m, where the fourth design puts six BUFx24 tap buffers side by side where r13 had two) and one M6 spacing marker between a net that the ECO stage
-routed again and the trunk driver's wide wire. Its `clk_core` insertion is 353.7 ps at SS. Moving the logic branches to
-where the logic repeater's wire reaches their taps (trial t37) read 335.5 ps on the placement estimate, but its clean
-checkout (r18) stopped in global route, and the trials after it did not give a tree to route
-(`runs/r18-branch-spots.rst`). Release 1.0 (543a17c) is still built by its own commit; this commit builds r19's layout.
+No release 1.1 was made. The flow at this commit builds the fourth clock tree design (the plan's section Insertion delay)
+with the part spots and OR gate of commit 5f33f87, and its ECO stage lays the trunk's wires again with the nets it routes.
+A `make signoff` on eight threads in a fresh clone brought to 5f33f87 (r20, `runs/r20-part-spots.rst`; its stages up to
+placement were made at 2e6125b, which has the same inputs for them) meets the clock check:
+`clk_core` insertion 347.6 ps at SS (skew 74.0 ps), 285.9 ps at TT and 255.0 ps at FF, `clk_mem` 287.2 ps. But its ECO
+stage did not close setup, and `signoff` fails `slack` on one path at SS in every mode: -5.68 ps from
+`u_pipeline/g_port[2].u_port/wait_quarter[0]_reg` to `state[5]_reg`, launched under tap 5m's delayed register side and
+captured under tap 4n. SIGNOFF_RESULT_LINE Release 1.0 (543a17c) is still built by its own commit; this commit builds r20's
+layout.
 
 ## Targets
 
 RTL figures come from the frozen RTL, commit d331103. Layout figures come from run r13 of commit 9c921cb (sign-off step at
 90fb287), release 1.0's layout; `runs/signoff.csv` holds its recorded figures. The flow at this commit builds another layout,
-r19's, whose figures are in `runs/r19-clean-checkout.rst`; r19's recorded figures were not committed, since it is not a
+r20's, whose figures are in `runs/r20-part-spots.rst`; r20's recorded figures were not committed, since it is not a
 release. Every figure on SRAM paths rests on the macros' typical-only views
 with a 10% derate and is an estimate, as are the power and IR figures, which rest on the specification's macro power.
 
@@ -54,7 +53,7 @@ with a 10% derate and is an estimate, as are the power and IR figures, which res
 | Setup, every mode, SS, TT and FF | no violation | met, worst +0.3 ps at SS in func and capture (a port address into its base adder), +10.0 ps in shift | r13, 9c921cb |
 | Hold, every mode, SS, TT and FF | no violation | met, worst +9.9 ps at FF | r13, 9c921cb |
 | Crossings bounded in every mode (`constrained`) | pass | pass, 26 of 26 | r13, 9c921cb |
-| Clock insertion per domain, func and capture, SS | 350 ps | 361.9 ps `clk_core` (missed; r10: 515.1; the fourth tree design, the flow's tree since 27ddb8c, 353.7 on r19), 298.8 ps `clk_mem`; within it at TT and FF | r13, 9c921cb |
+| Clock insertion per domain, func and capture, SS | 350 ps | 361.9 ps `clk_core` (missed; r10: 515.1; the flow's tree at this commit: 347.6 on r20, met), 298.8 ps `clk_mem`; within it at TT and FF | r13, 9c921cb |
 | Clock skew per domain, func and capture, SS | 80 ps | 64.5 ps `clk_core`, 34.9 ps `clk_mem` | r13, 9c921cb |
 | Clock-pin slew, TT | 60 ps (sign-off, ASAP7) | met (`clocks`, 33 of 33), worst 37.6 ps | r13, 9c921cb |
 | Data slew and capacitance, every corner | Liberty's limits (320 ps) | met (`electrical`, 19 of 19), worst 294.7 ps | r13, 9c921cb |
@@ -126,12 +125,13 @@ is no timing across a hierarchy to check.
 ## Status
 
 Nothing is signed off. Release 1.0 (r13) passes `signoff`, and the project's clock check fails on its `clk_core` insertion.
-The flow at this commit builds the fourth tree design, whose clean checkout (r19) fails `signoff` on IR drop and one routing
-rule marker and the clock check on insertion (353.7 ps). `make ci` passes on a clean clone (commit b03095a, 17.0 minutes on
-four threads with an empty HOME, while a sign-off run used eight threads beside it; 14.4 minutes on a63d53a alone). `make
-signoff` ran from a clean checkout to the end on r13 and on r19: every stage to GDS, the whole `signoff` run in func, shift
-and capture at SS, TT and FF, the project's own checks and the hand-off views. The level is flat, so there is no timing
-across a hierarchy to check.
+The flow at this commit builds the fourth tree design with the part spots of 5f33f87; its clean checkout (r20) passes the
+clock check (347.6 ps) and every `signoff` check but `slack`, which fails on one path by 5.68 ps at SS after the ECO
+stage. `make ci` passes on a clean clone (commit b03095a, 17.0 minutes on four threads with an empty HOME, while a sign-off
+run used eight threads beside it; 14.4 minutes on a63d53a alone); the commits since change the flow's tree, ECO and
+pending stages and the records, none of which `make ci` runs. `make signoff` ran from a clean checkout to the end on r13
+and r19, and on r20 up to its sign-off run, with the project's own checks run by hand on a copy of its build (see
+`runs/r20-part-spots.rst`). The level is flat, so there is no timing across a hierarchy to check.
 
 Closed:
 - specification, interface, review table (DR-1 to DR-17, SR-1 to SR-5, PM-1 to PM-3), and the throughput limits that the
@@ -163,17 +163,20 @@ Closed:
 - the ECO stage's stop on a pin without access point (DRT-1231, r14 and r15): each pass now routes in a session of its own
   on a checkpoint, and a route that stops so runs again with the named pin's net routed too. On r15's detailed route the
   stage now ends clean after one pass (r16); r19's clean checkout passed the stage, its first route attempt not stopping.
+- static IR drop with the fourth tree design: tap parts no longer stand six side by side at a tap (r20: `ir` passes);
+- the M6 spacing beside the trunk after an ECO route: the ECO route lays the trunk nets again (r20: `routing` passes);
+- `clk_core` insertion with the flow's tree: 347.6 ps at SS on r20's final layout, and the clock check passes in func and
+  capture at SS, TT and FF (release 1.0 still misses it, see Release 1.0);
 
 Open:
-- `clk_core` insertion: 361.9 ps at SS against 350 with release 1.0's tree (r13), 353.7 ps with the flow's tree, the fourth
-  design (r19), held there by the routed branch and tap wires of taps 5m and 5n (see Release 1.0 and the plan's section
-  Insertion delay). Moving the logic branches (t37) shortens that path on the estimate but levels tap 5m with delay buffers
-  that put 38 ps of skew on data paths, and its clean checkout (r18) stopped in global route on GRT-0228;
-- static IR drop on r19: 3.04% VDD and 3.27% VSS against 2.5%, at tap 4m's six side-by-side BUFx24 tap buffers (r13: 2.37%
-  and 2.39%);
-- one M6 spacing marker on r19 (`routing`) between `_020461_`, which the ECO stage routed again, and the trunk driver's
-  wide wire at 34.872, 52.272 um; the router reported none;
-- the fourth design's `clk_core` skew at SS is 76.0 ps on r19, within 80 ps but above the 60 ps aimed at;
+- setup on r20 after the ECO stage: -5.68 ps at SS in every mode on `u_pipeline/g_port[2].u_port/wait_quarter[0]_reg` to
+  `state[5]_reg`. The launch sits under tap 5m's register side behind a delay buffer and the capture under tap 4n, 60 ps
+  apart, and the data path passes a buffer with 78 loads; the ECO stage's later passes found only pin swaps and one resize
+  for it (pending rows `pfc:slack:setup/*/SS`);
+- `clk_core` insertion: 347.6 ps on r20 meets 350 ps with 2.4 ps to spare, not the 340 ps aimed at. The logic repeater's
+  trunk wire to the `logic_east` branch leaves its row around tap 4m and takes 32.0 ps (r19: 23.0 ps); its cause was not
+  found (trial t51 moved the parts on that row and the net kept its length);
+- the fourth design's `clk_core` skew at SS is 74.0 ps on r20, within 80 ps but above the 60 ps aimed at;
 - the worst setup path has 0.3 ps of margin on r13: a port address bit reaches its base adder through two hold buffers that
   the adder's own shortest path needs for the port's 0 ps minimum budget. On r19 the worst is +0.07 ps at SS
   (`dq_frame[6]_reg` to port 0's `quarter_present[54]_reg`); r13's path is not among the paths that sign-off reports on r19,
