@@ -733,6 +733,8 @@ branch: 32.0 ps and 99.2 ps of slew at the branch input, where r19's wire took 2
 wire leaves its row around tap 4m (``runs/r20-part-spots.rst``). By the stage figures, with that wire as routed on r19
 the latest register would read about 10 ps earlier, near the 340 ps aimed at; what holds the trunk off its row was not found. r20's ECO stage did not
 close setup (-5.68 ps after three passes, on one path from tap 5m's delayed register side to tap 4n), so r20 is no release.
+The same stage with unbuffering and cloning among its moves and every failing endpoint repaired (trial e1, by hand on r20's
+detailed route) ended clean after one pass, and sign-off's slack check alone read +0.33 ps on it.
 
 Power
 -----

@@ -233,3 +233,16 @@ r10 to r13 are alike on eight threads.
      - 70,017
      - 55.4%
      - ``r19-clean-checkout.rst``
+   * - r20
+     - d331103
+     - ``make signoff`` in a fresh clone brought to 5f33f87 (part spots, OR2x6, the ECO route laying the trunk again):
+       GDS, sign-off (FAIL on ``slack`` only) and the project's checks by hand on a copy of the build (the clock check
+       passes, ``clk_core`` 347.6 ps)
+     - -5.68 (sign-off, SS, every mode)
+     - -5.68
+     - +8.31 (FF)
+     - 0
+     - no router marker; ``drc`` and ``routing`` pass
+     - 69,898
+     - 55.4%
+     - ``r20-part-spots.rst``

@@ -228,7 +228,8 @@ Clock tree
 ~~~~~~~~~~
 
 The project's clock check on the final database and SPEF (a hand run of the ``make signoff`` recipe's own checks on a
-copy of the build, since the sign-off run was still going; func and capture give the same figures):
+copy of the build, since the sign-off run was still going; func and capture give the same figures; reports in
+``r20-clock/``):
 
 .. list-table::
    :header-rows: 1
@@ -295,3 +296,53 @@ The clock check passes in func and capture at SS, TT and FF: ``clk_core`` insert
 
 The logic repeater's wire, which detours as on t43, is now the stage that holds the floor: 32.0 ps and 99.2 ps of slew at
 the branch input, against r19's 23.0 ps and 73.8 ps.
+
+Sign-off
+~~~~~~~~
+
+The tool's lines for the check that failed::
+
+    FAIL  slack        60 of 63 items passed, 821 s
+            fail setup/func/SS: -0.005681 ns (at least 0), u_pipeline/g_port[2].u_port/wait_quarter[0]_reg/QN to u_pipeline/g_port[2].u_port/state[5]_reg/D; 1 of 30636 endpoints miss, by 0.005681 ns in all
+            fail setup/shift/SS: -0.005681 ns (at least 0), u_pipeline/g_port[2].u_port/wait_quarter[0]_reg/QN to u_pipeline/g_port[2].u_port/state[5]_reg/D; 1 of 30640 endpoints miss, by 0.005681 ns in all
+            fail setup/capture/SS: -0.005681 ns (at least 0), u_pipeline/g_port[2].u_port/wait_quarter[0]_reg/QN to u_pipeline/g_port[2].u_port/state[5]_reg/D; 1 of 30640 endpoints miss, by 0.005681 ns in all
+
+Sign-off's timer reads the same -5.68 ps as the ECO stage's last extracted check. ``ir`` (2 of 2), ``routing`` (5 of 5) and
+``drc`` (3 of 3) pass, so r19's two other failures are closed on this layout: static drop 2.43% (17.0 mV), worst at tap
+4m. ``clocks`` passes 33 of 33, and the worst hold is +8.31 ps at FF. The verdict::
+
+    SIGNOFF FAIL pfc (not signed off): 26 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Own checks
+~~~~~~~~~~
+
+The ``make signoff`` recipe runs the project's own checks after the sign-off run. They were run by hand, in the recipe's
+order, on a copy of r20's build while the sign-off run was going: the floorplan and chain check, the cell check (69,898
+standard cells, 55.38% utilization without filler, SLVT share 3.41%), the clock check (above), the scan shift through all
+sixteen chains, the controller pulses, the reset simulation, the RTL and routed netlist side by side (17,057 ``clk_core``
+cycles, no mismatch) and the hand-off views (``views of pfc: PASS (0 failures)``) all pass, and each fails on its bad input.
+
+ECO trial e1
+~~~~~~~~~~~~
+
+The ECO stage's repair asks ``repair_timing`` for size-up, pin swap and buffer moves on 20% of the failing endpoints. On r20
+its later passes found only pin swaps and one resize. The stage was run again by hand (the flow's ``eco.tcl`` from a copy)
+on r20's detailed route, on six threads, with unbuffering and cloning added to the moves and all failing endpoints
+repaired (``-repair_tns 100``)::
+
+    ECO pass 0: setup -23.44 ps, TNS -43.54 ps, hold -14.81 ps, slew 94, cap 0, cells -, nets -, router -
+    ECO: pass 1 route attempt 1 stopped on u_pipeline\/g_port\[5\].u_port\/g_skid\[1\].stored\[51\]_reg/SE without access point; its net is routed again
+    ECO pass 1: setup 0.33 ps, TNS 0.00 ps, hold 9.92 ps, slew 0, cap 0, cells 1096, nets 617, router 0
+
+It ended clean after one pass, with +0.33 ps of setup on the stage's own extraction. Sign-off's ``slack`` check alone on
+that database (``--only slack``; the final stage's filler not added) passed 63 of 63, with +0.33 ps of setup at SS and
++9.92 ps of hold at FF. The flow's ECO stage was not
+changed: a changed stage needs its own clean checkout and sign-off run before its layout can be a release.
+
+Outcome
+~~~~~~~
+
+r20 closes the clock check (347.6 ps), IR drop and the routing rule marker on the flow's tree, and leaves setup open by
+5.68 ps on one path, which the ECO stage did not repair. So there is no release 1.1; release 1.0 stays the release, and
+``runs/signoff.csv`` keeps r13's figures.
+

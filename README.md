@@ -37,7 +37,10 @@ placement were made at 2e6125b, which has the same inputs for them) meets the cl
 `clk_core` insertion 347.6 ps at SS (skew 74.0 ps), 285.9 ps at TT and 255.0 ps at FF, `clk_mem` 287.2 ps. But its ECO
 stage did not close setup, and `signoff` fails `slack` on one path at SS in every mode: -5.68 ps from
 `u_pipeline/g_port[2].u_port/wait_quarter[0]_reg` to `state[5]_reg`, launched under tap 5m's delayed register side and
-captured under tap 4n. SIGNOFF_RESULT_LINE Release 1.0 (543a17c) is still built by its own commit; this commit builds r20's
+captured under tap 4n. Its verdict is SIGNOFF FAIL (26 passed; failed: slack); IR drop (2.43%) and routing rules, which r19
+failed, pass. Run by hand on r20's detailed route, an ECO stage that also unbuffers and clones and repairs every failing
+endpoint (trial e1) ended clean after one pass, and sign-off's `slack` check alone read +0.33 ps of setup on it; the flow's
+stage was not changed, since a changed stage needs a clean checkout of its own. Release 1.0 (543a17c) is still built by its own commit; this commit builds r20's
 layout.
 
 ## Targets
@@ -172,7 +175,8 @@ Open:
 - setup on r20 after the ECO stage: -5.68 ps at SS in every mode on `u_pipeline/g_port[2].u_port/wait_quarter[0]_reg` to
   `state[5]_reg`. The launch sits under tap 5m's register side behind a delay buffer and the capture under tap 4n, 60 ps
   apart, and the data path passes a buffer with 78 loads; the ECO stage's later passes found only pin swaps and one resize
-  for it (pending rows `pfc:slack:setup/*/SS`);
+  for it (pending rows `pfc:slack:setup/*/SS`). Trial e1 (unbuffer and clone moves, every failing endpoint repaired)
+  closed it on r20's detailed route, +0.33 ps on sign-off's timer, but is not yet the flow's stage;
 - `clk_core` insertion: 347.6 ps on r20 meets 350 ps with 2.4 ps to spare, not the 340 ps aimed at. The logic repeater's
   trunk wire to the `logic_east` branch leaves its row around tap 4m and takes 32.0 ps (r19: 23.0 ps); its cause was not
   found (trial t51 moved the parts on that row and the net kept its length);
