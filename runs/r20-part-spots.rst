@@ -1,5 +1,5 @@
 Clock tree trials t40 to t51, the ECO route's trunk spacing, and run r20
-=====================================================================
+========================================================================
 
 r19 (``r19-clean-checkout.rst``) left three items open: ``clk_core`` insertion of 353.7 ps at SS, held by the wires of
 taps 5m and 5n, whose tap buffer parts stood at the tap column west of their leaves with the branch that feeds them east
@@ -312,6 +312,9 @@ Sign-off's timer reads the same -5.68 ps as the ECO stage's last extracted check
 4m. ``clocks`` passes 33 of 33, and the worst hold is +8.31 ps at FF. The verdict::
 
     SIGNOFF FAIL pfc (not signed off): 26 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+With the pending rows ``pfc:slack:setup/func/SS``, ``setup/shift/SS`` and ``setup/capture/SS`` that this record adds, a
+``signoff run --only slack`` on a copy of r20's build marks the three items open (``SIGNOFF PARTIAL``, ``open: slack``).
 
 Own checks
 ~~~~~~~~~~
