@@ -88,7 +88,9 @@ export DROUTE_END_ITERATION = 64
 # A hold margin of 20 ps (run r11) added 11,540 buffers and left setup -15.9 ps, and the three bank
 # inputs that missed at 10 ps on run r10 missed at 20 too.
 export ECO_HOLD_MARGIN_PS = 10
-export ECO_REPAIR_TNS_PCT = 20
+# The setup repair works on every failing endpoint: at 20% run r20 left one path at -5.68 ps after
+# three passes, at 100% its ECO trial e1 closed it in one.
+export ECO_REPAIR_TNS_PCT = 100
 export ECO_SETUP_MARGIN_PS = 10
 export ECO_SLEW_MARGIN_PCT = 10
 # Repair, route and extraction rounds of the ECO at most

@@ -118,8 +118,14 @@ if {$pass == 1} {
 if {$pass == 1 || [dict get $figures hold] < 0} {
   repair_hold $::env(ECO_HOLD_MARGIN_PS) -allow_setup_violations
 }
+# On run r20 the moves sizeup, swap and buffer, on a fifth of the failing endpoints a pass, left
+# -9.36, -10.12 and -5.68 ps after three passes: the worst path ran through a buffer of 78 loads
+# that sizing could not speed further. With unbuffer and clone as well, and on every failing
+# endpoint, the same routed database was clean after one pass (+0.33 ps setup, +9.92 ps hold, 1,096
+# cells changed; runs/r20-part-spots.rst, ECO trial e1).
 if {$pass == 1 || [dict get $figures setup] < 0} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -sequence "sizeup,swap,buffer" \
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) \
+    -sequence "unbuffer,sizeup,swap,buffer,clone" \
     -repair_tns $::env(ECO_REPAIR_TNS_PCT)
 }
 if {$pass > 1 && $repair_slew} {
