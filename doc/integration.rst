@@ -3,7 +3,7 @@ Integration notes
 
 The block is a strip of 435.46 x 100.44 um with its memory ports on the north edge, the AXI4 master on the south edge and
 clocks, resets and test pins on the west edge. The chip places sixteen of them, one per board-memory channel. This page gives
-what the chip top needs to place, connect, time and test one slice. Figures come from run r13, the release 1.0 run from a
+what the chip top needs to place, connect, time and test one slice. Figures come from run r21, the release 1.1 run from a
 clean checkout, and every figure on an SRAM path is an estimate, since the macros have a typical view only.
 
 Pins
@@ -90,7 +90,7 @@ Clocks
 ------
 
 ``clk_core`` and ``clk_mem`` enter at the west edge and pass through the block's own controllers before their trees, so the
-chip top sees each as an input pin with the insertion below. The figures are the project's clock check on run r13's routed
+chip top sees each as an input pin with the insertion below. The figures are the project's clock check on run r21's routed
 and extracted layout, late arrivals with the 5% derate, from the clock pin to the register and macro clock pins. The
 functional and capture modes give the same figures, since both pass the PLL clock through the controller's PLL leg.
 
@@ -104,42 +104,42 @@ functional and capture modes give the same figures, since both pass the PLL cloc
      - Skew (ps)
    * - ``clk_core``
      - SS
-     - 297.5
-     - 361.9
-     - 64.5
+     - 273.4
+     - 347.1
+     - 73.7
    * - ``clk_core``
      - TT
-     - 240.6
-     - 293.1
-     - 52.5
+     - 218.3
+     - 285.5
+     - 67.2
    * - ``clk_core``
      - FF
-     - 205.2
-     - 258.0
-     - 52.8
+     - 188.9
+     - 254.6
+     - 65.6
    * - ``clk_mem``
      - SS
-     - 263.9
-     - 298.8
-     - 34.9
+     - 249.8
+     - 287.2
+     - 37.4
    * - ``clk_mem``
      - TT
-     - 211.3
-     - 237.4
-     - 26.1
+     - 199.0
+     - 233.4
+     - 34.4
    * - ``clk_mem``
      - FF
-     - 181.3
+     - 171.8
      - 205.7
-     - 24.5
+     - 33.9
 
-The ``clk_core`` insertion at SS misses the specification's 350 ps by 11.9 ps, and the block is not signed off on it
-(``signoff/pending``). The port budgets count from each domain's mean arrival at the port registers, as the mode SDCs state,
-so a top that balances the sixteen slices should do so at the mean rather than at the latest figure. Sign-off measured that
-mean at SS as 306.9 ps for ``clk_core`` and 262.0 ps for ``clk_mem``, with every port register within 21.2 ps and 13.8 ps of
-it. ``scan_clk`` reaches the same trees through each controller's scan leg in the shift mode. Its insertion was not measured
+Both domains are within the specification's 350 ps at every corner; ``clk_core`` at SS has 2.9 ps to spare. The port
+budgets count from each domain's mean arrival at the port registers, as the mode SDCs state, so a top that balances the
+sixteen slices should do so at the mean rather than at the latest figure. Sign-off measured that mean at SS as 295.0 ps for
+``clk_core`` and 251.0 ps for ``clk_mem``, with every port register within 24.7 ps and 18.9 ps of it.
+``scan_clk`` reaches the same trees through each controller's scan leg in the shift mode. Its insertion was not measured
 on its own, since the specification sets no insertion limit for the 10 ns shift clock. Sign-off measured its mean arrival at
-the port registers at SS as 306.3 ps in ``clk_core``'s tree and 260.6 ps in ``clk_mem``'s, within 1.4 ps of the PLL legs'
+the port registers at SS as 296.8 ps in ``clk_core``'s tree and 251.7 ps in ``clk_mem``'s, within 1.8 ps of the PLL legs'
 figures.
 
 Resets
@@ -236,8 +236,8 @@ strip (y = 50.22 um), with a 1.6 um feed point at the strap's inner edge, and st
      - 8.16, 51.36, 94.56, 137.76, 180.96, 224.16, 267.36, 310.56, 353.76, 396.96
 
 Static IR drop is judged by sign-off with the standard cells' power from the workload's activity and the specification's macro
-power, 3.0 mW for each of the eight banks and 0.6 mW for each of the six other macros (27.6 mW in all). On run r13 the
-block took 101.6 mW, and the worst drop was 2.37% on VDD and 2.39% on VSS against a limit of 2.5% per rail. The limit is the
+power, 3.0 mW for each of the eight banks and 0.6 mW for each of the six other macros (27.6 mW in all). On run r21 the
+block took 103.5 mW, and the worst drop was 2.31% on VDD and 2.43% on VSS against a limit of 2.5% per rail. The limit is the
 block's own, so the chip's grid down to the M9 pins must stay within its own share. Both figures rest on the macro power
 above and are estimates.
 
@@ -296,8 +296,8 @@ The timing models serve the chip top's modes as follows.
 Setup at the top is checked with the SS views and hold with the FF views, each with the mode's SDC.
 
 Each timing model comes from OpenSTA's ``write_timing_model`` in a run of its own, with one corner's Liberty and the final SPEF
-loaded. With several corners in one session the fast model would take the slow clock-to-output. In r13's models the clock to
-``axi_arvalid`` takes 379 ps at SS and 239 ps at FF (1.44 fF load). Setup, hold and clock-to-output figures count the clock
+loaded. With several corners in one session the fast model would take the slow clock-to-output. In r21's models the clock to
+``axi_arvalid`` takes 352 ps at SS and 223 ps at FF (1.44 fF load). Setup, hold and clock-to-output figures count the clock
 tree from the block's clock pin, without derates. The models leave out the port budgets, the driving cell and the OCV
 derates, so the top applies its own 5% derate. The SRAM macros have a typical view only, so their
 paths in every model rest on it.
@@ -325,8 +325,8 @@ and are estimates as well.
 Open items
 ----------
 
-The block is not signed off. Sign-off's own run passes on r13, and one target of the project's clock check stands open in
-``signoff/pending``.
+The block is signed off at release 1.1: on run r21 ``signoff`` gives SIGNOFF PASS and the project's own checks pass. What a
+top should know of the margins:
 
 .. list-table::
    :header-rows: 1
@@ -335,10 +335,13 @@ The block is not signed off. Sign-off's own run passes on r13, and one target of
    * - Item
      - Figure
      - Cause
-   * - ``clk_core`` insertion at SS, func and capture
-     - 361.9 ps against 350 ps
-     - The latest registers sit below a tap's register buffer (62 fF, 43 ps at SS) and a leaf of 18 registers (39 ps).
-       Three tree designs were routed and each missed, the best by 11.7 ps.
-
-The thinnest margin met is setup at SS, +0.3 ps, on a port address bit into its base adder, so the port budgets of 400 ps
-have no room to spare on the address inputs.
+   * - Setup at SS, every mode
+     - +0.33 ps; 10 endpoints under 10 ps
+     - The worst path runs inside port 2 between tap 5m's delayed register side and tap 4n (60 ps apart). The port
+       address inputs, on their 400 ps budget, meet by 14.1 ps at their base adders, so that budget has little room.
+   * - ``clk_core`` insertion at SS
+     - 347.1 ps against 350 ps
+     - Met with 2.9 ps to spare; the trunk's wire to the east logic branch detours off its row.
+   * - ``clk_core`` skew at SS
+     - 73.7 ps against 80 ps
+     - Met; it lies inside the block, and the top sees only the insertion and the port registers' spread above.

@@ -731,10 +731,26 @@ The clean checkout with these changes (r20) reaches 346.6 ps at SS after detaile
 to 2.43% on both rails after detailed route. The floor is now held by the logic repeater's wire to the ``logic_east``
 branch: 32.0 ps and 99.2 ps of slew at the branch input, where r19's wire took 23.0 ps and left 73.8 ps, since the trunk's M6
 wire leaves its row around tap 4m (``runs/r20-part-spots.rst``). By the stage figures, with that wire as routed on r19
-the latest register would read about 10 ps earlier, near the 340 ps aimed at; what holds the trunk off its row was not found. r20's ECO stage did not
-close setup (-5.68 ps after three passes, on one path from tap 5m's delayed register side to tap 4n), so r20 is no release.
-The same stage with unbuffering and cloning among its moves and every failing endpoint repaired (trial e1, by hand on r20's
-detailed route) ended clean after one pass, and sign-off's slack check alone read +0.33 ps on it.
+the latest register would read about 10 ps earlier, near the 340 ps aimed at.
+
+On r20's final DEF, and on r21's, whose ECO route laid the trunk again, the logic repeater's net runs on M6 at y = 50.0
+um from the repeater (x = 144.2 um) to 165.0 um, drops on M7 to y = 35.9 um, runs 43.9 um there on M6, comes back at 208.9 um, and between 230.5 and 240.5 um takes 10 um of M2. The
+row's M6 tracks beside it are taken: the west repeater's trunk net to the east repeater runs the same row from 147.9 to
+240.4 um, the ``logic_west`` branch net from 140.5 to 176.2 um, and long signal wires of the placement's repair buffers lie
+on it too, one of them (``net15469``, 165.5 to 194.3 um) on the very track at y = 50.0 um that the trunk leaves, others at
+49.6 to 49.9 um as far as 251 um. A wire of the trunk's rule needs its 80 nm and 72 nm on each side free, about three
+tracks, so with two trunk nets and those signal wires on one row the router takes the second trunk net off it. That
+reading was drawn from the DEF and not tested by a run; it fits t51, where moving tap 4m's parts off the row did not help. Not tried yet: keeping the row's M6 tracks for the clock nets
+(the trunk routed before the signal nets, or the row's M6 capacity for other nets taken down in global route), or the
+express net to the east repeater on a row of its own.
+
+r20's ECO stage did not close setup (-5.68 ps after three passes, on one path from tap 5m's delayed register side to tap
+4n), so r20 is no release. The same stage with unbuffering and cloning among its moves and every failing endpoint repaired
+(trial e1, by hand on r20's detailed route) ended clean after one pass, and sign-off's slack check alone read +0.33 ps on
+it. Since commit 7251a7e that is the flow's ECO stage. Its clean checkout (r21, ``runs/r21-clean-checkout.rst``) has r20's
+databases byte for byte up to detailed route, ends the ECO stage clean after one pass (+0.33 ps of setup, +9.92 ps of hold)
+and reads 347.1 ps for ``clk_core`` at SS on its final layout (skew 73.7 ps; TT 285.5 ps, FF 254.6 ps), which is release
+1.1's layout.
 
 Power
 -----

@@ -246,3 +246,15 @@ r10 to r13 are alike on eight threads.
      - 69,898
      - 55.4%
      - ``r20-part-spots.rst``
+   * - r21
+     - d331103
+     - ``make signoff`` from a clean checkout of 7251a7e (the ECO stage's setup repair unbuffers, clones and works on
+       every failing endpoint): GDS, sign-off (PASS), the project's checks (pass), ``--release`` at 816ca2e; release 1.1
+     - +0.33 (sign-off, SS, every mode)
+     - 0.00
+     - +9.92 (FF)
+     - 0
+     - no router marker; ``drc`` and ``routing`` pass
+     - 69,898
+     - 55.4%
+     - ``r21-clean-checkout.rst``

@@ -4,11 +4,11 @@ Badenite-PFC is the stride-and-stream prefetching page cache slice of the emulat
 emulated DRAM through one tag pipeline. Pages of 256 bytes live in 128 frames of on-block SRAM and are filled from board
 memory over a 128-bit AXI4 master, and a stride detector per port fetches up to four pages ahead of a confirmed stream. The
 block is built flat in ASAP7 at 1.0 GHz (`clk_core`), with an asynchronous 800 MHz memory clock (`clk_mem`) and scan on
-`scan_clk`. It holds 14 SRAM macros and about 63,000 standard cells from synthesis (69,786 in the routed layout of r13).
+`scan_clk`. It holds 14 SRAM macros and about 63,000 standard cells from synthesis (69,898 in the routed layout of r21).
 
-![Routed layout, run r13](runs/layout.png)
+![Routed layout, run r21](runs/layout.png)
 
-The routed strip (run r13): banks 0 to 3 and 4 to 7 in facing pairs at the ends, the tag, stream and prefetch RAMs in the
+The routed strip (run r21, release 1.1): banks 0 to 3 and 4 to 7 in facing pairs at the ends, the tag, stream and prefetch RAMs in the
 middle, the pipeline (blue) under the ports on the north edge, the frame store's channels (orange) between the banks, and the
 fill engine (green) over the AXI pins on the south edge. The `clk_core` trunk (dark red) runs east along the middle row from
 the controller at the west edge, with branches to three taps in each logic column, and the `clk_mem` trunk runs below it to
@@ -18,72 +18,67 @@ The specification is in `doc/`: `plan.rst` (the design, floorplan and clocking),
 and registers), `design_review.rst` (review findings and the tests that cover them) and `integration.rst` (what the chip top
 needs to place, connect, time and test a slice).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 543a17c. Its layout comes from run r13 (`runs/r13-clean-checkout.rst`), a `make signoff` from a clean
-checkout of commit 9c921cb whose sign-off step ran at 90fb287; neither later commit changes a stage's input, so all three
-build the same layout. `signoff` gave SIGNOFF PASS on it, and `signoff run signoff/pfc.toml --release` at 543a17c gave SIGNOFF
-PASS (29 checks passed, among them `record` against r13's figures). The block is not signed off, because the project's own
-clock check fails on one target, so `make signoff` ends in an error:
+**Release 1.1 is commit 816ca2e, and the block is signed off at it.** Its layout comes from run r21
+(`runs/r21-clean-checkout.rst`), a `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record` from a clean checkout of commit
+7251a7e; 816ca2e adds only the run's recorded figures, `runs/signoff.csv`, which no stage reads. `signoff` gave SIGNOFF PASS
+on it (27 passed), every one of the project's own checks passed and each failed on its bad input, and
+`signoff run signoff/pfc.toml --release` at 816ca2e on r21's build gave SIGNOFF PASS (29 passed, among them `lock`,
+and `record` against r21's figures). The `clk_core` insertion that release 1.0 missed is 347.1 ps at SS against 350 ps,
+so the clock check passes in func and capture at SS, TT and FF.
+The commits after 816ca2e change records and documents only; they build the same layout.
 
-| Open item | Best figure | Cause |
-|---|---|---|
-| `clk_core` insertion at SS, func and capture | 361.9 ps against 350 ps (r13) | the latest registers sit below a tap's register buffer (62 fF, 43 ps at SS) and a leaf of 18 registers (39 ps) |
+Release 1.0 is commit 543a17c, with the layout of run r13 (`runs/r13-clean-checkout.rst`, a clean checkout of 9c921cb).
+`signoff` and its `--release` run passed on it (29 checks, among them `record` against r13's figures), but the project's
+clock check failed on `clk_core` insertion, 361.9 ps at SS in func and capture against 350 ps, so release 1.0 was never
+signed off. It is still built by its own commit.
 
-No release 1.1 was made. The flow at this commit builds the fourth clock tree design (the plan's section Insertion delay)
-with the part spots and OR gate of commit 5f33f87, and its ECO stage lays the trunk's wires again with the nets it routes.
-A `make signoff` on eight threads in a fresh clone brought to 5f33f87 (r20, `runs/r20-part-spots.rst`; its stages up to
-placement were made at 2e6125b, which has the same inputs for them) meets the clock check:
-`clk_core` insertion 347.6 ps at SS (skew 74.0 ps), 285.9 ps at TT and 255.0 ps at FF, `clk_mem` 287.2 ps. But its ECO
-stage did not close setup, and `signoff` fails `slack` on one path at SS in every mode: -5.68 ps from
-`u_pipeline/g_port[2].u_port/wait_quarter[0]_reg` to `state[5]_reg`, launched under tap 5m's delayed register side and
-captured under tap 4n. Its verdict is SIGNOFF FAIL (26 passed; failed: slack); IR drop (2.43%) and routing rules, which r19
-failed, pass. Run by hand on r20's detailed route, an ECO stage that also unbuffers and clones and repairs every failing
-endpoint (trial e1) ended clean after one pass, and sign-off's `slack` check alone read +0.33 ps of setup on it; the flow's
-stage was not changed, since a changed stage needs a clean checkout of its own. Release 1.0 (543a17c) is still built by its own commit; this commit builds r20's
-layout.
+Between the two, r14 to r20 took the fourth clock tree design to the flow (`doc/plan.rst`, Insertion delay). r20, with
+the part spots and OR gate of 5f33f87, met the clock check at 347.6 ps but failed `slack` by 5.68 ps on one path after the
+ECO stage (`runs/r20-part-spots.rst`); commit 7251a7e lets the ECO stage's setup repair unbuffer and clone and work on
+every failing endpoint, which closed that path in r21.
 
 ## Targets
 
-RTL figures come from the frozen RTL, commit d331103. Layout figures come from run r13 of commit 9c921cb (sign-off step at
-90fb287), release 1.0's layout; `runs/signoff.csv` holds its recorded figures. The flow at this commit builds another layout,
-r20's, whose figures are in `runs/r20-part-spots.rst`; r20's recorded figures were not committed, since it is not a
-release. Every figure on SRAM paths rests on the macros' typical-only views
-with a 10% derate and is an estimate, as are the power and IR figures, which rest on the specification's macro power.
+RTL figures come from the frozen RTL, commit d331103. Layout figures come from run r21, the clean checkout of commit 7251a7e
+that is release 1.1's layout; `runs/signoff.csv` holds its recorded figures. Every figure on SRAM paths rests on the macros'
+typical-only views with a 10% derate and is an estimate, as are the power and IR figures, which rest on the specification's
+macro power.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, every mode, SS, TT and FF | no violation | met, worst +0.3 ps at SS in func and capture (a port address into its base adder), +10.0 ps in shift | r13, 9c921cb |
-| Hold, every mode, SS, TT and FF | no violation | met, worst +9.9 ps at FF | r13, 9c921cb |
-| Crossings bounded in every mode (`constrained`) | pass | pass, 26 of 26 | r13, 9c921cb |
-| Clock insertion per domain, func and capture, SS | 350 ps | 361.9 ps `clk_core` (missed; r10: 515.1; the flow's tree at this commit: 347.6 on r20, met), 298.8 ps `clk_mem`; within it at TT and FF | r13, 9c921cb |
-| Clock skew per domain, func and capture, SS | 80 ps | 64.5 ps `clk_core`, 34.9 ps `clk_mem` | r13, 9c921cb |
-| Clock-pin slew, TT | 60 ps (sign-off, ASAP7) | met (`clocks`, 33 of 33), worst 37.6 ps | r13, 9c921cb |
-| Data slew and capacitance, every corner | Liberty's limits (320 ps) | met (`electrical`, 19 of 19), worst 294.7 ps | r13, 9c921cb |
-| SLVT share | 28% of cells | 3.14% | r13, 9c921cb |
-| Die area | 43,868 um2 (locked) | 43,737 um2, 435.46 x 100.44 um (`goals`) | r13, 9c921cb |
-| Router markers | none | none after detailed route and after each ECO pass | r13, 9c921cb |
-| Routing rules (`routing`) | no marker | none | r13, 9c921cb |
-| DRC | no marker | none in a judged rule (97 of 484 windows judged) | r13, 9c921cb |
-| LVS, equivalence with synthesis, crossings, structure, size, grid, placement, macros | pass | pass (`signoff`) | r13, 9c921cb |
-| Match with the RTL (`rtl`) | pass | pass, 7 of 7 | r13, 9c921cb |
-| RTL and routed netlist side by side, functional mode | no mismatch | none in 17,057 `clk_core` cycles (`rtl-sim`) | r13, 9c921cb |
-| Scan shift, sixteen chains (13 `clk_core`, 3 `clk_mem`) | every bit out after its chain's length | pass on the routed netlist, 1,906 shift cycles | r13, 9c921cb |
-| Controller pulses per capture | the loaded count, none in shift | pass on the routed netlist, counts 0 to 3 | r13, 9c921cb |
-| No control output unknown after reset | none | pass on the routed netlist (`scan_out` left out) | r13, 9c921cb |
-| Static IR drop per rail | 2.5% | 2.37% VDD, 2.39% VSS | r13, 9c921cb |
-| Power on the workload | reported | 101.6 mW (`signoff`'s power check passes) | r13, 9c921cb |
-| Gate-level simulation, synthesis and routed netlists | every run from three random starts and all ones | pass, 24 of 24 | r13, 9c921cb |
-| Mutants | the specification's share caught | pass | r13, 9c921cb |
+| Setup, every mode, SS, TT and FF | no violation | met, worst +0.33 ps at SS in every mode (port 2's `wait_quarter[0]_reg` to `state[5]_reg`); 10 endpoints under 10 ps at SS | r21, 7251a7e |
+| Hold, every mode, SS, TT and FF | no violation | met, worst +9.92 ps at FF | r21, 7251a7e |
+| Crossings bounded in every mode (`constrained`) | pass | pass, 26 of 26 | r21, 7251a7e |
+| Clock insertion per domain, func and capture, SS | 350 ps | 347.1 ps `clk_core` (r13, release 1.0: 361.9, missed), 287.2 ps `clk_mem`; within it at TT (285.5) and FF (254.6) | r21, 7251a7e |
+| Clock skew per domain, func and capture, SS | 80 ps | 73.7 ps `clk_core`, 37.4 ps `clk_mem` | r21, 7251a7e |
+| Clock-pin slew, TT | 60 ps (sign-off, ASAP7) | met (`clocks`, 33 of 33), worst 28.2 ps | r21, 7251a7e |
+| Data slew and capacitance, every corner | Liberty's limits (320 ps) | met (`electrical`, 19 of 19), worst 308.5 ps | r21, 7251a7e |
+| SLVT share | 28% of cells | 3.34% | r21, 7251a7e |
+| Die area | 43,868 um2 (locked) | 43,737 um2, 435.46 x 100.44 um (`goals`) | r21, 7251a7e |
+| Router markers | none | none after detailed route and after the ECO pass | r21, 7251a7e |
+| Routing rules (`routing`) | no marker | none | r21, 7251a7e |
+| DRC | no marker | none in a judged rule (97 of 484 windows judged) | r21, 7251a7e |
+| LVS, equivalence with synthesis, crossings, structure, size, grid, placement, macros | pass | pass (`signoff`) | r21, 7251a7e |
+| Match with the RTL (`rtl`) | pass | pass, 7 of 7 | r21, 7251a7e |
+| RTL and routed netlist side by side, functional mode | no mismatch | none in 17,057 `clk_core` cycles (`rtl-sim`) | r21, 7251a7e |
+| Scan shift, sixteen chains (13 `clk_core`, 3 `clk_mem`) | every bit out after its chain's length | pass on the routed netlist, 1,906 shift cycles | r21, 7251a7e |
+| Controller pulses per capture | the loaded count, none in shift | pass on the routed netlist, counts 0 to 3 | r21, 7251a7e |
+| No control output unknown after reset | none | pass on the routed netlist (`scan_out` left out) | r21, 7251a7e |
+| Static IR drop per rail | 2.5% | 2.31% VDD, 2.43% VSS | r21, 7251a7e |
+| Power on the workload | reported | 103.5 mW (`signoff`'s power check passes) | r21, 7251a7e |
+| Gate-level simulation, synthesis and routed netlists | every run from three random starts and all ones | pass, 24 of 24 | r21, 7251a7e |
+| Mutants | the specification's share caught | pass | r21, 7251a7e |
 | Pipeline rate, `accesses_per_kcycle` | 990 or more | 993.9 | bench, workload, d331103 |
 | Fill rate, `fill_mem_cycles_per_frame` at 120 ns | 16.0 or less | 16.0 | bench, workload, d331103 |
 | Stall decision / hit data latency | 6 / 8 core cycles | 6 / 7 | bench, latency, d331103 |
 | Latency coverage at 8 trackers (140 ns) | full rate | 16.0 cycles per frame | bench, coverage, d331103 |
 | Line and branch coverage | 90% | 100% and 100%, two exclusions | bench, d331103 |
-| Cells | about 50,000 planned | 62,583 synthesized, 69,786 in the final layout (r10: 77,145) | r13, 9c921cb |
+| Cells | about 50,000 planned | 62,583 synthesized, 69,898 in the final layout (r10: 77,145) | r21, 7251a7e |
 
-The worst setup and hold path of each mode is in `runs/r13-paths/`, and the clock tree check's reports in `runs/r13-clock/`
-(earlier runs' in `runs/r8-*` to `runs/r12-*`). `runs/routed.png` is the GDS of r13 and `runs/congestion.png` its global
+The worst setup and hold path of each mode is in `runs/r21-paths/`, and the clock tree check's reports in `runs/r21-clock/`
+(earlier runs' in `runs/r8-*` to `runs/r20-*`). `runs/routed.png` is the GDS of r21 and `runs/congestion.png` its global
 router's congestion map, hottest under the port pins on the north edge.
 
 The planned size of about 50,000 cells was not reached by any tracker count: synthesis gave 65,118 cells at 16 trackers and
@@ -127,14 +122,13 @@ is no timing across a hierarchy to check.
 
 ## Status
 
-Nothing is signed off. Release 1.0 (r13) passes `signoff`, and the project's clock check fails on its `clk_core` insertion.
-The flow at this commit builds the fourth tree design with the part spots of 5f33f87; its clean checkout (r20) passes the
-clock check (347.6 ps) and every `signoff` check but `slack`, which fails on one path by 5.68 ps at SS after the ECO
-stage. `make ci` passes on a clean clone (commit b03095a, 17.0 minutes on four threads with an empty HOME, while a sign-off
-run used eight threads beside it; 14.4 minutes on a63d53a alone); the commits since change the flow's tree, ECO and
-pending stages and the records, none of which `make ci` runs. `make signoff` ran from a clean checkout to the end on r13
-and r19, and on r20 up to its sign-off run, with the project's own checks run by hand on a copy of its build (see
-`runs/r20-part-spots.rst`). The level is flat, so there is no timing across a hierarchy to check.
+The block is signed off at release 1.1 (commit 816ca2e, layout r21): `signoff` gives SIGNOFF PASS on a clean-checkout
+`make signoff`, its `--release` run at 816ca2e passes, and every one of the project's own checks passes on the same layout.
+Release 1.0 (r13) was not signed off, since its `clk_core` insertion missed 350 ps. `make ci` passes on a clean clone
+(816ca2e with this commit's records and documents, 21.1 minutes on four threads with an empty HOME, a sign-off run beside
+it for its first 9 minutes; the CI runs of the last two stops took 17.8 and 17.9 minutes). `make signoff` from a clean checkout takes about four
+hours on eight threads (r21: the flow 1 hour 56 minutes, sign-off 76 minutes, the project's checks and views 62 minutes). The
+level is flat, so there is no timing across a hierarchy to check.
 
 Closed:
 - specification, interface, review table (DR-1 to DR-17, SR-1 to SR-5, PM-1 to PM-3), and the throughput limits that the
@@ -146,17 +140,18 @@ Closed:
 - sixteen scan chains stitched by placement, shared 13 to 3 between `clk_core` and `clk_mem` so that a full load takes 921
   `scan_clk` cycles (r10: 1,496), and put in clock-leaf order after the tree;
 - the clock trees: an express trunk east along the middle row with branch buffers for the logic columns, three taps per logic
-  column, the flow's own leaf level, ICGx4 SLVT gates, a buffer per macro; routed `clk_core` insertion 515.1 -> 361.9 ps at
-  SS, clock-pin slew under 60 ps at TT (`clocks` passes), skew within 80 ps in both domains;
-- setup and hold in every mode and corner (r13): hold buffers of the ports sit behind their input buffers, and the ECO stage
-  reroutes only the nets whose pins changed and closes its loop in two passes;
+  column, the flow's own leaf level, ICGx4 SLVT gates, a buffer per macro; routed `clk_core` insertion 515.1 -> 347.1 ps at
+  SS (r21), clock-pin slew under 60 ps at TT (`clocks` passes), skew within 80 ps in both domains;
+- setup and hold in every mode and corner (r13, r21): hold buffers of the ports sit behind their input buffers, and the ECO stage
+  reroutes only the nets whose pins changed and closes its loop in two passes on r13 and in one on r21;
 - routing rules: the trunk's non-default rule keeps the spacing tables' 72 nm beside its wide wires;
 - the match with the RTL (`rtl`) passes 7 of 7 with the default draw, now that the netlist keeps Yosys' flop names;
-- on r13's GDS, `signoff` passes every check that applies (28), among them DRC, LVS, equivalence, crossings, slack, clocks,
-  electrical, IR drop, power, routing and goals; the floorplan, cell, scan shift, pulse, reset and RTL co-simulation checks
-  pass on its database and netlist, and each fails on its bad input;
-- hand-off views by `make handoff`, built and checked on r13's final results by its `make signoff`, and the integration
-  notes with r13's figures;
+- on r21's GDS, `signoff` passes every check that applies (27 in `make signoff`, 29 in the `--release` run), among
+  them DRC, LVS, equivalence, crossings, slack, clocks, electrical, IR drop, power, routing and goals; the floorplan, cell,
+  clock, scan shift, pulse, reset and RTL co-simulation checks pass on its database and netlist, and each fails on its bad
+  input;
+- hand-off views by `make handoff`, built and checked on r21's final results by its `make signoff`, and the integration
+  notes with r21's figures;
 - `make ci` within 20 minutes: the bench, mutant and coverage run now runs beside synthesis, placement and the early run
   (14.4 minutes on a clean clone of a63d53a and 16.3 on c22a700, where it took 22.9 one after the other), with every check, mutant and coverage
   figure kept;
@@ -168,23 +163,26 @@ Closed:
   stage now ends clean after one pass (r16); r19's clean checkout passed the stage, its first route attempt not stopping.
 - static IR drop with the fourth tree design: tap parts no longer stand six side by side at a tap (r20: `ir` passes);
 - the M6 spacing beside the trunk after an ECO route: the ECO route lays the trunk nets again (r20: `routing` passes);
-- `clk_core` insertion with the flow's tree: 347.6 ps at SS on r20's final layout, and the clock check passes in func and
-  capture at SS, TT and FF (release 1.0 still misses it, see Release 1.0);
+- `clk_core` insertion with the flow's tree: 347.1 ps at SS on r21's final layout (r13: 361.9 ps), and the clock check
+  passes in func and capture at SS, TT and FF;
+- setup after the ECO stage with the fourth tree (r20: -5.68 ps on one path): the setup repair also unbuffers and clones
+  and works on every failing endpoint, and r21's ECO stage ends clean after one pass (+0.33 ps, +9.92 ps of hold);
+- r13's thinnest class, a port address into its base adder, stays met on the new tree: +14.1 ps at SS (r13: +0.3 ps),
+  and r13's own endpoint reads +50.7 ps, so no hold buffer had to move off the adder's carry chain;
+- the hold buffers by class beside r13's: 3,683 at the tree stage (r13: 3,575) and 119 added in the ECO stage (r13: 317),
+  in `runs/r21-clean-checkout.rst` and `runs/r20-part-spots.rst`;
+- release 1.1: the clean-checkout `make signoff` (r21) and its `--release` run at 816ca2e.
 
 Open:
-- setup on r20 after the ECO stage: -5.68 ps at SS in every mode on `u_pipeline/g_port[2].u_port/wait_quarter[0]_reg` to
-  `state[5]_reg`. The launch sits under tap 5m's register side behind a delay buffer and the capture under tap 4n, 60 ps
-  apart, and the data path passes a buffer with 78 loads; the ECO stage's later passes found only pin swaps and one resize
-  for it (pending rows `pfc:slack:setup/*/SS`). Trial e1 (unbuffer and clone moves, every failing endpoint repaired)
-  closed it on r20's detailed route, +0.33 ps on sign-off's timer, but is not yet the flow's stage;
-- `clk_core` insertion: 347.6 ps on r20 meets 350 ps with 2.4 ps to spare, not the 340 ps aimed at. The logic repeater's
-  trunk wire to the `logic_east` branch leaves its row around tap 4m and takes 32.0 ps (r19: 23.0 ps); its cause was not
-  found (trial t51 moved the parts on that row and the net kept its length);
-- the fourth design's `clk_core` skew at SS is 74.0 ps on r20, within 80 ps but above the 60 ps aimed at;
-- the worst setup path has 0.3 ps of margin on r13: a port address bit reaches its base adder through two hold buffers that
-  the adder's own shortest path needs for the port's 0 ps minimum budget. On r19 the worst is +0.07 ps at SS
-  (`dq_frame[6]_reg` to port 0's `quarter_present[54]_reg`); r13's path is not among the paths that sign-off reports on r19,
-  and its slack there was not read;
+- setup margin: the worst path meets by 0.33 ps at SS in every mode (port 2's `wait_quarter[0]_reg` to `state[5]_reg`,
+  launched under tap 5m's delayed register side and captured under tap 4n, 60 ps apart, through a buffer with 78 loads
+  that the ECO stage left as it was), and 10 endpoints sit under 10 ps. Met, but with no margin for a change of layout;
+- `clk_core` insertion: 347.1 ps meets 350 ps with 2.9 ps to spare, not the 340 ps aimed at. The logic repeater's trunk
+  wire to the `logic_east` branch leaves its row around tap 4m and takes 32.0 ps (r19: 23.0 ps): on r20's and r21's final DEF the
+  row's M6 tracks are taken by the west repeater's parallel trunk net, the `logic_west` branch and long signal wires of the
+  placement's repair buffers, so the router lays the net 14 um south for 44 um and on 10 um of M2 (`doc/plan.rst`,
+  Insertion delay). Keeping the row for the clock nets was not tried;
+- `clk_core` skew at SS is 73.7 ps on r21, within 80 ps but above the 60 ps aimed at;
 - the reset simulation leaves `scan_out` out: in the functional modes it follows the last register of its chain, a data
   register without reset;
 - `pN_req_ready` is the AND of two registers, not a register;
