@@ -1,7 +1,15 @@
 # Clocks for every mode; the mode file sets $mode first
 
+# Core period of the grade
+# 1000 ps for the specification's 1.0 GHz grade. A grade's own mode file sets it before sourcing
+# the mode, such as func_fast.sdc with 909 ps for the 1.1 GHz grade.
+if {![info exists core_period]} {
+  set core_period 1000
+}
+
 # Port clocks
-create_clock -name clk_core -period 1000 [get_ports clk_core]
+# clk_mem is fixed by the board memory and scan_clk by the tester, so only clk_core follows the grade.
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_mem -period 1250 [get_ports clk_mem]
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 

@@ -3,15 +3,15 @@
 # Core to memory clock
 # clk_core and clk_mem come from separate PLLs with no fixed phase, and every path between them ends
 # in a synchronizer or in a FIFO word that is read only after its Gray pointer has crossed. We bound
-# them to one core period, so a pointer never has two codes in flight and a word has settled before
-# its pointer is seen.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core*] -to [get_clocks clk_mem*]
+# them to one core period of the grade (1000 or 909 ps), so a pointer never has two codes in flight
+# and a word has settled before its pointer is seen.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core*] -to [get_clocks clk_mem*]
 # Hold has no meaning on these asynchronous paths
 set_false_path -hold -from [get_clocks clk_core*] -to [get_clocks clk_mem*]
 
 # Memory to core clock
 # Same bound the other way, for the fill data FIFO, its pointers and the reset status.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_mem*] -to [get_clocks clk_core*]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_mem*] -to [get_clocks clk_core*]
 # Hold has no meaning on these asynchronous paths
 set_false_path -hold -from [get_clocks clk_mem*] -to [get_clocks clk_core*]
 
@@ -21,11 +21,11 @@ set_false_path -hold -from [get_clocks clk_mem*] -to [get_clocks clk_core*]
 if {$tree_built && $mode in {shift flow}} {
   foreach {scan_leg other_side} {scan_clk_core clk_mem* scan_clk_mem clk_core*} {
     # Bounded like the functional crossings
-    set_max_delay 1000 -ignore_clock_latency -from [get_clocks $scan_leg] -to [get_clocks $other_side]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks $scan_leg] -to [get_clocks $other_side]
     # Hold has no meaning on these asynchronous paths
     set_false_path -hold -from [get_clocks $scan_leg] -to [get_clocks $other_side]
     # Bounded like the functional crossings, the other way
-    set_max_delay 1000 -ignore_clock_latency -from [get_clocks $other_side] -to [get_clocks $scan_leg]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks $other_side] -to [get_clocks $scan_leg]
     # Hold has no meaning on these asynchronous paths
     set_false_path -hold -from [get_clocks $other_side] -to [get_clocks $scan_leg]
   }
@@ -47,7 +47,7 @@ if {$tree_built && $mode in {shift flow}} {
 # Inside each controller the count register runs on the raw scan clock and the pulse counter on
 # the raw PLL clock. The counter loads the count two PLL cycles after scan_en has passed its
 # synchronizer, so one core period is enough.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks {clk_core clk_mem}]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks {clk_core clk_mem}]
 # Hold has no meaning on this asynchronous path
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks {clk_core clk_mem}]
 
@@ -57,7 +57,7 @@ set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks {clk_core clk_m
 # In the test modes the pins bypass the synchronizers and drive every register's synchronous reset
 # directly. The tester changes them only while all clocks are stopped, so there half a scan period
 # is enough. The repair mode leaves test_mode free, so it carries the bypass and takes that bound.
-set reset_bound [expr {$mode eq "func" ? 1000 : 5000}]
+set reset_bound [expr {$mode eq "func" ? $core_period : 5000}]
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_core_n rst_mem_n}]
 # Hold has no meaning on an asynchronous pin
 set_false_path -hold -from [get_ports {rst_core_n rst_mem_n}]

@@ -6,6 +6,12 @@
 set mode flow
 set constraints [file dirname [info script]]
 
+# Grade
+# One layout is signed off at the specification's 1.0 GHz and at the 1.1 GHz grade, so the flow
+# builds it for the faster one: clk_core at 909 ps, and every bound that stands for one core
+# period at 909 ps too. Paths that meet 909 ps meet 1000 ps with the same clock tree.
+set core_period 909
+
 source $constraints/clocks.sdc
 
 # Port clocks before the tree
@@ -27,3 +33,8 @@ set_input_delay 0 -clock scan_clk [get_ports {test_mode scan_en}]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports {test_mode scan_en}]
 # Hold has no meaning on a static pin
 set_false_path -hold -from [get_ports {test_mode scan_en}]
+
+# Grade
+# The period is taken afresh by every mode file, so that a later file read in the same session
+# starts from the specification's grade again.
+unset core_period

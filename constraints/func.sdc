@@ -14,3 +14,8 @@ set_case_analysis 0 [get_ports scan_en]
 source $constraints/derates.sdc
 source $constraints/ports.sdc
 source $constraints/crossings.sdc
+
+# Grade
+# The period is taken afresh by every mode file, so that a later file read in the same session
+# starts from the specification's grade again.
+unset core_period

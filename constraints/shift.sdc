@@ -15,3 +15,8 @@ source $constraints/derates.sdc
 source $constraints/ports.sdc
 source $constraints/crossings.sdc
 
+
+# Grade
+# The period is taken afresh by every mode file, so that a later file read in the same session
+# starts from the specification's grade again.
+unset core_period

@@ -12,11 +12,15 @@ estimate_parasitics -placement
 # clocks would meet at every register in shift.
 set ::clock_tree_built 1
 set mode $::env(MODE)
-read_constraints constraints/$mode.sdc [expr {$mode eq "func"}]
+read_constraints constraints/$mode.sdc [string match func* $mode]
+# A grade's mode file sources the mode's own file, which sets mode to the plain name, so the
+# name is taken from the environment again.
+set mode $::env(MODE)
 unset_propagated_clock [all_clocks]
 
 set report [open $::env(STAGE_DIR)/$mode.rpt w]
 puts $report "Mode $mode, slow corner (SS, 0.63 V, 100 C), placement parasitics, ideal generated clocks"
+puts $report "clk_core period [get_property [get_clocks clk_core] period] ps"
 puts $report ""
 
 # Setup by clock
