@@ -5,7 +5,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
 PYTHON_EXE ?= python3
-.PHONY: synth floorplan place reports cts groute droute eco final picture pictures check-cells check-cells-fault clock-check clock-check-fault scan-sim scan-sim-fault pulse-sim pulse-sim-fault reset-sim reset-sim-fault rtl-sim rtl-sim-fault check-floorplan check-floorplan-fault hold-report hold-report-fault handoff handoff-fault early bench signoff ci ci-bench ci-layout FORCE
+.PHONY: synth floorplan place reports cts groute droute eco final picture pictures check-cells check-cells-fault clock-check clock-check-fault scan-sim scan-sim-fault pulse-sim pulse-sim-fault reset-sim reset-sim-fault rtl-sim rtl-sim-fault check-floorplan check-floorplan-fault hold-report hold-report-fault handoff handoff-fault check-pins check-pins-fault early bench signoff ci ci-bench ci-layout FORCE
 
 BUILD := build/$(DESIGN)
 export FLOW_HOME ?= /opt/orfs/flow
@@ -39,16 +39,16 @@ globalplace_inputs := flow/globalplace.tcl flow/parasitics.tcl $(OPENROAD_COMMON
 globalplace_settings := FLOW_SDC DONT_USE_CELLS PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS CLOCK_PORTS CLOCK_PORT_CELL TIE_SEPARATION_UM SYNTH_TIELO SYNTH_TIEHI
 stitch_inputs := flow/scan_stitch.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) $(BUILD)/globalplace/$(DESIGN).odb
 stitch_settings := FLOW_SDC SCAN_FLOP SCAN_CHAINS SCAN_MEM_CHAINS
-place_inputs := flow/place.tcl flow/parasitics.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) \
+place_inputs := flow/place.tcl flow/spares.tcl flow/parasitics.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) \
   $(BUILD)/stitch/$(DESIGN).odb
-place_settings := FLOW_SDC DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS SETUP_MARGIN_PS
+place_settings := FLOW_SDC DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS SETUP_MARGIN_PS SPARE_GROUPS SPARE_MIX SYNTH_TIELO
 reports_inputs := flow/report.tcl flow/parasitics.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) \
   $(BUILD)/place/$(DESIGN).odb
 reports_settings := SIGNAL_LAYERS CLOCK_LAYERS
 cts_inputs := flow/cts.tcl flow/cts_repair.tcl flow/hold.tcl flow/clock_trunk.tcl flow/scan_reorder.tcl flow/parasitics.tcl $(OPENROAD_COMMON) \
   $(CONSTRAINTS) $(BUILD)/place/$(DESIGN).odb $(BUILD)/stitch/chains.txt
 cts_settings := FLOW_SDC DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS CLOCK_TRUNK_WIDTHS CTS_SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS CLOCK_CONTROLLER_CELLS CLOCK_TRUNK_CELL CLOCK_TAP_CELL \
-  CLOCK_LEAF_CELL CLOCK_LEAF_GATES CLOCK_LEAF_REGISTERS CLOCK_TAP_LOAD_FF CLOCK_BRANCH_LOAD_FF CLOCK_WIRE_FF_PER_UM CLOCK_LOGIC_ROWS CLOCK_CLUSTER_DIAMETER_UM CLOCK_GATE_FANOUT CLOCK_GATE_SPAN_UM CLOCK_GATE_CELL CLOCK_MACRO_CELL CLOCK_PAD_CELL CLOCK_PAD_PS SCAN_FLOP SCAN_CHAINS
+  CLOCK_LEAF_CELL CLOCK_LEAF_GATES CLOCK_LEAF_REGISTERS CLOCK_UNITS CLOCK_TAP_LOAD_FF CLOCK_BRANCH_LOAD_FF CLOCK_WIRE_FF_PER_UM CLOCK_LOGIC_ROWS CLOCK_CLUSTER_DIAMETER_UM CLOCK_GATE_FANOUT CLOCK_GATE_SPAN_UM CLOCK_GATE_CELL CLOCK_MACRO_CELL CLOCK_PAD_CELL CLOCK_PAD_PS SCAN_FLOP SCAN_CHAINS
 groute_inputs := flow/groute.tcl flow/parasitics.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) $(BUILD)/cts/$(DESIGN).odb
 groute_settings := FLOW_SDC DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENTS SETUP_MARGIN_PS
 droute_inputs := flow/droute.tcl flow/parasitics.tcl $(OPENROAD_COMMON) $(BUILD)/groute/$(DESIGN).odb
@@ -100,12 +100,14 @@ $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
 	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/stitch/$(DESIGN).odb \
 	  $(OPENROAD) -log $(@D)/place.log flow/place.tcl > $(@D)/place.out 2>&1 || { tail -20 $(@D)/place.out; exit 1; }
 
+# Each mode at both grades: the specification's 1.0 GHz and the 1.1 GHz grade (MODE_fast)
+REPORT_MODES := func shift capture func_fast shift_fast capture_fast
 $(BUILD)/reports/summary.rpt: $(BUILD)/reports/inputs.sha
-	for mode in func shift capture; do \
+	for mode in $(REPORT_MODES); do \
 	  STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/place/$(DESIGN).odb MODE=$$mode \
 	    $(OPENROAD) -log $(@D)/$$mode.log flow/report.tcl > $(@D)/$$mode.out 2>&1 || { tail -20 $(@D)/$$mode.out; exit 1; }; \
 	done
-	cat $(@D)/func.rpt $(@D)/shift.rpt $(@D)/capture.rpt > $@
+	cat $(foreach mode,$(REPORT_MODES),$(@D)/$(mode).rpt) > $@
 	@cat $@
 
 # The clock tree, built in one session and repaired at both corners in a second one that reads it
@@ -153,8 +155,9 @@ check-floorplan: $(BUILD)/place/$(DESIGN).odb
 	FLOORPLAN_DB=$(BUILD)/floorplan/$(DESIGN).odb PLACED_DB=$< FLOW_SETTINGS=flow/config.mk \
 	  openroad -python -no_splash -exit scripts/check_floorplan.py
 
-# Two copies of the settings that the check must refuse: one with the AXI pins moved to the north
-# edge, and one that gives clk_mem chain 11 in place of chain 10.
+# Three copies of the settings that the check must refuse: one with the AXI pins moved to the north
+# edge, one that gives clk_mem chain 11 in place of chain 10, and one that asks for a seventh spare
+# flop in every group.
 check-floorplan-fault: $(BUILD)/place/$(DESIGN).odb
 	mkdir -p $(BUILD)/fault
 	sed 's/^export PINS_SOUTH = .*/export PINS_SOUTH = p*/; s/^export PINS_NORTH = .*/export PINS_NORTH = axi_*/' \
@@ -163,6 +166,10 @@ check-floorplan-fault: $(BUILD)/place/$(DESIGN).odb
 	  openroad -python -no_splash -exit scripts/check_floorplan.py
 	sed 's/^export SCAN_MEM_CHAINS = .*/export SCAN_MEM_CHAINS = 8 9 11/' flow/config.mk > $(BUILD)/fault/chains.mk
 	! FLOORPLAN_DB=$(BUILD)/floorplan/$(DESIGN).odb PLACED_DB=$< FLOW_SETTINGS=$(BUILD)/fault/chains.mk \
+	  openroad -python -no_splash -exit scripts/check_floorplan.py
+	sed 's/^export SPARE_MIX = SDFHx1_ASAP7_75t_L 6 /export SPARE_MIX = SDFHx1_ASAP7_75t_L 7 /' flow/config.mk > $(BUILD)/fault/spares.mk
+	! grep -q 'SDFHx1_ASAP7_75t_L 6 ' $(BUILD)/fault/spares.mk
+	! FLOORPLAN_DB=$(BUILD)/floorplan/$(DESIGN).odb PLACED_DB=$< FLOW_SETTINGS=$(BUILD)/fault/spares.mk \
 	  openroad -python -no_splash -exit scripts/check_floorplan.py
 
 # SLVT share, clock-path flavours and utilization of the final layout
@@ -339,6 +346,19 @@ handoff-fault: $(HANDOFF_FILES)
 	grep -q "p3_stalled" $(BUILD)/fault/views.log
 	grep -q "axi_rlast" $(BUILD)/fault/views.log
 
+# Pins where release 1.1's abstract has them: every pin shape of the new abstract, and the die
+# size, equal the list written from release 1.1's abstract by scripts/pin_list.py.
+RELEASE_PINS := signoff/release-1.1-pins.txt
+check-pins: $(HANDOFF)/$(DESIGN).lef
+	python3 scripts/pin_list.py --compare $(RELEASE_PINS) $<
+
+# The same comparison with axi_rlast moved 2 um east in a copy of the list must fail.
+check-pins-fault: $(HANDOFF)/$(DESIGN).lef
+	mkdir -p $(BUILD)/fault
+	awk '$$1 == "axi_rlast" {$$5 += 2; $$7 += 2} {print}' $(RELEASE_PINS) > $(BUILD)/fault/pins.txt
+	! cmp -s $(RELEASE_PINS) $(BUILD)/fault/pins.txt
+	! python3 scripts/pin_list.py --compare $(BUILD)/fault/pins.txt $<
+
 # Pictures of the routed layout and of the global router's congestion
 pictures: $(BUILD)/final/$(DESIGN).gds
 	mkdir -p $(BUILD)/gui
@@ -361,10 +381,27 @@ bench:
 # checks run, and the hand-off views are built and checked. All of them run, and the target fails if
 # any failed.
 SIGNOFF_CHECKS := check-floorplan check-floorplan-fault check-cells check-cells-fault clock-check clock-check-fault \
-  scan-sim scan-sim-fault pulse-sim pulse-sim-fault reset-sim reset-sim-fault rtl-sim rtl-sim-fault handoff handoff-fault
+  scan-sim scan-sim-fault pulse-sim pulse-sim-fault reset-sim reset-sim-fault rtl-sim rtl-sim-fault handoff handoff-fault check-pins check-pins-fault
+#
+# Both grades sign off the one layout: signoff/pfc.toml at 1.0 GHz and signoff/pfc_fast.toml at 1.1 GHz.
+# They run side by side, each on NUM_THREADS, with their output in build/signoff/NAME.log; with
+# --record they run one after the other, since both write runs/signoff.csv.
+SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_fast
 signoff: $(BUILD)/final/$(DESIGN).gds
-	status=0; \
-	$(SIGNOFF) || status=1; \
+	status=0; mkdir -p build/signoff; \
+	if [[ " $(SIGNOFF_FLAGS) " == *" --record "* ]]; then \
+	  for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$config.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/$$config.log; \
+	    [[ $${PIPESTATUS[0]} -eq 0 ]] || status=1; \
+	  done; \
+	else \
+	  pids=(); \
+	  for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$config.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) > build/signoff/$$config.log 2>&1 & pids+=($$!); \
+	  done; \
+	  for pid in $${pids[@]}; do wait $$pid || status=1; done; \
+	  for config in $(SIGNOFF_CONFIGS); do echo "== signoff/$$config.toml"; cat build/signoff/$$config.log; done; \
+	fi; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \

@@ -271,21 +271,66 @@ proc split_clock_gates {root_net nodes} {
 # Every sink of the controller output moves to its nearest tap, clock gates to the gate side and the
 # rest to the register side. Macro clock pins are parked until the leaves are built, since the tree
 # builder would give them a macro tree of their own.
+#
+# A unit named in CLOCK_UNITS (a prefix; each index, such as u_pipeline/g_port[2], is one unit)
+# keeps its clock gates and registers under one tap: the tap nearest to most of them. On run r21 a
+# port's state machine sat under taps 5m and 4n, whose clocks came 60 ps apart, and its worst path
+# (wait_quarter to state) was the block's worst at 1.0 GHz.
 set parked_macro_pins {}
+
+proc unit_of {inst} {
+  set name [string map {\\ {}} [$inst getName]]
+  foreach prefix $::env(CLOCK_UNITS) {
+    if {[regexp "^${prefix}\\\[\[0-9\]+\\\]" $name unit]} {
+      return $unit
+    }
+  }
+  return ""
+}
+
+proc nearest_tap {iterm taps} {
+  lassign [location_of $iterm] x y
+  set nearest_distance 1e9
+  dict for {tap spot} $taps {
+    set distance [expr {abs([dict get $spot x] - $x) + 0.25 * abs([dict get $spot y] - $y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $tap
+      set nearest_distance $distance
+    }
+  }
+  return $nearest
+}
 
 proc attach_sinks {sinks taps} {
   global parked_macro_pins
+  set votes {}
+  set chosen {}
   foreach iterm $sinks {
     set inst [$iterm getInst]
-    lassign [location_of $iterm] x y
-    set nearest_distance 1e9
-    dict for {tap spot} $taps {
-      set distance [expr {abs([dict get $spot x] - $x) + 0.25 * abs([dict get $spot y] - $y)}]
-      if {$distance < $nearest_distance} {
-        set nearest $spot
-        set nearest_distance $distance
-      }
+    set tap [nearest_tap $iterm $taps]
+    dict set chosen $iterm $tap
+    set unit [expr {[[$inst getMaster] isBlock] ? "" : [unit_of $inst]}]
+    if {$unit ne ""} {
+      dict incr votes $unit,$tap
     }
+  }
+  set unit_taps {}
+  dict for {key count} $votes {
+    lassign [split $key ,] unit tap
+    if {![dict exists $unit_taps $unit] || $count > [lindex [dict get $unit_taps $unit] 1]} {
+      dict set unit_taps $unit [list $tap $count]
+    }
+  }
+  set moved 0
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    set tap [dict get $chosen $iterm]
+    set unit [expr {[[$inst getMaster] isBlock] ? "" : [unit_of $inst]}]
+    if {$unit ne "" && [lindex [dict get $unit_taps $unit] 0] ne $tap} {
+      set tap [lindex [dict get $unit_taps $unit] 0]
+      incr moved
+    }
+    set nearest [dict get $taps $tap]
     $iterm disconnect
     if {[[$inst getMaster] isBlock]} {
       lappend parked_macro_pins [list $iterm [dict get $nearest gates] [dict get $nearest registers]]
@@ -295,6 +340,10 @@ proc attach_sinks {sinks taps} {
       $iterm connect [dict get $nearest registers]
     }
   }
+  dict for {unit entry} $unit_taps {
+    puts "Clock unit $unit under tap [lindex $entry 0] ([lindex $entry 1] of its sinks nearest to it)"
+  }
+  puts "Clock units: $moved sinks moved to their unit's tap"
 }
 
 # clk_core trunk

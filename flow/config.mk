@@ -52,6 +52,23 @@ export CLOCK_LAYERS = M6-M7
 # Trunk nets take the first wide width of each layer's width table
 export CLOCK_TRUNK_WIDTHS = M6 0.16 M7 0.16
 export SETUP_MARGIN_PS = 20
+
+# Spare cells
+# One group: the synthesized netlist's cell use in 29 cells, about 1% of the block's cells over
+# 24 groups (the plan's section on spare cells gives the counts). The kit has no mux, so an AO22
+# with one of the group's inverters on its select serves as one.
+export SPARE_MIX = SDFHx1_ASAP7_75t_L 6 INVx1_ASAP7_75t_R 2 INVx2_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 2 \
+  BUFx4_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 3 NOR2x1_ASAP7_75t_R 2 AND2x2_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 1 \
+  OA211x2_ASAP7_75t_R 2 AO21x1_ASAP7_75t_R 2 OA21x2_ASAP7_75t_R 1 AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 \
+  AOI22x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1
+# Group spots, name x y in um: eight over the port band under the ports' pins, four in the
+# logic's middle band clear of the tag and stride RAMs, four over the fill engine clear of the
+# prefetch queue RAM (f2 among the AXI master's clk_mem registers), and two in each of the frame store's four channels, above and below the
+# middle trunk row.
+export SPARE_GROUPS = p0 130 88 p1 157 88 p2 184 88 p3 211 88 p4 238 88 p5 265 88 p6 292 88 p7 319 88 \
+  m0 135 45 m1 160 45 m2 255 45 m3 300 45 \
+  f0 150 15 f1 185 15 f2 235 8 f3 295 15 \
+  c0s 37.9 25 c0n 37.9 65 c1s 89.3 25 c1n 89.3 65 c2s 358.1 25 c2n 358.1 65 c3s 409.6 25 c3n 409.6 65
 export FLOW_CORNERS = ss
 
 # Clock tree and repair
@@ -66,6 +83,8 @@ export CLOCK_TAP_LOAD_FF = 40
 export CLOCK_BRANCH_LOAD_FF = 60
 export CLOCK_WIRE_FF_PER_UM = 0.15
 export CLOCK_LOGIC_ROWS = 3
+# Units whose clock gates and registers stay under one tap, each index a unit of its own
+export CLOCK_UNITS = u_pipeline/g_port
 export CLOCK_CLUSTER_DIAMETER_UM = 20
 export CLOCK_GATE_FANOUT = 12
 export CLOCK_GATE_SPAN_UM = 30

@@ -19,6 +19,42 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.88 -spacing 0.8 -pitch 5.4 -offset 3.52
 add_pdn_stripe -grid core -layer M9 -width 1.88 -spacing 0.8 -pitch 5.4 -offset 5.86
+# Straps beside the register files
+# Rows that end at a register file's halo reach the core's M5 straps from one side only, and where
+# the nearest strap pair stands more than half a pitch from the halo, the rails carry a whole
+# pitch of current. At 1.1 GHz on run r21's layout the worst drop of each rail (18.6 mV on VSS,
+# 17.7 on VDD, against 17.5 allowed) was in the 5.2 um of rows between the stream table RAM's east
+# halo and the next strap, and the rows west of the tag RAMs came next. Each such edge gets one
+# more pair of M5 straps just outside the halo, over the core's height.
+set core_box [[ord::get_db_block] getCoreArea]
+set core_x [ord::dbu_to_microns [$core_box xMin]]
+set halo_um $::env(MACRO_HALO_UM)
+set extra_offsets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match fakeregfile* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  foreach {edge side} [list [expr {[ord::dbu_to_microns [$box xMin]] - $halo_um}] west \
+      [expr {[ord::dbu_to_microns [$box xMax]] + $halo_um}] east] {
+    # Nearest core pair on the cells' side: pairs start at the core's left edge plus 0.3 um
+    # every 5.4 um and are 0.312 um wide.
+    set pair [expr {($edge - $core_x - 0.3) / 5.4}]
+    if {$side eq "east"} {
+      set gap [expr {$core_x + 0.3 + ceil($pair) * 5.4 - $edge}]
+      set offset [expr {$edge + 0.5 - $core_x}]
+    } else {
+      set gap [expr {$edge - ($core_x + 0.3 + floor($pair) * 5.4 + 0.312)}]
+      set offset [expr {$edge - 0.5 - 0.312 - $core_x}]
+    }
+    if {$gap > 2.7} {
+      dict set extra_offsets [format %.3f $offset] "[string map {\\ {}} [$inst getName]] $side"
+    }
+  }
+}
+dict for {offset reason} $extra_offsets {
+  puts "Extra M5 pair at [format %.2f [expr {$offset + $core_x}]] um, beside $reason"
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $offset -number_of_straps 1
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

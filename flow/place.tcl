@@ -11,6 +11,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
 
+# Spare cells
+source $flow/spares.tcl
+
 # Legal placement
 detailed_placement
 optimize_mirroring

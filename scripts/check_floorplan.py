@@ -32,7 +32,9 @@ def fail(message):
 
 def settings(path):
     values = {}
-    for line in open(path):
+    # make joins a line that ends in a backslash to the next one with a space
+    text = re.sub(r"\\\n\s*", " ", open(path).read())
+    for line in text.splitlines():
         match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
         if match:
             values[match.group(1)] = match.group(2)
@@ -249,8 +251,12 @@ scan_enable = block.findBTerm("scan_en").getNet()
 raw = {block.findBTerm(port).getNet().getName() for port in RAW_CLOCKS}
 plain = []
 scan_flops = 0
+spare_insts = []
 for inst in block.getInsts():
     master = inst.getMaster().getName()
+    if inst.getName().startswith("spare_"):
+        spare_insts.append(inst)
+        continue
     if master.startswith("SDFH"):
         scan_flops += 1
         if source_net(inst.findITerm("SE").getNet()) != scan_enable:
@@ -409,7 +415,73 @@ if domain_chains["mem"] and domain_chains["core"] and longest(best) < longest(le
     fail(f"{len(domain_chains['mem'])} clk_mem chains give a longest chain of {longest(len(domain_chains['mem']))} "
          f"flops, {best} would give {longest(best)}")
 
+# Spare cells
+# Every group of SPARE_GROUPS holds SPARE_MIX and one tie-low cell near its spot. Combinational
+# spares have every input on the group's tie, no load on their output and dont_touch set. Spare
+# flops have D, SI and SE on the tie, QN open, and a clock pin in a controller's domain; they are in
+# no chain until an ECO stitches one in.
+mix = flow.get("SPARE_MIX", "").split()
+group_spots = flow.get("SPARE_GROUPS", "").split()
+if len(mix) % 2 or len(group_spots) % 3 or not mix or not group_spots:
+    fail(f"SPARE_MIX or SPARE_GROUPS is not a list of pairs and triples")
+    mix, group_spots = [], []
+wanted_mix = {mix[i]: int(mix[i + 1]) for i in range(0, len(mix), 2)}
+spots = {group_spots[i]: (float(group_spots[i + 1]), float(group_spots[i + 2])) for i in range(0, len(group_spots), 3)}
+found = {group: {} for group in spots}
+spare_flop_domains = {}
+ties = {}
+for inst in spare_insts:
+    match = re.match(r"spare_([A-Za-z0-9]+)_(tie|\d+_\w+)$", inst.getName())
+    if not match or match.group(1) not in spots:
+        fail(f"{inst.getName()} belongs to no group of SPARE_GROUPS")
+        continue
+    group = match.group(1)
+    master = inst.getMaster().getName()
+    if match.group(2) == "tie":
+        ties[group] = inst
+        continue
+    found[group][master] = found[group].get(master, 0) + 1
+    tie_net = f"spare_{group}_low"
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        pin = iterm.getMTerm().getName()
+        if iterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        if iterm.isOutputSignal():
+            if net is not None and len(net.getITerms()) + len(net.getBTerms()) > 1:
+                fail(f"spare {inst.getName()} drives a load on {pin}")
+        elif pin == "CLK":
+            domain = clock_domain(net) if net is not None else "none"
+            if domain == "none":
+                fail(f"spare flop {inst.getName()} has its clock outside both controllers' domains")
+            spare_flop_domains[domain] = spare_flop_domains.get(domain, 0) + 1
+        elif net is None or net.getName() != tie_net:
+            fail(f"spare {inst.getName()} has input {pin} off its group's tie net {tie_net}")
+    if not inst.getMaster().isSequential() and not inst.isDoNotTouch():
+        fail(f"spare {inst.getName()} is not dont_touch")
+for group, (x_um, y_um) in spots.items():
+    if found[group] != wanted_mix:
+        missing = {m: n - found[group].get(m, 0) for m, n in wanted_mix.items() if found[group].get(m, 0) != n}
+        fail(f"spare group {group} does not hold SPARE_MIX: count differences {missing}")
+    tie = ties.get(group)
+    if tie is None or tie.getMaster().getName() != flow.get("SYNTH_TIELO", "").split()[0]:
+        fail(f"spare group {group} has no tie-low cell")
+    else:
+        x, y = tie.getLocation()
+        if abs(microns(block, x) - x_um) + abs(microns(block, y) - y_um) > 10:
+            fail(f"spare group {group} lies at ({microns(block, x):.1f}, {microns(block, y):.1f}), "
+                 f"more than 10 um from its spot ({x_um}, {y_um})")
+standard = sum(1 for inst in block.getInsts() if not inst.getMaster().isBlock()
+               and not inst.getMaster().getName().startswith("TAPCELL"))
+spare_count = sum(sum(cells.values()) for cells in found.values())
+share = 100.0 * spare_count / standard if standard else 0.0
+print(f"spare cells {spare_count} ({share:.2f}% of {standard} standard cells) in {len(spots)} groups, "
+      f"{len(ties)} tie cells; spare flops by domain " +
+      ", ".join(f"{domain} {count}" for domain, count in sorted(spare_flop_domains.items())))
+if not 0.8 <= share <= 1.5:
+    fail(f"spare cells are {share:.2f}% of the standard cells, outside 0.8 to 1.5%")
+
 if failures:
     print(f"check_floorplan: {len(failures)} failures")
     sys.exit(1)
-print("check_floorplan: floorplan, pins, keep-outs, scan flops and chains meet their targets")
+print("check_floorplan: floorplan, pins, keep-outs, scan flops, chains and spare cells meet their targets")
