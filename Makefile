@@ -275,7 +275,8 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_MODES := func shift capture
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_LIBS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(mode)_$(corner).lib))
-HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc)
+# Constraints come at both grades (MODE and MODE_fast); the timing views serve both.
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES) $(addsuffix _fast,$(HANDOFF_MODES)),$(HANDOFF)/$(DESIGN)_$(mode).sdc)
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef)
 HANDOFF_BENCH := $(addprefix $(HANDOFF)/pulse/,$(notdir $(wildcard sim/pulse/*.v)) result.log simulation.log)
 HANDOFF_FILES := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_physical.v \

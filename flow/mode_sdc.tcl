@@ -12,6 +12,8 @@ read_spef $::env(FINAL_SPEF)
 
 set ::clock_tree_built 1
 read_sdc $constraints/$mode.sdc
+# A grade's mode file sources the mode's own file, which sets mode to the plain name.
+set mode $::env(VIEW_MODE)
 write_sdc -no_timestamp $output.body
 
 # Written reasons
@@ -21,7 +23,8 @@ proc commented {path} {
   set text ""
   set file [open $path]
   foreach line [split [string trimright [read $file]] \n] {
-    if {[regexp {^\s*source\s+\$constraints/(\S+)} $line -> name]} {
+    if {[regexp {^\s*source\s+\$constraints/(\S+)} $line -> name] ||
+        [regexp {^\s*source\s+\[file join \[file dirname \[info script\]\] (\S+)\]} $line -> name]} {
       append text "#\n# --- $name\n" [commented $::constraints/$name] "# --- end of $name\n#\n"
     } else {
       append text [string trimright "# $line"] \n

@@ -11,6 +11,9 @@ import klayout.db as db
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 MODES = ("func", "shift", "capture")
+# Each mode's constraints come at both grades: the specification's (clk_core 1000 ps) and the 1.1 GHz grade
+# (MODE_fast, 909 ps). The Liberty views hold the same arcs for both.
+GRADES = {"": 1000.0, "_fast": 909.0}
 CORNERS = ("ss", "tt", "ff")
 CONSTRAINT_TYPES = {"setup_rising", "setup_falling", "hold_rising", "hold_falling", "recovery_rising",
                     "recovery_falling", "removal_rising", "removal_falling"}
@@ -253,7 +256,8 @@ def main():
     paths = {key: os.path.join(folder, name) for key, name in paths.items()}
     paths["lef"] = options.lef or os.path.join(folder, f"{design}.lef")
     for mode in MODES:
-        paths[mode] = os.path.join(folder, f"{design}_{mode}.sdc")
+        for grade in GRADES:
+            paths[mode + grade] = os.path.join(folder, f"{design}_{mode}{grade}.sdc")
         for corner in CORNERS:
             paths[f"{mode}_{corner}"] = os.path.join(folder, f"{design}_{mode}_{corner}.lib")
     missing = [path for path in paths.values() if not os.path.isfile(path)]
@@ -349,20 +353,34 @@ def main():
             failures.add("gds", f"no {name} label on a LEF {name} strap")
 
     # Liberty views
-    for mode in MODES:
-        constraints = read_sdc(paths[mode])
+    required_by_mode = {}
+    for mode, grade in [(mode, grade) for mode in MODES for grade in GRADES]:
+        with open(paths[mode + grade]) as handle:
+            period = re.search(r"^create_clock -name clk_core -period (\S+)", handle.read(), re.M)
+        if period is None or abs(float(period.group(1)) - GRADES[grade]) > 0.01:
+            failures.add(f"{mode}{grade} sdc", f"clk_core period is {period.group(1) if period else 'missing'}, "
+                         f"the grade's is {GRADES[grade]:.0f} ps")
+        constraints = read_sdc(paths[mode + grade])
         held = constraints.get("set_case_analysis", set())
         clocks = constraints.get("create_clock", set())
         named = set().union(*(constraints.get(command, set()) for command in TIMING_COMMANDS))
         unknown = sorted(named - set(reference))
         if unknown:
-            failures.add(f"{mode} sdc", f"names ports that the netlist lacks: {' '.join(unknown[:5])}")
+            failures.add(f"{mode}{grade} sdc", f"names ports that the netlist lacks: {' '.join(unknown[:5])}")
         timed = named - held - clocks
         required = {bit for bit in timed if bit not in unread and bit not in constant}
         for modes, (names, reason) in UNCLOCKED.items():
             if mode in modes:
                 required -= names
                 print(f"{mode}: {' '.join(sorted(names))} untimed, since {reason}")
+        if not grade:
+            required_by_mode[mode] = required
+        else:
+            if required != required_by_mode[mode]:
+                failures.add(f"{mode}{grade} sdc", f"times {len(required)} port bits, the {mode} constraints "
+                             f"{len(required_by_mode[mode])}")
+            print(f"{mode}{grade}: {len(required)} timed bits, on the arcs of the {mode} views")
+            continue
         for corner in CORNERS:
             view = f"{design}_{mode}_{corner}"
             try:
