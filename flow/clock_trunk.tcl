@@ -273,9 +273,12 @@ proc split_clock_gates {root_net nodes} {
 # builder would give them a macro tree of their own.
 #
 # A unit named in CLOCK_UNITS (a prefix; each index, such as u_pipeline/g_port[2], is one unit)
-# keeps its clock gates and registers under one tap: the tap nearest to most of them. On run r21 a
-# port's state machine sat under taps 5m and 4n, whose clocks came 60 ps apart, and its worst path
-# (wait_quarter to state) was the block's worst at 1.0 GHz.
+# keeps its ungated registers under one tap: the tap nearest to most of them. On run r21 a port's
+# state machine sat on the register sides of taps 5m and 4n, whose clocks came 60 ps apart, and its
+# worst path (wait_quarter to state) was the block's worst at 1.0 GHz. Its clock gates stay at their
+# nearest taps: moved with their units on run r22, they took tap 5n's gate side from 20 to 36 pins
+# and its latest arrival from 338.7 to 350.3 ps before balancing, and the balanced tree from 338.7
+# to 352.3 ps.
 set parked_macro_pins {}
 
 proc unit_of {inst} {
@@ -309,7 +312,7 @@ proc attach_sinks {sinks taps} {
     set inst [$iterm getInst]
     set tap [nearest_tap $iterm $taps]
     dict set chosen $iterm $tap
-    set unit [expr {[[$inst getMaster] isBlock] ? "" : [unit_of $inst]}]
+    set unit [expr {[[$inst getMaster] isBlock] || [is_clock_gate $inst] ? "" : [unit_of $inst]}]
     if {$unit ne ""} {
       dict incr votes $unit,$tap
     }
@@ -325,7 +328,7 @@ proc attach_sinks {sinks taps} {
   foreach iterm $sinks {
     set inst [$iterm getInst]
     set tap [dict get $chosen $iterm]
-    set unit [expr {[[$inst getMaster] isBlock] ? "" : [unit_of $inst]}]
+    set unit [expr {[[$inst getMaster] isBlock] || [is_clock_gate $inst] ? "" : [unit_of $inst]}]
     if {$unit ne "" && [lindex [dict get $unit_taps $unit] 0] ne $tap} {
       set tap [lindex [dict get $unit_taps $unit] 0]
       incr moved
@@ -341,9 +344,9 @@ proc attach_sinks {sinks taps} {
     }
   }
   dict for {unit entry} $unit_taps {
-    puts "Clock unit $unit under tap [lindex $entry 0] ([lindex $entry 1] of its sinks nearest to it)"
+    puts "Clock unit $unit: registers under tap [lindex $entry 0] ([lindex $entry 1] of them nearest to it)"
   }
-  puts "Clock units: $moved sinks moved to their unit's tap"
+  puts "Clock units: $moved registers moved to their unit's tap"
 }
 
 # clk_core trunk
