@@ -264,7 +264,9 @@ and GDS and nothing else.
    * - ``pfc_ss.spef``, ``pfc_tt.spef``, ``pfc_ff.spef``
      - parasitics of the routed block
    * - ``pfc_func.sdc`` and so on
-     - the constraints of each mode as sign-off reads them
+     - the constraints of each mode as sign-off reads them, at the specification's 1.0 GHz
+   * - ``pfc_func_fast.sdc`` and so on
+     - the same at the 1.1 GHz grade: ``clk_core`` at 909 ps and the bounds that stand for one core period at 909 ps
    * - ``pulse/``
      - the pulse simulation's testbench and its result on the routed netlist
 
@@ -313,6 +315,23 @@ Each SDC is written by ``write_sdc`` in a session with the mode loaded at SS. It
 sourced files inlined and commented out, since their comments give the reason for every exception. The port budgets refer to
 the clock pin of a register inside the block (``-reference_pin``), and the generated clocks sit on the controllers' OR gates,
 so a top that reads the block's netlist must put the instance path in front of these pins.
+
+Speed grades
+------------
+
+The one layout is timed at two grades of ``clk_core``: the specification's 1.0 GHz and a 1.1 GHz grade (909 ps) of the same
+silicon. ``clk_mem`` and ``scan_clk``, the port budgets (400 ps outside the block on the north ports, 560 ps on the AXI
+pins) and every exception that does not stand for one core period are the same at both. A top built for the faster grade
+takes the ``_fast`` constraints with the same timing models, abstract, netlists and parasitics: the models' arcs do not depend
+on the period. The plan's section on the speed grade lists each bound per grade.
+
+Spare cells
+-----------
+
+The layout holds 696 spare cells in 24 groups named ``spare_GROUP_N_KIND`` (``doc/plan.rst``, Spare cells), each group with a
+tie-low cell ``spare_GROUP_tie``: six scan flops, inverters, buffers, two-input gates, AND-OR, AOI and OAI gates, an AO22
+and an XOR. Their inputs are tied low and their outputs are open; the spare flops are clocked by the tree of their domain,
+so their clock pins load it like any register's. A change in metal connects them in place; the top sees no new pin.
 
 Estimates
 ---------

@@ -66,6 +66,13 @@ print(f"standard cells {cells}: " + ", ".join(f"{vt} {n}" for vt, n in sorted(co
 print(f"SLVT share {slvt:.2f}% (cap {SLVT_CAP_PCT}%)")
 if slvt > SLVT_CAP_PCT:
     fail(f"SLVT share is {slvt:.2f}%, over the cap of {SLVT_CAP_PCT}%")
+# Spare cells: kept through every repair, so the final layout holds as many as the placement gave
+# them, about 1% of the standard cells.
+spares = [inst for inst in block.getInsts() if inst.getName().startswith("spare_") and not inst.getName().endswith("_tie")]
+share = 100.0 * len(spares) / cells
+print(f"spare cells {len(spares)} ({share:.2f}% of the standard cells)")
+if not 0.8 <= share <= 1.5:
+    fail(f"spare cells are {share:.2f}% of the standard cells, outside 0.8 to 1.5%")
 unknown = set(counts) - {"R", "L", "SL"}
 if unknown:
     fail(f"cells of unknown flavour {sorted(unknown)}")

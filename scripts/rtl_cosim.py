@@ -98,6 +98,14 @@ def main():
         return fail(f"netlist {options.netlist} not found")
     with open(options.netlist) as handle:
         netlist = handle.read()
+    # Spare cells
+    # They take part in the simulation like every cell, with their inputs tied and their outputs open,
+    # so no output compared here can depend on them.
+    spares = re.findall(r"^\s*(\w+)\s+(spare_\w+)\s*\((.*?)\);", netlist, re.S | re.M)
+    driving = [name for _, name, pins in spares if not name.endswith("_tie") and re.search(r"\.(Y|QN|CON|SN)\(", pins)]
+    if driving:
+        return fail(f"{len(driving)} spare cells drive a net, first {driving[0]}")
+    print(f"spare cells: {len(spares)}, tie cells among them, every spare output open")
     if options.fault:
         try:
             netlist = inject(netlist, options.fault)

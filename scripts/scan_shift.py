@@ -176,6 +176,22 @@ def check(arguments):
             if escaped(name).strip() not in declared:
                 raise CheckError(f"chain {chain}: instance {name} not in the netlist")
 
+    # Spare flops
+    # The spare flops are in no chain until a change in metal stitches one in: each has SE and SI on
+    # its group's tie-low net, so in shift it holds its tied D, and its QN drives nothing.
+    spare_flops = re.findall(r"^\s*(SDFH\w+)\s+(spare_\w+)\s*\((.*?)\);", netlist, re.S | re.M)
+    chained = {name for stages in chains.values() for name, _ in stages}
+    for _, name, pins in spare_flops:
+        if name in chained:
+            raise CheckError(f"spare flop {name} is in a chain")
+        group = re.match(r"spare_([A-Za-z0-9]+)_", name).group(1)
+        for pin in ("SE", "SI"):
+            net = re.search(r"\." + pin + r"\(\s*([^)\s]+)\s*\)", pins)
+            if not net or net.group(1) != f"spare_{group}_low":
+                raise CheckError(f"spare flop {name} has {pin} on {net.group(1) if net else 'nothing'}, "
+                                 f"not its group's tie spare_{group}_low")
+    print(f"spare flops: {len(spare_flops)}, in no chain, SE and SI tied low")
+
     # Fault
     if arguments.break_chain is not None:
         if arguments.break_chain not in chains:
