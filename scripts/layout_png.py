@@ -97,6 +97,26 @@ if os.environ.get("LAYOUT_DEF"):
     if not drawn:
         raise SystemExit(f"no clock wire found in {os.environ['LAYOUT_DEF']}")
 
+# Spare groups
+# Each group of spare cells (spare_GROUP_*) gets a magenta frame around its cells, drawn over the rest.
+groups = {}
+for instance in block.getInsts():
+    found = re.match(r"spare_([A-Za-z0-9]+)_", instance.getName())
+    if found:
+        box = instance.getBBox()
+        x0, y0, x1, y1 = groups.get(found.group(1), (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+        groups[found.group(1)] = (min(x0, box.xMin()), min(y0, box.yMin()), max(x1, box.xMax()), max(y1, box.yMax()))
+spare_colour = (230, 0, 200)
+margin = int(1.5 * scale)
+line = max(1, int(2 * scale * pixel_um))
+for x0, y0, x1, y1 in groups.values():
+    x0, y0, x1, y1 = x0 - margin, y0 - margin, x1 + margin, y1 + margin
+    for edge in (odb.Rect(x0, y0, x1, y0 + line), odb.Rect(x0, y1 - line, x1, y1),
+                 odb.Rect(x0, y0, x0 + line, y1), odb.Rect(x1 - line, y0, x1, y1)):
+        paint(edge, spare_colour)
+if groups:
+    print(f"spare groups drawn: {len(groups)}")
+
 # core outline
 core = block.getCoreArea()
 for x in (core.xMin(), core.xMax()):
