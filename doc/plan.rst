@@ -813,6 +813,171 @@ two-bit count register. Clock gates are RTL instances of a wrapper around the ki
 so gated registers shift. Functional outputs are registered, so in shift they toggle on ``scan_clk`` and are constrained in
 that mode too.
 
+Speed grade
+-----------
+
+The layout is signed off at two grades of ``clk_core`` on the same silicon: ``pfc`` at the specification's 1.0 GHz
+(``signoff/pfc.toml``, ``design.json``) and ``pfc_fast`` at 1.1 GHz (``signoff/pfc_fast.toml``, ``design_fast.json``, with
+``clk_core`` at 909 ps). Both include ``signoff/implementation.toml``, which holds the layout's files, feed points, macros,
+crossings and allowances, so the two configurations differ only in their limits, design file and mode files. ``clk_mem`` (fixed
+by the board memory) and ``scan_clk`` keep their periods. The north ports keep 400 ps outside the block at both grades, since
+that time is spent in the fabric, so a port path has 600 ps inside the block at 1.0 GHz and 509 ps at 1.1 GHz. The AXI and
+scan budgets are unchanged. The die stays 435.46 x 100.44 um and the pins stay where release 1.1's abstract has them.
+
+The period comes from the grade. ``constraints/clocks.sdc`` takes ``core_period`` (1000 ps unless set), and each grade's mode
+file, such as ``constraints/func_fast.sdc``, sets it to 909 and sources the mode's own file. A bound that stands for one core
+period takes the grade's period; every other exception keeps its value and reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound (``set_max_delay -ignore_clock_latency``)
+     - Reason
+     - 1.0 GHz
+     - 1.1 GHz
+   * - ``clk_core*`` to and from ``clk_mem*``
+     - a Gray pointer never has two codes in flight, and a word settles before its pointer is seen
+     - 1000 ps
+     - 909 ps
+   * - scan legs to and from the other controller's PLL leg (shift)
+     - the same FIFOs and synchronizers as the functional crossings
+     - 1000 ps
+     - 909 ps
+   * - count registers (``scan_clk``) to the pulse counters
+     - the counter loads two PLL cycles after ``scan_en`` has passed its synchronizer
+     - 1000 ps
+     - 909 ps
+   * - reset pins, functional mode
+     - a release reaches every reset synchronizer in the same core cycle
+     - 1000 ps
+     - 909 ps
+   * - reset pins, test modes
+     - the tester changes them only with the clocks stopped
+     - 5000 ps
+     - 5000 ps
+   * - ``scan_in`` and ``scan_out`` against the PLL legs
+     - the tester drives and reads them only in shift, on ``scan_clk``
+     - 10000 ps
+     - 10000 ps
+   * - ``test_mode`` and ``scan_en`` (repair mode of the flow only)
+     - static pins, fixed by case analysis in every sign-off mode
+     - 5000 ps
+     - 5000 ps
+
+The flow builds the one layout for the faster grade: ``constraints/flow.sdc`` sets ``core_period`` to 909, so every repair
+works to 909 ps and every one-period bound to 909 ps. The placement reports list each mode at both grades.
+
+SRAM stage budget
+~~~~~~~~~~~~~~~~~
+
+The macros have typical views only, derated by 10% at every corner, so a bank's or register file's clock-to-output reads
+218 ps typical and 240 ps at SS (239.8 ps on ``rd_out`` of bank 0 in run r21). At 909 ps, less 30 ps of uncertainty and
+about 35 ps of the capturing flop's setup at SS, a path that a macro launches has about 604 ps for logic and wire, less the
+macro's clock arrival behind its capturing register's. On r21 at SS the banks' clock pins came at 304.6 to 310.7 ps and the
+tag RAMs' at 305.5 to 328.2 ps, against a mean of 295.0 ps over the ``clk_core`` registers, and a port read register
+(``p0_rsp_rdata[58]``, under tap 3n) at 264.5 ps: a bank read into a port read register had 46 ps less, about 558 ps, for
+the read crossbar's 8-to-1 select and up to 200 um of wire. Each estimate rests on the typical-only SRAM views.
+
+The stall decision has no spare cycle and the hit data one (cycle 7 of at most 8), so the read crossbar is the only SRAM class
+that the RTL could give another register stage without breaking a limit.
+
+Classes at 909 ps on release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``runs/r21-grade-fast.rst`` times r21's routed database with the 909 ps constraints, without a new layout: sign-off's timer
+gives WNS -90.7 ps and 1,413 failing endpoints at SS in func and capture (1,360 in shift), with 221 endpoints between -50 and
+-100 ps and none beyond. By class, on the flow's timer: a port's state machine through its 78-load select (-90.7 ps, the
+worst), the scoreboard's clock-gate enables from the fill writer (-83.5 ps), the read crossbar into the port read registers
+(-74.0 ps, 230 endpoints), the tag RAMs' write enables and the banks' write data (-71.9 ps), the port inputs into the base
+adder and window check (-61.3 ps, 34 endpoints), and register paths inside the pipeline, the scoreboard and the stride
+detector (-77.5 ps at worst, 741 endpoints). No tag-compare path, port output, crossing bound or scan-shift path fails.
+
+Every one of these classes was built and repaired for 1000 ps. Placement at 909 ps (run r22's placement stage, ideal clocks)
+repairs all of them to +17.1 ps on ``clk_core_pll`` and +86.3 ps on ``clk_mem_pll`` in func, so no class needs more logic
+depth than the cycle holds; what remains after the tree is clock arrival (the macros behind their registers, and a unit's
+registers under two taps). The RTL is therefore left as it is until a routed run at 909 ps shows a class that the flow and the
+ECO stage cannot close.
+
+Clock units
+~~~~~~~~~~~
+
+On r21 the worst path ran from ``wait_quarter`` to ``state`` inside port 2's state machine, whose registers sat under taps 5m
+and 4n, 60 ps apart. ``CLOCK_UNITS`` names units whose clock gates and registers stay under one tap, the tap nearest to most
+of them: each of the eight port front ends is such a unit. A port spans less than one tap column, so its farthest register is
+a longer leaf wire from its tap, not another tap.
+
+IR drop at 1.1 GHz
+~~~~~~~~~~~~~~~~~~
+
+Switching power rises with the clock: on r21's layout sign-off's power check gives 112.97 mW at 909 ps against 103.5 mW at
+1000 ps, and the drop reached 2.53% on VDD and 2.66% on VSS, against 2.5%. The map put the worst of both rails in the rows
+between the stream table RAM's east halo and the next M5 strap pair, 5.2 um away (18.6 mV at x 192.9, y 50.8 on VSS), and the
+rows west of the tag RAMs came next: rows that end at a register file's halo reach the grid from one side only. The grid
+therefore puts one more M5 pair just outside the halo of each register-file edge whose nearest core pair is more than half a
+pitch (2.7 um) away; the rest of the grid is unchanged. Added by hand to r21's layout at x 192.1 and 206.8 um, two such pairs
+gave 1.95% on VDD and 2.16% on VSS at 909 ps (sign-off's power and IR checks). The grid stage adds four: east and west of the
+stream table RAM, west of the tag RAMs and west of the prefetch queue RAM.
+
+Spare cells
+-----------
+
+About 1% of the standard cells are spares, for a later change in metal only. A group holds the synthesized netlist's cell use
+in 29 cells, from r21's 62,583 synthesized cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Share of the netlist
+     - Cells in a group
+   * - scan flops (SDFHx1, LVT like every flop)
+     - 22.2%
+     - 6
+   * - inverters (INVx1, INVx2)
+     - 10.6%
+     - 3
+   * - buffers (BUFx2, BUFx4)
+     - 8.7%
+     - 3
+   * - two-input gates (NAND2, NOR2, AND2, OR2)
+     - 18.9%
+     - 7
+   * - AND-OR gates (OA211, AO21, OA21)
+     - 20.6%
+     - 5
+   * - AOI and OAI gates (AOI21, OAI21, AOI22, OAI22)
+     - 5.0%
+     - 3
+   * - a 2-to-1 mux: the kit has no mux, so an AO22 with one of the group's inverters on its select
+     - 0.2% (AO22)
+     - 1
+   * - XOR (XOR2)
+     - 2.7% (XOR2 and XNOR2)
+     - 1
+
+Three-input and wider gates (10.8% of the netlist) and clock gates (210) are left out: a change in metal builds the first
+from two-input gates, and a clock gate in metal alone would unbalance its leaf. Twenty-four
+groups give 696 spare cells: eight over the port band under the ports' pins (y 88 um, x 130 to 319 um), four in the logic's
+middle band clear of the tag and stream table RAMs (y 45 um), four over the fill engine clear of the prefetch queue RAM (one
+among the AXI master's ``clk_mem`` registers), and two in each of the frame store's four channels, above and below the middle
+trunk row. ``SPARE_MIX`` and ``SPARE_GROUPS`` in the flow settings hold both. On run r22's placement three spots (p0 at
+the port band's west end, f0 and f3 at the fill engine's ends) lie beside the placed logic rather than in it, as
+``runs/layout.png`` shows; a change near them reaches their cells over a few tens of um of wire.
+
+The placement stage adds them ahead of legalization, so they are placed before the tree and every later repair works around
+them. Each group has one tie-low cell, and every input of its cells is tied through it. Combinational spares have open
+outputs and are dont_touch, so no repair resizes or removes them. A spare flop has D, SI and SE tied and QN open, and its
+clock pin joins the ungated root net of the domain of most of the 16 nearest registers; the tree stage then makes it a sink of
+that domain's nearest tap and leaf, so it is a timed register with a clock, and ``constrained`` and ``equiv`` see a register
+whose output is unused. The floorplan check counts the spares by group and kind, checks their ties, open outputs, dont_touch
+and clock domain, and fails if the share leaves 0.8 to 1.5%.
+
+A change that uses a spare flop as a register joins it to a chain of its own domain: its SE moves from the tie to the nearest
+``scan_en`` buffer's net, and it is put between two neighbouring flops of the nearest chain, the first one's QN on its SI and
+its QN on the second one's SI. Since every scan flop inverts, the chain's inversion count changes by one; the scan shift
+simulation reads each chain's length and order from the chain list, which the change rewrites, and checks the pattern
+through every flop.
+
 Sizing
 ------
 

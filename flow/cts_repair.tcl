@@ -30,6 +30,10 @@ set_dont_touch $trunk_nets
 repair_design
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_PS)
 repair_hold $::env(HOLD_MARGIN_PS)
+# Scan chain links that the hold repair leaves (see flow/hold.tcl)
+unset_dont_use $::env(HOLD_CELLS)
+repair_chain_hold $::env(HOLD_MARGIN_PS)
+set_dont_use $::env(HOLD_CELLS)
 
 # Legal placement
 detailed_placement

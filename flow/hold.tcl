@@ -26,3 +26,41 @@ proc repair_hold {margin args} {
   unset_dont_touch [get_nets $held]
   puts "hold repair held [llength $held] input port nets"
 }
+
+# Hold on the scan chain links
+# repair_timing -hold declines a buffer where the driver's worst setup slack would fall below zero.
+# At 909 ps the bank channels' slot registers feed the banks' write data with a few ps of setup,
+# and their links to the next slot register's SI fail hold by up to 269 ps at FF: on run r22's first
+# tree the repair inserted 53 hold buffers and left hold at -68.8 ps (r21 at 1000 ps: 2,148 and
+# +10.0). Allowed to break setup, it mended hold with 3,849 buffers but put some on the port
+# inputs' adder paths, and setup fell to -179.3 ps at SS (port 5's head_sum). A link into SI is
+# timed only through the scan input, so a delay cell on the SI branch alone delays no functional
+# path: each SI endpoint still under the margin gets a hold cell in front of its pin, a round at
+# a time, until it meets the margin or has had ROUNDS cells.
+proc repair_chain_hold {margin {rounds 4}} {
+  set master [lindex $::env(HOLD_CELLS) end]
+  set inserted 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set pins {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+        -slack_max $margin] {
+      set pin [get_property $path_end endpoint]
+      if {[get_property $pin is_port] || [get_property $pin lib_pin_name] ne "SI"} continue
+      # A pin can end one path per corner
+      dict set pins [get_full_name $pin] 1
+    }
+    if {![dict size $pins]} break
+    foreach name [dict keys $pins] {
+      set pin [get_pins $name]
+      set net [get_nets -of_objects $pin]
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set buffer chain_hold_[incr inserted]
+      insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] -net $net -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $buffer -net_name ${buffer}_net
+    }
+    estimate_parasitics -placement
+    puts "chain hold round [expr {$round + 1}]: [dict size $pins] scan inputs under $margin ps"
+  }
+  puts "chain hold: $inserted cells of $master on scan inputs"
+  return $inserted
+}
