@@ -22,10 +22,14 @@ global_route -congestion_iterations 50 -congestion_report_file $::env(STAGE_DIR)
 # Electrical limits and setup are repaired at the slow corner against the global route's
 # parasitics, and moved and new cells are legalized and routed again. Hold was repaired at both
 # corners with the tree and is repaired again on the extracted wires in the ECO stage.
+# Incremental routing covers the legalization alone, as in the stock flow: at 909 ps on run r22,
+# with it open across the repair, the router stopped with GRT-0229 (an edge usage of 65535, an
+# underflow of its count), and routing the whole design again after the repair moved the read
+# crossbar's long nets off the routes that the repair had timed (-218 ps against +4.4).
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -sequence "unbuffer,sizeup,swap,buffer"
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_repair.rpt
 check_placement
