@@ -205,3 +205,59 @@ covers instead.
      - serious
      - The count restarts only once no write response is outstanding.
      - message model (faults 1 and 2); ``fence``
+
+Speed grade review
+------------------
+
+The plan's section on the 1.1 GHz grade and spare cells was read against the requirements, release 1.1's record and worst path,
+and the grade's limits. Each row names the check or run that covers it; the routed layout that carries both grades is still to
+be signed off, so a row whose run is a sign-off of that layout is open until that run passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-1
+     - The crossing bounds between ``clk_core`` and ``clk_mem`` (and the controllers' scan legs) stay at 1000 ps, though their
+       reason is one core period: at 909 ps a Gray pointer bit can still be in flight after the next edge, and ``clk_mem``
+       can sample a code that is neither pointer.
+     - serious
+     - Every bound that stands for one core period takes the grade's period, 909 ps at 1.1 GHz; the plan lists each bound
+       per grade.
+     - ``constrained`` and ``slack`` in both configurations; timing of r21 at 909 ps (``runs/r21-grade-fast.rst``: no
+       crossing bound fails)
+   * - SG-2
+     - Scaling the north ports' outside delay with the clock (40% of 909 ps, 364 ps) would pass port paths up to 36 ps too
+       slow, since the 400 ps is spent in the fabric.
+     - serious
+     - The fast grade keeps 400 ps on ``p*``; the port budget inside the block falls from 600 to 509 ps.
+     - ``slack`` on the port paths in both configurations; the port-input class in ``runs/r21-grade-fast.rst``
+   * - SG-3
+     - Spare flops with every input tied, the clock pin included, are unclocked registers, so ``constrained`` fails in every
+       mode, and the early run in CI with them.
+     - serious
+     - A spare flop's clock joins its region's domain and the tree makes it a sink; only D, SI and SE are tied, and its
+       output is open.
+     - early run in CI on the placed spares; floorplan check (ties, open outputs, clock domain); ``equiv``, ``lvs``,
+       ``constrained`` and the clock check on the routed layout
+   * - SG-4
+     - ``die_area_um2`` alone would pass another outline of the same area, though the chip top already places sixteen
+       slices of release 1.1's outline.
+     - minor
+     - The grade's limits also hold the die's width and height to 435.46 x 100.44 um, and the pins stay where release
+       1.1's abstract has them.
+     - ``goals`` in the fast configuration; the floorplan is unchanged from release 1.1 (die, core, macros and pins are set
+       by the floorplan stage, whose inputs other than the constraints are those of release 1.1)
+   * - SG-5
+     - Keeping release 1.1 if 1.1 GHz were missed would throw away the spare cells and leave main's signed-off 1.0 GHz
+       layout unreleased.
+     - serious
+     - If 1.1 GHz is missed after three different, well-founded attempts, the pending list keeps the best period and the
+       class that limits it, and release 1.2 is main's layout with its spare cells, signed off for ``pfc``, the README
+       saying that the fast grade is not.
+     - README and pending list at release 1.2

@@ -896,7 +896,10 @@ Every one of these classes was built and repaired for 1000 ps. Placement at 909 
 repairs all of them to +17.1 ps on ``clk_core_pll`` and +86.3 ps on ``clk_mem_pll`` in func, so no class needs more logic
 depth than the cycle holds; what remains after the tree is clock arrival (the macros behind their registers, and a unit's
 registers under two taps). The RTL is therefore left as it is until a routed run at 909 ps shows a class that the flow and the
-ECO stage cannot close.
+ECO stage cannot close. The class to watch is the read crossbar from the west bank group: its nets from the channel of
+banks 0 and 1 cross banks 1 to 3 to the port read registers, with repeaters only in the channel of banks 2 and 3, and on r22's global route
+two such repeaters drove 39.5 and 46.1 fF of wire (``runs/r22-tree-trials.rst``). If the routed run leaves it failing, it
+is the hit path's spare cycle that can take a register stage (hit data at cycle 8 of at most 8).
 
 Clock units
 ~~~~~~~~~~~

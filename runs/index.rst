@@ -1,6 +1,9 @@
 Runs
 ====
 
+From r22 on, the flow's repair mode runs ``clk_core`` at 909 ps, the 1.1 GHz grade's period, and a run's worst slack is
+at 909 ps unless the row says otherwise.
+
 Every run is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainties, four threads, and
 placement parasitics with ideal clocks unless its record says otherwise. Worst slack is that of ``clk_core`` in ``func``;
 ``clk_mem`` is in the records. Figures on the SRAM paths rest on the macros' typical-only views with a 10% derate and are
@@ -258,3 +261,16 @@ r10 to r13 are alike on eight threads.
      - 69,898
      - 55.4%
      - ``r21-clean-checkout.rst``
+   * - r22
+     - d331103
+     - the flow of eec3cda and its parents from a copy of release 1.1's synthesis: the repair mode at 909 ps, spare cells,
+       straps beside the register files, port units under one tap; the tree stage built four times and global route
+       three times (``r22-tree-trials.rst``), then detailed routing
+     - -11.27 (global route, flow's timer, 909 ps); placement +17.1 at 909 ps and +108.1 at 1000 ps
+     - -118.2
+     - -11.30 (global route, SS)
+     - 0
+     - not run
+     - 67,404 after the tree's build (placement 65,577)
+     - 53.4% (placement)
+     - ``r22-tree-trials.rst``

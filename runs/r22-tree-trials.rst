@@ -1,0 +1,106 @@
+Run r22: the first layout built for 909 ps, placement to global route
+======================================================================
+
+Run r22 is the flow of commit c2c7a78 and later (``make final NUM_THREADS=8``) on the committed files, with the flow's
+repair mode at 909 ps, the spare cells, the register-file straps and the clock units. Synthesis is release 1.1's (the RTL
+and synthesis settings are unchanged, so its stage did not run again). Floorplan to placement ran once; the tree stage ran
+four times and the global route stage three times, each stopped or changed for the reason below. The third global route
+went on to detailed routing; r22 has no sign-off run.
+
+Placement
+---------
+
+``make reports`` equivalent on r22's placed database (``flow/report.tcl`` per mode, SS, placement parasitics, ideal clocks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk_core``
+     - ``clk_core_pll`` WNS (ps)
+     - ``clk_mem_pll`` WNS (ps)
+     - Failing
+   * - func
+     - 1000 ps
+     - +108.1
+     - +86.3
+     - 0
+   * - func_fast
+     - 909 ps
+     - +17.1
+     - +86.3
+     - 0
+   * - shift_fast
+     - 909 ps
+     - +17.1
+     - +328.4
+     - 0
+   * - capture_fast
+     - 909 ps
+     - +17.1
+     - +86.3
+     - 0
+
+The placement stage's repair took 965 failing endpoints (WNS -105.6 ps at 909 ps) to +20.8 ps against its 20 ps margin
+with 891 resized cells (837 of them a Vt swap) and 18 buffers. SLVT is 1.3% of the cells, utilization 53.4%. The floorplan
+check passes: 696 spare cells in 24 groups (1.06% of 65,577 cells), 138 spare flops on ``clk_core`` and 6 on ``clk_mem``.
+The early sign-off run on this database (``signoff run signoff/pfc.toml --early``, two jobs) passes ``constrained``
+(26 of 26), ``exceptions`` and ``sdc`` with the spare flops placed.
+
+Tree, first build: clock units with their clock gates
+-----------------------------------------------------
+
+With each port's clock gates moved to its unit's tap as well as its registers (257 sinks moved), tap 5n's gate side took 36
+pins and 130.8 fF in 4 parts (r21: 20 pins, 73.0 fF) and four of the eight ports. The tree stage's balancing ended with the
+latest core tap at 352.3 ps (tap 5m; r21: 338.7 ps at tap 5n), and r21's routed insertion came 8.4 ps above its balanced
+figure, which would put this tree over 350 ps. The run was stopped in the tree stage's repair. Moving only the ungated
+registers (152 moved), the same placement balanced at 338.1 ps (tap 8), and that tree was kept.
+
+Tree, second build: the hold repair at 909 ps
+---------------------------------------------
+
+Setup repair on the tree went from -124.3 ps (1,001 endpoints) to +0.01 ps. The hold repair then inserted 53 buffers and
+stopped with hold at -70.1 ps at FF (``RSZ-0064``), the worst endpoints the bank channels' slot registers' scan inputs
+(``u_frame_store/bank[0].u_channel/merge_slot_data[52]_reg/SI``). On r21 at 1000 ps the same step inserted 2,148 buffers
+and ended at +10.0 ps. The repair declines a buffer whose driver's setup slack would fall below zero, and at 909 ps the slot
+registers feed the banks' write data with a few ps to spare. The run was stopped at global route.
+
+Tree, third build: setup violations allowed in the hold repair
+--------------------------------------------------------------
+
+With ``-allow_setup_violations`` the hold repair inserted 3,849 buffers and met hold (+17.6 ps at SS, -1.1 ps at FF), but
+setup fell to -179.3 ps at SS (TNS -91.3 ns), worst on port 5's and port 4's base adders
+(``u_pipeline/g_port[5].u_port/head_sum[18]_reg``, -186.9 ps on the placement estimate): buffers on the port inputs' short
+paths also delayed the adders' carry chains, which have 509 ps inside the block at 909 ps. The run was stopped at global
+route.
+
+Tree, fourth build: hold cells on the scan inputs
+-------------------------------------------------
+
+The fourth build keeps the guarded hold repair and then puts hold cells on the remaining scan inputs alone
+(``repair_chain_hold`` in ``flow/hold.tcl``): a link into SI is timed only through the scan input, so its cell delays no
+functional path. After the guarded repair's 53 buffers, 12 scan inputs were under the 10 ps margin; three rounds put 23
+HB4xp67 cells on them. The stage ended at +1.0 ps of setup at SS and -32.4 / -52.0 ps of hold at SS / FF (placement
+estimates), with 99 hold endpoints under 10 ps, all but three met: two skid registers of one port (-52.0 and -51.5 ps,
+a port input's short path) and one bank write-data pin (-1.1 ps), which the ECO stage's hold repair is to take. This tree
+was kept.
+
+Global route
+------------
+
+The stage starts from the tree at -85.0 ps of setup on the global route's parasitics (1,407 endpoints; r21 at 1000 ps:
+-82.6 ps, 732 endpoints).
+
+- With incremental routing open across ``repair_design`` and ``repair_timing`` (the stage as r21 ran it), the router
+  stopped after the repair's first iterations with ``GRT-0229`` (vertical edge usage 65535 at gcell (501, 81), limit
+  3400): an underflow of the edge's usage count, as in the router's known incremental cases.
+- Without incremental routing during the repair, the repair reached +4.4 ps (51 endpoints under its 20 ps margin, 223
+  buffers, 756 resized cells), but routing the whole design again after legalization (835,224 um against 815,201 um
+  before the repair) gave -156.2 ps on the stage's own timer and -218.5 ps in a second session, worst on the read
+  crossbar from bank 0's channel to every port's ``rsp_rdata[37]``: two repeaters before the banks drive 39.5 and 46.1 fF
+  of wire across the west bank group (172 and 295 ps of wire and cell), routes that the repair had not timed. The run was
+  stopped in detailed routing.
+- The third form, the stock flow's, keeps the repair outside incremental routing and opens it around the legalization
+  alone, so the repair's routes stand. The same repair (223 buffers, 756 resized cells) then ends the stage at -11.27 ps
+  of setup and TNS -118.2 ps on the global route's parasitics, with hold at -11.30 ps at SS (r21 at 1000 ps: -10.65 ps
+  and -10.65 ps). Detailed routing started from this result.

@@ -5,20 +5,34 @@ emulated DRAM through one tag pipeline. Pages of 256 bytes live in 128 frames of
 memory over a 128-bit AXI4 master, and a stride detector per port fetches up to four pages ahead of a confirmed stream. The
 block is built flat in ASAP7 at 1.0 GHz (`clk_core`), with an asynchronous 800 MHz memory clock (`clk_mem`) and scan on
 `scan_clk`. It holds 14 SRAM macros and about 63,000 standard cells from synthesis (69,898 in the routed layout of r21).
+The next layout is to be signed off at two grades of the same silicon: the specification's 1.0 GHz (`signoff/pfc.toml`) and
+a 1.1 GHz grade with `clk_core` at 909 ps (`signoff/pfc_fast.toml`), and it carries about 1% of spare cells for changes in
+metal only (`doc/plan.rst`, Speed grade and Spare cells).
 
 ![Routed layout, run r21](runs/layout.png)
+
+![Placement of run r22 with its spare groups framed in magenta](runs/placed.png)
 
 The routed strip (run r21, release 1.1): banks 0 to 3 and 4 to 7 in facing pairs at the ends, the tag, stream and prefetch RAMs in the
 middle, the pipeline (blue) under the ports on the north edge, the frame store's channels (orange) between the banks, and the
 fill engine (green) over the AXI pins on the south edge. The `clk_core` trunk (dark red) runs east along the middle row from
 the controller at the west edge, with branches to three taps in each logic column, and the `clk_mem` trunk runs below it to
-the fill engine; the thin grey wires are the clock nets below the taps.
+the fill engine; the thin grey wires are the clock nets below the taps. The second picture is run r22's placement, the first built for both
+grades, with each of its 24 spare groups framed in magenta: eight along the port band, four in the middle band, four over
+the fill engine and two in each bank channel.
 
 The specification is in `doc/`: `plan.rst` (the design, floorplan and clocking), `interface.rst` (what is seen at the ports
 and registers), `design_review.rst` (review findings and the tests that cover them) and `integration.rst` (what the chip top
 needs to place, connect, time and test a slice).
 
 ## Releases
+
+Release 1.2 is not made yet. It is to be the commit whose clean-checkout `make signoff` gives SIGNOFF PASS for `pfc` and
+`pfc_fast` on one layout with spare cells, and whose `--release` runs pass for both. Main now builds that layout: the flow
+works to 909 ps, places 696 spare cells before the tree and adds M5 straps beside the register files. Its first routed run,
+r22, reached global route and is recorded in `runs/r22-tree-trials.rst`; neither configuration has signed it off yet (see
+Status). With the 1.1 GHz grade's limits locked, a `--release` run at release 1.1's commit 816ca2e now fails `lock`, since
+that commit predates them; its `make signoff` still builds release 1.1's layout from its own files.
 
 **Release 1.1 is commit 816ca2e, and the block is signed off at it.** Its layout comes from run r21
 (`runs/r21-clean-checkout.rst`), a `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record` from a clean checkout of commit
@@ -41,41 +55,43 @@ every failing endpoint, which closed that path in r21.
 
 ## Targets
 
-RTL figures come from the frozen RTL, commit d331103. Layout figures come from run r21, the clean checkout of commit 7251a7e
-that is release 1.1's layout; `runs/signoff.csv` holds its recorded figures. Every figure on SRAM paths rests on the macros'
-typical-only views with a 10% derate and is an estimate, as are the power and IR figures, which rest on the specification's
-macro power.
+RTL figures come from the frozen RTL, commit d331103, which release 1.2's work has not changed. Layout figures come from
+run r21, the clean checkout of commit 7251a7e that is release 1.1's layout; `runs/signoff.csv` holds its recorded figures.
+The 1.1 GHz column times the same layout with the fast grade's constraints and limits, without a new layout: `signoff run
+signoff/pfc_fast.toml --only timing` and `--only power,ir` with `-D layout=` r21's build, at commit 8f53d6c
+(`runs/r21-grade-fast.rst`). Every figure on SRAM paths rests on the macros' typical-only views with a 10% derate and is an
+estimate, as are the power and IR figures, which rest on the specification's macro power.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | 1.0 GHz (r21, release 1.1) | 1.1 GHz (r21 timed at 909 ps) |
 |---|---|---|---|
-| Setup, every mode, SS, TT and FF | no violation | met, worst +0.33 ps at SS in every mode (port 2's `wait_quarter[0]_reg` to `state[5]_reg`); 10 endpoints under 10 ps at SS | r21, 7251a7e |
-| Hold, every mode, SS, TT and FF | no violation | met, worst +9.92 ps at FF | r21, 7251a7e |
-| Crossings bounded in every mode (`constrained`) | pass | pass, 26 of 26 | r21, 7251a7e |
-| Clock insertion per domain, func and capture, SS | 350 ps | 347.1 ps `clk_core` (r13, release 1.0: 361.9, missed), 287.2 ps `clk_mem`; within it at TT (285.5) and FF (254.6) | r21, 7251a7e |
-| Clock skew per domain, func and capture, SS | 80 ps | 73.7 ps `clk_core`, 37.4 ps `clk_mem` | r21, 7251a7e |
-| Clock-pin slew, TT | 60 ps (sign-off, ASAP7) | met (`clocks`, 33 of 33), worst 28.2 ps | r21, 7251a7e |
-| Data slew and capacitance, every corner | Liberty's limits (320 ps) | met (`electrical`, 19 of 19), worst 308.5 ps | r21, 7251a7e |
-| SLVT share | 28% of cells | 3.34% | r21, 7251a7e |
-| Die area | 43,868 um2 (locked) | 43,737 um2, 435.46 x 100.44 um (`goals`) | r21, 7251a7e |
-| Router markers | none | none after detailed route and after the ECO pass | r21, 7251a7e |
-| Routing rules (`routing`) | no marker | none | r21, 7251a7e |
-| DRC | no marker | none in a judged rule (97 of 484 windows judged) | r21, 7251a7e |
-| LVS, equivalence with synthesis, crossings, structure, size, grid, placement, macros | pass | pass (`signoff`) | r21, 7251a7e |
-| Match with the RTL (`rtl`) | pass | pass, 7 of 7 | r21, 7251a7e |
-| RTL and routed netlist side by side, functional mode | no mismatch | none in 17,057 `clk_core` cycles (`rtl-sim`) | r21, 7251a7e |
-| Scan shift, sixteen chains (13 `clk_core`, 3 `clk_mem`) | every bit out after its chain's length | pass on the routed netlist, 1,906 shift cycles | r21, 7251a7e |
-| Controller pulses per capture | the loaded count, none in shift | pass on the routed netlist, counts 0 to 3 | r21, 7251a7e |
-| No control output unknown after reset | none | pass on the routed netlist (`scan_out` left out) | r21, 7251a7e |
-| Static IR drop per rail | 2.5% | 2.31% VDD, 2.43% VSS | r21, 7251a7e |
-| Power on the workload | reported | 103.5 mW (`signoff`'s power check passes) | r21, 7251a7e |
-| Gate-level simulation, synthesis and routed netlists | every run from three random starts and all ones | pass, 24 of 24 | r21, 7251a7e |
-| Mutants | the specification's share caught | pass | r21, 7251a7e |
-| Pipeline rate, `accesses_per_kcycle` | 990 or more | 993.9 | bench, workload, d331103 |
-| Fill rate, `fill_mem_cycles_per_frame` at 120 ns | 16.0 or less | 16.0 | bench, workload, d331103 |
-| Stall decision / hit data latency | 6 / 8 core cycles | 6 / 7 | bench, latency, d331103 |
-| Latency coverage at 8 trackers (140 ns) | full rate | 16.0 cycles per frame | bench, coverage, d331103 |
-| Line and branch coverage | 90% | 100% and 100%, two exclusions | bench, d331103 |
-| Cells | about 50,000 planned | 62,583 synthesized, 69,898 in the final layout (r10: 77,145) | r21, 7251a7e |
+| Setup, every mode, SS, TT and FF | no violation | met, worst +0.33 ps at SS in every mode (port 2's `wait_quarter[0]_reg` to `state[5]_reg`); 10 endpoints under 10 ps at SS | missed at SS: -90.7 ps, 1,413 endpoints in func and capture, 1,360 in shift, none beyond -100 ps; met at TT (+105.8 ps) and FF (+205.4 ps) |
+| Hold, every mode, SS, TT and FF | no violation | met, worst +9.92 ps at FF | met, the same (+9.92 ps at FF) |
+| Crossings bounded in every mode (`constrained`) | pass | pass, 26 of 26 | pass, 26 of 26, with the one-period bounds at 909 ps |
+| Timing exceptions and constraints (`exceptions`, `sdc`) | pass | pass | pass |
+| Clock insertion per domain, func and capture, SS | 350 ps | 347.1 ps `clk_core` (r13, release 1.0: 361.9, missed), 287.2 ps `clk_mem`; within it at TT (285.5) and FF (254.6) | the same tree: 347.1 ps |
+| Clock skew per domain, func and capture, SS | 80 ps | 73.7 ps `clk_core`, 37.4 ps `clk_mem` | the same tree: 73.7 ps |
+| Clock-pin slew, TT | 60 ps (sign-off, ASAP7) | met (`clocks`, 33 of 33), worst 28.2 ps | met (`clocks`, 33 of 33), 28.2 ps |
+| Data slew and capacitance, every corner | Liberty's limits (320 ps) | met (`electrical`, 19 of 19), worst 308.5 ps | met (`electrical`, 19 of 19) |
+| SLVT share | 28% of cells | 3.34% | the same layout |
+| Die area and outline | 43,868 um2; 435.46 x 100.44 um at 1.1 GHz | 43,737 um2, 435.46 x 100.44 um (`goals`) | the same layout |
+| Router markers, routing rules, DRC | none | none; `routing` and `drc` pass (97 of 484 windows judged) | the same layout |
+| LVS, equivalence with synthesis, crossings, structure, size, grid, placement, macros | pass | pass (`signoff`) | the same layout, not rerun at 909 ps |
+| Match with the RTL (`rtl`) | pass | pass, 7 of 7 | not rerun at 909 ps |
+| RTL and routed netlist side by side, functional mode | no mismatch | none in 17,057 `clk_core` cycles (`rtl-sim`) | cycle-based, the same |
+| Scan shift, sixteen chains (13 `clk_core`, 3 `clk_mem`) | every bit out after its chain's length | pass on the routed netlist, 1,906 shift cycles | the same netlist |
+| Controller pulses per capture | the loaded count, none in shift | pass on the routed netlist, counts 0 to 3 | the same netlist |
+| No control output unknown after reset | none | pass on the routed netlist (`scan_out` left out) | the same netlist |
+| Static IR drop per rail | 2.5% | 2.31% VDD, 2.43% VSS | missed: 2.53% VDD, 2.66% VSS (3.3 and 0.66 mW per macro); 1.95% and 2.16% with two M5 pairs beside the stream table and tag RAMs added by hand |
+| Power on the workload | reported | 103.5 mW (`signoff`'s power check passes) | 112.97 mW (the workload with `clk_core` at 0.91 ns, as the bench runs 0.909 ns) |
+| Gate-level simulation, synthesis and routed netlists | every run from three random starts and all ones | pass, 24 of 24 | not run at 0.909 ns |
+| Mutants | the specification's share caught | pass | RTL unchanged |
+| Pipeline rate, `accesses_per_kcycle` | 990 or more | 993.9 | not run at 0.909 ns |
+| Fill rate, `fill_mem_cycles_per_frame` at 120 ns | 16.0 or less | 16.0 | not run at 0.909 ns |
+| Stall decision / hit data latency | 6 / 8 core cycles | 6 / 7 | RTL unchanged; not run at 0.909 ns |
+| Latency coverage at 8 trackers (140 ns) | full rate | 16.0 cycles per frame | not run at 0.909 ns |
+| Line and branch coverage | 90% | 100% and 100%, two exclusions | RTL unchanged |
+| Spare cells | about 1% of the cells | none (release 1.1 has none) | none |
+| Cells | about 50,000 planned | 62,583 synthesized, 69,898 in the final layout (r10: 77,145) | the same layout |
 
 The worst setup and hold path of each mode is in `runs/r21-paths/`, and the clock tree check's reports in `runs/r21-clock/`
 (earlier runs' in `runs/r8-*` to `runs/r20-*`). `runs/routed.png` is the GDS of r21 and `runs/congestion.png` its global
@@ -93,10 +109,10 @@ review or a failing test.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: `signoff` on lock, design, bench, mutants and coverage, the flow through scan stitching and detailed placement, `signoff --early` on the placed database, and the floorplan and chain check |
-| `make place reports` | synthesis, floorplan, grid, global placement, scan stitching and detailed placement, and slow-corner reports per mode |
+| `make place reports` | synthesis, floorplan, grid, global placement, scan stitching, spare cells and detailed placement, and slow-corner reports per mode at both grades (`MODE` and `MODE_fast`) |
 | `make final` | the clock tree, global and detailed route, the ECO stage, filler, and the final database, DEF, SPEF, netlist and GDS in `build/pfc/final/` |
-| `make signoff` | everything above from the committed files, then the whole `signoff` run and the project's own checks listed below; it fails if any fails. With `SIGNOFF_FLAGS=--record` the run writes its figures to `runs/signoff.csv`, a file that only `signoff` generates |
-| `make -j2 handoff` | the hand-off views in `build/pfc/handoff/`, made from `build/pfc/final/` alone once `make final` has run: GDS, LEF abstract, a Liberty view per mode at SS, TT and FF, the routed netlist with and without filler and taps, SPEF per corner, SDC per mode, and the pulse simulation's testbench and result. `scripts/check_views.py` then holds the views against each other, and `make handoff-fault` shows it failing on an abstract with one pin renamed and one moved. `make signoff` builds and checks them too |
+| `make signoff` | everything above from the committed files, then the whole `signoff` run of both configurations, `signoff/pfc.toml` (1.0 GHz) and `signoff/pfc_fast.toml` (1.1 GHz), side by side on the one layout, and the project's own checks listed below; it fails if any fails. With `SIGNOFF_FLAGS=--record` the two runs go one after the other and write their figures to `runs/signoff.csv`, a file that only `signoff` generates |
+| `make -j2 handoff` | the hand-off views in `build/pfc/handoff/`, made from `build/pfc/final/` alone once `make final` has run: GDS, LEF abstract, a Liberty view per mode at SS, TT and FF, the routed netlist with and without filler and taps, SPEF per corner, SDC per mode at both grades (`pfc_MODE.sdc`, `pfc_MODE_fast.sdc`), and the pulse simulation's testbench and result. `scripts/check_views.py` then holds the views against each other, and `make handoff-fault` shows it failing on an abstract with one pin renamed and one moved. `make signoff` builds and checks them too |
 | `make pictures` | `runs/layout.png` (cells by unit, macros and the routed clock wires, from the final database and DEF), `runs/routed.png` from the GDS and `runs/congestion.png` from the global route |
 | `make model` | the two rumur protocol models (outside CI); `make model-faults` shows each catching a broken rule |
 
@@ -104,13 +120,14 @@ The project's own checks, each with a run on a bad input that must fail (the `-f
 
 | Check | Target | Bad input |
 |---|---|---|
-| floorplan, pins, keep-outs, layers, scan flops and chains | `check-floorplan` | pin sides swapped, or chain 11 given to `clk_mem` in place of chain 10, in the settings |
-| SLVT share, clock-path flavours, utilization at the floorplan | `check-cells` | every RVT cell swapped to SLVT |
+| floorplan, pins, keep-outs, layers, scan flops and chains, spare groups (mix, ties, open outputs, clock domain, share) | `check-floorplan` | pin sides swapped, chain 11 given to `clk_mem` in place of chain 10, or a seventh spare flop asked of every group, in the settings |
+| SLVT share, clock-path flavours, utilization at the floorplan, spare share of the final layout | `check-cells` | every RVT cell swapped to SLVT |
+| every pin shape and the die size of the new abstract against release 1.1's (`signoff/release-1.1-pins.txt`, written by `scripts/pin_list.py`) | `check-pins` | `axi_rlast` moved 2 um east in a copy of the list |
 | clock insertion, skew and clock-path slew per mode and corner | `clock-check` | an insertion limit of 50 ps |
-| scan shift through all sixteen chains (Icarus) | `scan-sim` | two scan inputs of chain 5 swapped |
+| scan shift through all sixteen chains, spare flops in no chain with SE and SI tied (Icarus) | `scan-sim` | two scan inputs of chain 5 swapped |
 | controller pulses per capture across shift, capture, shift (Icarus) | `pulse-sim` | a count register bit tied low |
 | no control output unknown after reset, from an unknown start (Icarus) | `reset-sim` | a stall register that holds instead of resetting |
-| the RTL and the routed netlist side by side in functional mode, every output compared at every clock edge (Icarus) | `rtl-sim` | a tracker's frame register bit tied low |
+| the RTL and the routed netlist side by side in functional mode, every output compared at every clock edge, every spare output open (Icarus) | `rtl-sim` | a tracker's frame register bit tied low |
 
 `build/` may be a link to a cache folder. `.ci/run` installs what it needs on a clean clone. Each flow stage keeps a hash of
 its inputs and runs again only when one changes by content.
@@ -122,13 +139,15 @@ is no timing across a hierarchy to check.
 
 ## Status
 
-The block is signed off at release 1.1 (commit 816ca2e, layout r21): `signoff` gives SIGNOFF PASS on a clean-checkout
-`make signoff`, its `--release` run at 816ca2e passes, and every one of the project's own checks passes on the same layout.
-Release 1.0 (r13) was not signed off, since its `clk_core` insertion missed 350 ps. `make ci` passes on a clean clone
-(816ca2e with this commit's records and documents, 21.1 minutes on four threads with an empty HOME, a sign-off run beside
-it for its first 9 minutes; the CI runs of the last two stops took 17.8 and 17.9 minutes). `make signoff` from a clean checkout takes about four
-hours on eight threads (r21: the flow 1 hour 56 minutes, sign-off 76 minutes, the project's checks and views 62 minutes). The
-level is flat, so there is no timing across a hierarchy to check.
+The block is signed off at release 1.1 (commit 816ca2e, layout r21) at the specification's 1.0 GHz: `signoff` gives
+SIGNOFF PASS on a clean-checkout `make signoff`, its `--release` run at 816ca2e passed when it was made, and every one of the
+project's own checks passes on the same layout. Release 1.0 (r13) was not signed off, since its `clk_core` insertion missed
+350 ps. Nothing is signed off at 1.1 GHz: release 1.1's layout misses it by 90.7 ps of setup and by 0.03 and 0.16 points of
+IR drop, and main's layout for both grades (r22) has not reached sign-off. `make ci` passes on a clean clone (commit c2c7a78:
+15.2 minutes on four threads with an empty HOME, with a flow run beside it). `make signoff` from a clean checkout took about
+four hours on eight threads for one configuration (r21: the flow 1 hour 56 minutes, sign-off 76 minutes, the project's
+checks and views 62 minutes); the two configurations now run side by side. The level is flat, so there is no timing across
+a hierarchy to check.
 
 Closed:
 - specification, interface, review table (DR-1 to DR-17, SR-1 to SR-5, PM-1 to PM-3), and the throughput limits that the
@@ -171,9 +190,34 @@ Closed:
   and r13's own endpoint reads +50.7 ps, so no hold buffer had to move off the adder's carry chain;
 - the hold buffers by class beside r13's: 3,683 at the tree stage (r13: 3,575) and 119 added in the ECO stage (r13: 317),
   in `runs/r21-clean-checkout.rst` and `runs/r20-part-spots.rst`;
-- release 1.1: the clean-checkout `make signoff` (r21) and its `--release` run at 816ca2e.
+- release 1.1: the clean-checkout `make signoff` (r21) and its `--release` run at 816ca2e;
+- the 1.1 GHz grade's configuration: `signoff/pfc_fast.toml` with the locked `pfc_fast.limits.toml`, `design_fast.json`,
+  mode files whose `clk_core` period and one-period bounds come from the grade, and hand-off SDCs at both grades checked
+  for their period;
+- the speed record of release 1.1's layout at 909 ps (`runs/r21-grade-fast.rst`): slack bins per mode, failing paths by
+  class, the SRAM stage budget and clock arrivals (`doc/plan.rst`, Speed grade);
+- the IR drop at 1.1 GHz read from the map: the worst rows are those beside the register files' halos, and two M5 pairs
+  there took release 1.1's layout from 2.66% to 2.16% on VSS at 909 ps; the grid stage adds such pairs;
+- spare cells: 696 in 24 groups of the netlist's mix, tied, placed before the tree, the flops clocked by their domain; the
+  floorplan, cell, scan shift and co-simulation checks count them, and the early sign-off run passes `constrained` with
+  them (r22's placement);
+- the pins compared with release 1.1's abstract by `make check-pins`;
+- the review rows SG-1 to SG-5 (`doc/design_review.rst`), each with the check or run that covers it.
 
 Open:
+- release 1.2: a layout that `signoff` passes for both `pfc` and `pfc_fast`, with its `--release` runs. Main's flow builds
+  it (909 ps repair mode, spare cells, straps beside the register files, port units under one tap), and r22, its first
+  run, reached global route (`runs/r22-tree-trials.rst`); no layout of it has been routed or signed off. Until then the 1.1 GHz grade is not
+  signed off, and the targets table's 1.1 GHz column is release 1.1's layout timed at 909 ps;
+- the RTL freeze for the grade is the frozen RTL, d331103, unchanged: r22's placement met 909 ps by +17.1 ps at SS (ideal
+  clocks), within 45 ps, so no class was given to the RTL; the routed run decides whether one needs it;
+- the tree stage's hold repair at 909 ps declines buffers whose drivers have no setup slack to give, which on r22 left two
+  skid registers of one port at -52 ps of hold at FF for the ECO stage;
+- the global route stage at 909 ps: with incremental routing open across the repair the router stops (GRT-0229), and
+  routing the whole design after the repair left the read crossbar's long nets at -218 ps; the stock flow's form
+  (incremental routing around the legalization alone) is what main now runs;
+- the spare groups p0, f0 and f3 lie beside the placed logic rather than in it (`runs/placed.png`, r22's placement, each
+  group framed in magenta);
 - setup margin: the worst path meets by 0.33 ps at SS in every mode (port 2's `wait_quarter[0]_reg` to `state[5]_reg`,
   launched under tap 5m's delayed register side and captured under tap 4n, 60 ps apart, through a buffer with 78 loads
   that the ECO stage left as it was), and 10 endpoints sit under 10 ps. Met, but with no margin for a change of layout;
