@@ -271,6 +271,6 @@ r10 to r13 are alike on eight threads.
      - -11.30 (global route, SS)
      - 0
      - not run
-     - 67,404 after the tree's build (placement 65,577)
+     - 65,577 (placement)
      - 53.4% (placement)
      - ``r22-tree-trials.rst``
