@@ -265,12 +265,14 @@ r10 to r13 are alike on eight threads.
      - d331103
      - the flow of eec3cda and its parents from a copy of release 1.1's synthesis: the repair mode at 909 ps, spare cells,
        straps beside the register files, port units under one tap; the tree stage built four times and global route
-       three times (``r22-tree-trials.rst``), then detailed routing
-     - -11.27 (global route, flow's timer, 909 ps); placement +17.1 at 909 ps and +108.1 at 1000 ps
-     - -118.2
-     - -11.30 (global route, SS)
+       three times, then detailed routing and the ECO stage, which stopped in its second pass on RSZ-0074
+       (``r22-tree-trials.rst``)
+     - -35.24 (ECO pass 1, extracted, 909 ps); -45.20 after detailed route; -11.27 at global route; placement +17.1 at
+       909 ps and +108.1 at 1000 ps
+     - -227.3
+     - -0.33 (ECO pass 1, FF)
      - 0
-     - not run
+     - no router violation after detailed route; ``drc`` not run
      - 65,577 (placement)
      - 53.4% (placement)
      - ``r22-tree-trials.rst``

@@ -1,11 +1,12 @@
-Run r22: the first layout built for 909 ps, placement to global route
+Run r22: the first layout built for 909 ps, placement to the ECO stage
 ======================================================================
 
 Run r22 is the flow of commit c2c7a78 and later (``make final NUM_THREADS=8``) on the committed files, with the flow's
 repair mode at 909 ps, the spare cells, the register-file straps and the clock units. Synthesis is release 1.1's (the RTL
 and synthesis settings are unchanged, so its stage did not run again). Floorplan to placement ran once; the tree stage ran
 four times and the global route stage three times, each stopped or changed for the reason below. The third global route
-went on to detailed routing; r22 has no sign-off run.
+went on through detailed routing into the ECO stage, which stopped in its second pass; r22 has no final database and no
+sign-off run.
 
 Placement
 ---------
@@ -104,3 +105,49 @@ The stage starts from the tree at -85.0 ps of setup on the global route's parasi
   alone, so the repair's routes stand. The same repair (223 buffers, 756 resized cells) then ends the stage at -11.27 ps
   of setup and TNS -118.2 ps on the global route's parasitics, with hold at -11.30 ps at SS (r21 at 1000 ps: -10.65 ps
   and -10.65 ps). Detailed routing started from this result.
+
+Detailed route and ECO stage
+----------------------------
+
+Detailed routing ended with no router violation. The ECO stage's figures, each after extraction of the routed database
+(the stage's own timer, 909 ps, SS for setup and FF for hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Slew misses
+     - Cells changed
+     - r21 at 1000 ps
+   * - 0 (detailed route)
+     - -45.20
+     - -419.12
+     - -30.49
+     - 138
+     - -
+     - -23.44 / -43.54 / -14.81 / 94
+   * - 1
+     - -35.24
+     - -227.31
+     - -0.33
+     - 0
+     - 1,074 (157 hold buffers)
+     - +0.33 / 0.00 / +9.92 / 0, clean
+
+In pass 1 the session's own timer had the setup repair at +10.2 ps (from -11.9 ps after 157 hold buffers), but the
+extraction after its route read -35.24 ps, worst on the read crossbar (``p0_rsp_rdata[22]_reg``). The likely reading, not
+yet checked path by path, is that the session's estimate of the changed cells' wires on the long crossbar nets falls short
+of what the router lays over the west bank group.
+
+Pass 2 stopped in its setup repair with ``RSZ-0074`` (failed to build a tree from the global routes for the net of
+``_064915_/Y``: a route to 1 pin where 2 were expected), after four ``RSZ-0075`` warnings that rebuffering a driver failed
+(``u_frame_store/bank[6].u_channel/forward_reg/QN`` among them). The stage's global routes after pass 1's routing are
+incomplete for such a net and the rebuffer move reads them, as far as the messages tell; the stage ends on it with an
+error.
+
+For the next run: the ECO stage's setup repair needs a form that does not read broken global routes (the moves without
+rebuffering, or the global routes rebuilt for the touched nets before the repair), and the read crossbar from the west
+bank group needs more than the ECO can give it after routing, since each pass's extraction undoes part of its repair.

@@ -29,9 +29,9 @@ needs to place, connect, time and test a slice).
 
 Release 1.2 is not made yet. It is to be the commit whose clean-checkout `make signoff` gives SIGNOFF PASS for `pfc` and
 `pfc_fast` on one layout with spare cells, and whose `--release` runs pass for both. Main now builds that layout: the flow
-works to 909 ps, places 696 spare cells before the tree and adds M5 straps beside the register files. Its first routed run,
-r22, reached global route and is recorded in `runs/r22-tree-trials.rst`; neither configuration has signed it off yet (see
-Status). With the 1.1 GHz grade's limits locked, a `--release` run at release 1.1's commit 816ca2e now fails `lock`, since
+works to 909 ps, places 696 spare cells before the tree and adds M5 straps beside the register files. Its first run, r22,
+went through detailed routing into the ECO stage, which stopped in its second pass at -35.24 ps of setup at 909 ps
+(`runs/r22-tree-trials.rst`); it has no final database, and neither configuration has signed it off (see Status). With the 1.1 GHz grade's limits locked, a `--release` run at release 1.1's commit 816ca2e now fails `lock`, since
 that commit predates them; its `make signoff` still builds release 1.1's layout from its own files.
 
 **Release 1.1 is commit 816ca2e, and the block is signed off at it.** Its layout comes from run r21
@@ -143,8 +143,8 @@ The block is signed off at release 1.1 (commit 816ca2e, layout r21) at the speci
 SIGNOFF PASS on a clean-checkout `make signoff`, its `--release` run at 816ca2e passed when it was made, and every one of the
 project's own checks passes on the same layout. Release 1.0 (r13) was not signed off, since its `clk_core` insertion missed
 350 ps. Nothing is signed off at 1.1 GHz: release 1.1's layout misses it by 90.7 ps of setup and by 0.03 and 0.16 points of
-IR drop, and main's layout for both grades (r22) has not reached sign-off. `make ci` passes on a clean clone (commit c2c7a78:
-15.2 minutes on four threads with an empty HOME, with a flow run beside it). `make signoff` from a clean checkout took about
+IR drop, and main's layout for both grades (r22) has not reached sign-off. `make ci` passes on a clean clone (commit 2da7498:
+14.0 minutes on four threads with an empty HOME, with r22's detailed route beside it; c2c7a78: 15.2 minutes). `make signoff` from a clean checkout took about
 four hours on eight threads for one configuration (r21: the flow 1 hour 56 minutes, sign-off 76 minutes, the project's
 checks and views 62 minutes); the two configurations now run side by side. The level is flat, so there is no timing across
 a hierarchy to check.
@@ -207,10 +207,14 @@ Closed:
 Open:
 - release 1.2: a layout that `signoff` passes for both `pfc` and `pfc_fast`, with its `--release` runs. Main's flow builds
   it (909 ps repair mode, spare cells, straps beside the register files, port units under one tap), and r22, its first
-  run, reached global route (`runs/r22-tree-trials.rst`); no layout of it has been routed or signed off. Until then the 1.1 GHz grade is not
-  signed off, and the targets table's 1.1 GHz column is release 1.1's layout timed at 909 ps;
+  run, routed with no router violation; its ECO stage read -45.20 ps after detailed route and -35.24 ps after its first
+  pass (hold -0.33 ps), worst on the read crossbar, and stopped in its second pass on RSZ-0074, a setup repair that reads
+  an incomplete global route (`runs/r22-tree-trials.rst`). No final database exists, and the 1.1 GHz grade is not signed
+  off; the targets table's 1.1 GHz column is release 1.1's layout timed at 909 ps. Of the three attempts that the grade
+  allows before the fallback, r22 is the first, and it has not failed at sign-off, so no pending row stands yet;
 - the RTL freeze for the grade is the frozen RTL, d331103, unchanged: r22's placement met 909 ps by +17.1 ps at SS (ideal
-  clocks), within 45 ps, so no class was given to the RTL; the routed run decides whether one needs it;
+  clocks), within 45 ps, so no class was given to the RTL. The routed run points at the read crossbar from the west bank
+  group; the hit path's spare cycle is the RTL's way out if the flow cannot close it (`doc/plan.rst`, Speed grade);
 - the tree stage's hold repair at 909 ps declines buffers whose drivers have no setup slack to give, which on r22 left two
   skid registers of one port at -52 ps of hold at FF for the ECO stage;
 - the global route stage at 909 ps: with incremental routing open across the repair the router stops (GRT-0229), and
