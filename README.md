@@ -17,8 +17,8 @@ The routed strip (run r21, release 1.1): banks 0 to 3 and 4 to 7 in facing pairs
 middle, the pipeline (blue) under the ports on the north edge, the frame store's channels (orange) between the banks, and the
 fill engine (green) over the AXI pins on the south edge. The `clk_core` trunk (dark red) runs east along the middle row from
 the controller at the west edge, with branches to three taps in each logic column, and the `clk_mem` trunk runs below it to
-the fill engine; the thin grey wires are the clock nets below the taps. The second picture is run r22's placement, the first built for both
-grades, with each of its 24 spare groups framed in magenta: eight along the port band, four in the middle band, four over
+the fill engine; the thin grey wires are the clock nets below the taps. The second picture is run r22's placement, the
+first built for both grades, with each of its 24 spare groups framed in magenta: eight along the port band, four in the middle band, four over
 the fill engine and two in each bank channel.
 
 The specification is in `doc/`: `plan.rst` (the design, floorplan and clocking), `interface.rst` (what is seen at the ports
@@ -31,8 +31,9 @@ Release 1.2 is not made yet. It is to be the commit whose clean-checkout `make s
 `pfc_fast` on one layout with spare cells, and whose `--release` runs pass for both. Main now builds that layout: the flow
 works to 909 ps, places 696 spare cells before the tree and adds M5 straps beside the register files. Its first run, r22,
 went through detailed routing into the ECO stage, which stopped in its second pass at -35.24 ps of setup at 909 ps
-(`runs/r22-tree-trials.rst`); it has no final database, and neither configuration has signed it off (see Status). With the 1.1 GHz grade's limits locked, a `--release` run at release 1.1's commit 816ca2e now fails `lock`, since
-that commit predates them; its `make signoff` still builds release 1.1's layout from its own files.
+(`runs/r22-tree-trials.rst`); it has no final database, and neither configuration has signed it off (see Status).
+With the 1.1 GHz grade's limits locked, a `--release` run at release 1.1's commit 816ca2e now fails `lock`, since that
+commit predates them; its `make signoff` still builds release 1.1's layout from its own files.
 
 **Release 1.1 is commit 816ca2e, and the block is signed off at it.** Its layout comes from run r21
 (`runs/r21-clean-checkout.rst`), a `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record` from a clean checkout of commit
@@ -41,7 +42,8 @@ on it (27 passed), every one of the project's own checks passed and each failed 
 `signoff run signoff/pfc.toml --release` at 816ca2e on r21's build gave SIGNOFF PASS (29 passed, among them `lock`,
 and `record` against r21's figures). The `clk_core` insertion that release 1.0 missed is 347.1 ps at SS against 350 ps,
 so the clock check passes in func and capture at SS, TT and FF.
-The commits after 816ca2e change records and documents only; they build the same layout.
+Of the commits after 816ca2e, those up to 5bcae57 change records and documents only and build the same layout; from
+8f53d6c on, the flow, constraints and configurations change for the two grades and build another layout.
 
 Release 1.0 is commit 543a17c, with the layout of run r13 (`runs/r13-clean-checkout.rst`, a clean checkout of 9c921cb).
 `signoff` and its `--release` run passed on it (29 checks, among them `record` against r13's figures), but the project's
@@ -139,13 +141,14 @@ is no timing across a hierarchy to check.
 
 ## Status
 
-The block is signed off at release 1.1 (commit 816ca2e, layout r21) at the specification's 1.0 GHz: `signoff` gives
-SIGNOFF PASS on a clean-checkout `make signoff`, its `--release` run at 816ca2e passed when it was made, and every one of the
-project's own checks passes on the same layout. Release 1.0 (r13) was not signed off, since its `clk_core` insertion missed
+Release 1.1 (commit 816ca2e, layout r21) is signed off at the specification's 1.0 GHz: `signoff` gave SIGNOFF PASS on
+its clean-checkout `make signoff`, its `--release` run at 816ca2e passed when it was made, and every one of the project's
+own checks passed on the same layout. Main's head builds another layout (the flow of r22), which is signed off at neither
+grade. Release 1.0 (r13) was not signed off, since its `clk_core` insertion missed
 350 ps. Nothing is signed off at 1.1 GHz: release 1.1's layout misses it by 90.7 ps of setup and by 0.03 and 0.16 points of
 IR drop, and main's layout for both grades (r22) has not reached sign-off. `make ci` passes on a clean clone (commit 2da7498:
-14.0 minutes on four threads with an empty HOME, with r22's detailed route beside it; c2c7a78: 15.2 minutes). `make signoff` from a clean checkout took about
-four hours on eight threads for one configuration (r21: the flow 1 hour 56 minutes, sign-off 76 minutes, the project's
+14.0 minutes on four threads with an empty HOME, with r22's detailed route beside it; c2c7a78: 15.2 minutes). `make
+signoff` from a clean checkout took about four hours on eight threads for one configuration (r21: the flow 1 hour 56 minutes, sign-off 76 minutes, the project's
 checks and views 62 minutes); the two configurations now run side by side. The level is flat, so there is no timing across
 a hierarchy to check.
 
