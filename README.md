@@ -146,8 +146,8 @@ its clean-checkout `make signoff`, its `--release` run at 816ca2e passed when it
 own checks passed on the same layout. Main's head builds another layout (the flow of r22), which is signed off at neither
 grade. Release 1.0 (r13) was not signed off, since its `clk_core` insertion missed
 350 ps. Nothing is signed off at 1.1 GHz: release 1.1's layout misses it by 90.7 ps of setup and by 0.03 and 0.16 points of
-IR drop, and main's layout for both grades (r22) has not reached sign-off. `make ci` passes on a clean clone (commit 2da7498:
-14.0 minutes on four threads with an empty HOME, with r22's detailed route beside it; c2c7a78: 15.2 minutes). `make
+IR drop, and main's layout for both grades (r22) has not reached sign-off. `make ci` passes on a clean clone (commit 372de2a:
+13.7 minutes on four threads with an empty HOME; 2da7498: 14.0 minutes with r22's detailed route beside it). `make
 signoff` from a clean checkout took about four hours on eight threads for one configuration (r21: the flow 1 hour 56 minutes, sign-off 76 minutes, the project's
 checks and views 62 minutes); the two configurations now run side by side. The level is flat, so there is no timing across
 a hierarchy to check.
