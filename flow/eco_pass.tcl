@@ -123,9 +123,14 @@ if {$pass == 1 || [dict get $figures hold] < 0} {
 # that sizing could not speed further. With unbuffer and clone as well, and on every failing
 # endpoint, the same routed database was clean after one pass (+0.33 ps setup, +9.92 ps hold, 1,096
 # cells changed; runs/r20-part-spots.rst, ECO trial e1).
+# Later passes leave buffers alone. On run r22 at 909 ps the second pass stopped in the buffer moves
+# with RSZ-0074 (no tree from the global routes of a net that the first pass's routing had left
+# incomplete); the same pass with sizeup, swap and clone alone changed 61 cells and, routed and
+# extracted, read -1.75 ps of setup and +4.24 ps of hold against the first pass's -35.24 and -0.33
+# (runs/r22-tree-trials.rst, ECO trial).
+set moves [expr {$pass == 1 ? "unbuffer,sizeup,swap,buffer,clone" : "sizeup,swap,clone"}]
 if {$pass == 1 || [dict get $figures setup] < 0} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) \
-    -sequence "unbuffer,sizeup,swap,buffer,clone" \
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -sequence $moves \
     -repair_tns $::env(ECO_REPAIR_TNS_PCT)
 }
 if {$pass > 1 && $repair_slew} {

@@ -148,6 +148,8 @@ Pass 2 stopped in its setup repair with ``RSZ-0074`` (failed to build a tree fro
 incomplete for such a net and the rebuffer move reads them, as far as the messages tell; the stage ends on it with an
 error.
 
-For the next run: the ECO stage's setup repair needs a form that does not read broken global routes (the moves without
-rebuffering, or the global routes rebuilt for the touched nets before the repair), and the read crossbar from the west
-bank group needs more than the ECO can give it after routing, since each pass's extraction undoes part of its repair.
+ECO trial: the second pass run by hand from pass 1's routed database, with the setup repair's moves cut to sizeup, swap
+and clone (a copy of the pass script outside the repository, the stage's own route script after it). The repair changed
+61 cells (10 resized, 1 cloned, 3 pin swaps, 11 hold buffers) without error, and the routed, extracted database read
+-1.75 ps of setup (TNS -1.75 ps, one endpoint) and +4.24 ps of hold, with no router marker. The ECO stage now uses these
+moves after its first pass. A third pass was under way when the session ended, so r22 still has no final database.
