@@ -149,7 +149,7 @@ incomplete for such a net and the rebuffer move reads them, as far as the messag
 error.
 
 ECO trial: the second pass run by hand from pass 1's routed database, with the setup repair's moves cut to sizeup, swap
-and clone (a copy of the pass script outside the repository, the stage's own route script after it). The repair changed
-61 cells (10 resized, 1 cloned, 3 pin swaps, 11 hold buffers) without error, and the routed, extracted database read
+and clone (a copy of the pass script outside the repository, the stage's own route script after it). The pass ran without
+error and counted 61 changed cells, among them 10 resized, 1 cloned and 11 hold buffers, with 3 pin swaps; and the routed, extracted database read
 -1.75 ps of setup (TNS -1.75 ps, one endpoint) and +4.24 ps of hold, with no router marker. The ECO stage now uses these
 moves after its first pass. A third pass was under way when the session ended, so r22 still has no final database.

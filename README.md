@@ -212,7 +212,8 @@ Open:
   it (909 ps repair mode, spare cells, straps beside the register files, port units under one tap), and r22, its first
   run, routed with no router violation; its ECO stage read -45.20 ps after detailed route and -35.24 ps after its first
   pass (hold -0.33 ps), worst on the read crossbar, and stopped in its second pass on RSZ-0074, a setup repair that reads
-  an incomplete global route (`runs/r22-tree-trials.rst`). No final database exists, and the 1.1 GHz grade is not signed
+  an incomplete global route. That pass run by hand without the buffer moves read -1.75 ps and +4.24 ps of hold after
+  routing and extraction, and the ECO stage now repairs so after its first pass (`runs/r22-tree-trials.rst`). No final database exists, and the 1.1 GHz grade is not signed
   off; the targets table's 1.1 GHz column is release 1.1's layout timed at 909 ps. Of the three attempts that the grade
   allows before the fallback, r22 is the first, and it has not failed at sign-off, so no pending row stands yet;
 - the RTL freeze for the grade is the frozen RTL, d331103, unchanged: r22's placement met 909 ps by +17.1 ps at SS (ideal
