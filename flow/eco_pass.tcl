@@ -26,6 +26,16 @@ proc extract_wires {db} {
   foreach corner {ss ff} {
     read_spef -corner $corner $::env(STAGE_DIR)/routed.spef
   }
+  # Port budgets count from the register whose clock arrival is nearest the mean, and the SDC picks
+  # that register when it is read. Read before the extracted wires, it picked one whose arrival lay
+  # 13.3 ps before the extracted mean at SS on run r22, so the stage timed every port input 13.3 ps
+  # early: p5_req_addr[28] to head_sum[28] read +11.05 ps here and -2.30 ps in sign-off at 909 ps;
+  # with the constraints read again on the extracted wires, -1.85 ps. The SDC sets loads, which
+  # are timed right only once the SPEF is read again after it.
+  read_constraints $::env(FLOW_SDC) 0
+  foreach corner {ss ff} {
+    read_spef -corner $corner $::env(STAGE_DIR)/routed.spef
+  }
 }
 
 # Figures of one pass
