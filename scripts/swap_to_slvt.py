@@ -13,7 +13,11 @@ for inst in block.getInsts():
     if not name.endswith("_ASAP7_75t_R"):
         continue
     master = database.findMaster(name[:-1] + "SL")
-    if master is not None and inst.swapMaster(master):
+    if master is None:
+        continue
+    # Spare cells are dont_touch in the layout; the bad copy swaps them too.
+    inst.setDoNotTouch(False)
+    if inst.swapMaster(master):
         swapped += 1
 odb.write_db(database, os.environ["TARGET_DB"])
 print(f"swap_to_slvt: {swapped} cells swapped")
