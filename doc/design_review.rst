@@ -229,30 +229,32 @@ be signed off, so a row whose run is a sign-off of that layout is open until tha
      - serious
      - Every bound that stands for one core period takes the grade's period, 909 ps at 1.1 GHz; the plan lists each bound
        per grade.
-     - ``constrained`` and ``slack`` in both configurations; timing of r21 at 909 ps (``runs/r21-grade-fast.rst``: no
-       crossing bound fails)
+     - ``constrained`` and ``slack`` in both configurations on r22's routed layout (both pass, 26 of 26 and 63 of 63);
+       timing of r21 at 909 ps (``runs/r21-grade-fast.rst``: no crossing bound fails)
    * - SG-2
      - Scaling the north ports' outside delay with the clock (40% of 909 ps, 364 ps) would pass port paths up to 36 ps too
        slow, since the 400 ps is spent in the fabric.
      - serious
      - The fast grade keeps 400 ps on ``p*``; the port budget inside the block falls from 600 to 509 ps.
-     - ``slack`` on the port paths in both configurations; the port-input class in ``runs/r21-grade-fast.rst``
+     - ``slack`` on the port paths in both configurations on r22 (passes at both grades; a port input was the last
+       path to close at 909 ps, ``runs/r22-tree-trials.rst``); the port-input class in ``runs/r21-grade-fast.rst``
    * - SG-3
      - Spare flops with every input tied, the clock pin included, are unclocked registers, so ``constrained`` fails in every
        mode, and the early run in CI with them.
      - serious
      - A spare flop's clock joins its region's domain and the tree makes it a sink; only D, SI and SE are tied, and its
        output is open.
-     - early run in CI on the placed spares; floorplan check (ties, open outputs, clock domain); ``equiv``, ``lvs``,
-       ``constrained`` and the clock check on the routed layout
+     - early run in CI on the placed spares; floorplan check (ties, open outputs, clock domain); ``equiv``, ``lvs`` and
+       ``constrained`` on r22's routed layout in both configurations (pass), and ``clocks`` (pass); the project's clock
+       check on r22 fails on insertion (351.5 ps), not on the spare flops, which are sinks of the tree
    * - SG-4
      - ``die_area_um2`` alone would pass another outline of the same area, though the chip top already places sixteen
        slices of release 1.1's outline.
      - minor
      - The grade's limits also hold the die's width and height to 435.46 x 100.44 um, and the pins stay where release
        1.1's abstract has them.
-     - ``goals`` in the fast configuration; the floorplan is unchanged from release 1.1 (die, core, macros and pins are set
-       by the floorplan stage, whose inputs other than the constraints are those of release 1.1)
+     - ``goals`` in the fast configuration (passes on r22, 7 of 7); ``make check-pins`` on r22's abstract (1,968 pin
+       shapes and the die size equal release 1.1's)
    * - SG-5
      - Keeping release 1.1 if 1.1 GHz were missed would throw away the spare cells and leave main's signed-off 1.0 GHz
        layout unreleased.
@@ -260,4 +262,5 @@ be signed off, so a row whose run is a sign-off of that layout is open until tha
      - If 1.1 GHz is missed after three different, well-founded attempts, the pending list keeps the best period and the
        class that limits it, and release 1.2 is main's layout with its spare cells, signed off for ``pfc``, the README
        saying that the fast grade is not.
-     - README and pending list at release 1.2
+     - README and pending list at release 1.2; not reached: on r22 the fast grade's timing closed, and it is held open
+       by the bench's test ``reset_both`` and by the clock check, not by its period

@@ -901,6 +901,11 @@ banks 0 and 1 cross banks 1 to 3 to the port read registers, with repeaters only
 two such repeaters drove 39.5 and 46.1 fF of wire (``runs/r22-tree-trials.rst``). If the routed run leaves it failing, it
 is the hit path's spare cycle that can take a register stage (hit data at cycle 8 of at most 8).
 
+The routed run closed it in the flow: on r22's final layout the read crossbar is still the worst ``clk_core`` class, at
++5.01 ps at 909 ps and +96.0 ps at 1000 ps (bank 6's RAM to ``p0_rsp_rdata[63]_reg``, sign-off at SS), so the RTL keeps
+the frozen form and the hit path keeps its spare cycle. The last path the ECO stage closed was a port input into the base
+adder (``p5_req_addr[28]`` to ``head_sum[28]``), once the stage read its port budgets from the extracted clock arrivals.
+
 Clock units
 ~~~~~~~~~~~
 
@@ -908,6 +913,10 @@ On r21 the worst path ran from ``wait_quarter`` to ``state`` inside port 2's sta
 and 4n, 60 ps apart. ``CLOCK_UNITS`` names units whose clock gates and registers stay under one tap, the tap nearest to most
 of them: each of the eight port front ends is such a unit. A port spans less than one tap column, so its farthest register is
 a longer leaf wire from its tap, not another tap.
+
+On r22 the port units' registers that placement put farthest from their tap set the insertion: the ``pin_frame`` and
+``wait_quarter`` registers of ports 0 to 3 lie beside the west bank group, at the far end of tap 4n's register-side net,
+and read 351.5 ps at SS against the 350 ps limit (``runs/r22-tree-trials.rst``, Sign-off).
 
 IR drop at 1.1 GHz
 ~~~~~~~~~~~~~~~~~~

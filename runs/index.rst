@@ -263,16 +263,16 @@ r10 to r13 are alike on eight threads.
      - ``r21-clean-checkout.rst``
    * - r22
      - d331103
-     - the flow of eec3cda and its parents from a copy of release 1.1's synthesis: the repair mode at 909 ps, spare cells,
-       straps beside the register files, port units under one tap; the tree stage built four times and global route
-       three times, then detailed routing and the ECO stage, which stopped in its second pass on RSZ-0074
-       (``r22-tree-trials.rst``)
-     - -35.24 (ECO pass 1, extracted, 909 ps); -45.20 after detailed route; -11.27 at global route; placement +17.1 at
-       909 ps and +108.1 at 1000 ps
-     - -227.3
-     - -0.33 (ECO pass 1, FF)
+     - the flow of eec3cda and its parents from release 1.1's synthesis: the repair mode at 909 ps, spare cells, straps
+       beside the register files, port units under one tap; the tree stage built four times and global route three
+       times, then detailed routing and the ECO stage, run in three forms (``r22-tree-trials.rst``); the final layout is
+       the ECO stage of c574891, signed off at 207f5d3 (``r22-grades.rst``)
+     - +5.01 at 909 ps in every mode, +41.8 at 1000 ps (``clk_core`` +96.0), sign-off; -45.20 after detailed route;
+       -11.27 at global route; placement +17.1 at 909 ps and +108.1 at 1000 ps
+     - 0.0
+     - +4.24 (FF, sign-off)
      - 0
-     - no router violation after detailed route; ``drc`` not run
-     - 65,577 (placement)
-     - 53.4% (placement)
-     - ``r22-tree-trials.rst``
+     - no router marker; ``drc`` and ``routing`` pass
+     - 72,050
+     - 56.0%
+     - ``r22-tree-trials.rst``, ``r22-grades.rst``

@@ -5,8 +5,10 @@ Run r22 is the flow of commit c2c7a78 and later (``make final NUM_THREADS=8``) o
 repair mode at 909 ps, the spare cells, the register-file straps and the clock units. Synthesis is release 1.1's (the RTL
 and synthesis settings are unchanged, so its stage did not run again). Floorplan to placement ran once; the tree stage ran
 four times and the global route stage three times, each stopped or changed for the reason below. The third global route
-went on through detailed routing into the ECO stage, which stopped in its second pass; r22 has no final database and no
-sign-off run.
+went on through detailed routing into the ECO stage, which stopped in its second pass. The ECO stage then ran twice more
+from the same detailed route, in the forms of 044e4be and c574891, and the second of them made r22's final layout, which
+both configurations signed off at 207f5d3 (sections ECO stage, committed forms, and Sign-off below; the generated figures
+are in ``r22-grades.rst``).
 
 Placement
 ---------
@@ -153,3 +155,72 @@ and clone (a copy of the pass script outside the repository, the stage's own rou
 error and counted 61 changed cells, among them 10 resized, 1 cloned and 11 hold buffers, with 3 pin swaps; and the routed, extracted database read
 -1.75 ps of setup (TNS -1.75 ps, one endpoint) and +4.24 ps of hold, with no router marker. The ECO stage now uses these
 moves after its first pass. A third pass was under way when the session ended, so r22 still has no final database.
+
+ECO stage, committed forms
+--------------------------
+
+The whole stage (``make final NUM_THREADS=8`` in the build folder, which reran it from the detailed route since its
+inputs had changed) in two committed forms; the stage's own timer at 909 ps, SS for setup and FF for hold, after each
+pass's route and extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 044e4be: setup / TNS / hold (ps), cells
+     - c574891: setup / TNS / hold (ps), cells
+   * - 0 (detailed route)
+     - -45.20 / -419.12 / -30.49, -
+     - -45.20 / -419.36 / -22.27, -
+   * - 1
+     - -35.24 / -227.31 / -0.33, 1,074
+     - -37.25 / -245.32 / -1.17, 1,062
+   * - 2
+     - -1.75 / -1.75 / +4.24, 61
+     - -1.53 / -1.53 / +4.24, 60
+   * - 3
+     - +4.74 / 0.00 / +4.24, 2
+     - +5.01 / 0.00 / +4.24, 1
+
+Every route ended with no router marker. Sign-off on 044e4be's final layout (``signoff run``, both configurations, four
+cores each) gave SIGNOFF PASS for ``pfc`` (setup +41.8 ps, hold +4.24 ps) and, for ``pfc_fast``, a ``slack`` failure of
+one endpoint, ``p5_req_addr[28]`` to port 5's ``head_sum[28]_reg``, by 2.30 ps in func and capture at SS, where the
+stage's timer read +11.05 ps. The difference is all in the input's arrival (785.4 ps at the input buffer's output in
+sign-off, 772.1 ps in the stage): a port budget counts from the register whose clock arrival is nearest the mean, the
+SDC picks that register when it is read, and the stage read it before the extracted wires, so it picked
+``u_frame_store/u_fill_writer/written[107]_reg``, whose extracted arrival lies 13.3 ps before the mean. Read again on the
+extracted wires, the same database and SPEF gave ``u_frame_store/bank[5].u_channel/fill_written_reg`` and -1.85 ps on
+that path. c574891 reads the constraints again after each extraction (and the SPEF again after them); its run is r22's
+final layout.
+
+Sign-off
+--------
+
+Both configurations on r22's final layout at commit 207f5d3, ``signoff run ... -j 4 --record``, side by side in the
+build folder:
+
+- ``pfc`` (1.0 GHz): SIGNOFF PASS, 28 passed. Setup +41.8 ps at SS in func and capture, on ``axi_rvalid`` into the
+  prefetch queue's read pointer in ``clk_mem``, which the grade does not change; the worst ``clk_core`` path is +96.0 ps
+  (bank 6's RAM output through the read crossbar to ``p0_rsp_rdata[63]_reg``), the 1.0 GHz grade's margin. Hold +4.24 ps
+  at FF (bank 5's merge slot into its RAM).
+- ``pfc_fast`` (1.1 GHz): SIGNOFF OPEN, 24 passed, and open bench, coverage, mutants and gatesim; every timing and
+  physical check passes. Setup +5.01 ps at SS in every mode (the same read crossbar path), one endpoint under 10 ps; hold
+  +4.24 ps. Test ``reset_both`` fails at 909 ps on the RTL and on both netlists, and so the coverage and mutant runs,
+  which run it, stop on it. At 909 ps the memory reset of the test's second round falls between the AW of port 0's write
+  to ``0x1dc0`` (1642.4 ns) and its B; the port's read of the same word, accepted before the reset, misses after it and
+  the refetched page brings back board memory's old value, which the specification allows for a write that had no
+  response (Resets, ``rst_mem_n`` alone). The bench fixes a read's expected value when the port accepts it, so it allows
+  only the new one. At 1000 ps the B comes first (1758.7 ns) and the test passes. With the bench's default draw (the one sign-off runs)
+  it fails at every period tried below 1000 ps (0.95, 0.92 and 0.909 ns) and for Verilator seeds 1 to 6; with the bench's
+  own draws 2 to 7 (``+seed``) it passes at 909 ps, by hand on sign-off's RTL build. The five items stand in tb/pending
+  with that reason.
+
+The project's checks on the same layout (each ``make`` target by hand, four threads, in the order of ``make signoff``):
+every one passed and each failed on its bad input, except two. ``clock-check`` fails: ``clk_core`` insertion at SS is
+351.5 ps in func and capture against 350 ps (skew 69.3 ps), on 29 registers over 350 ps, all of them ``pin_frame`` and
+``wait_quarter`` registers of ports 0 to 3 on leaves 256 to 259. Placement put those registers beside the west bank group
+at (63 to 67, 18) um, at the far end of tap 4n's register-side net (its buffer at (48.2, 19.1) um drives nine leaves over
+19 um, 37 fF), where the last leaf's input slews at 94 ps and the leaf takes 45.9 ps. Swapping those three leaves to
+BUFx16f, BUFx24, BUFx10 or BUFx8 on the same wires (timed by hand) made them later, 355 to 362 ps. ``check-cells-fault``
+stopped with ODB-0368 when its bad copy swapped a spare cell, which is dont_touch; a83d9a2 clears that on the copy, and
+the target then failed as it must (67.44% SLVT).

@@ -97,9 +97,12 @@ def main():
     rows = []
     for name, folder, report in configs:
         failed = [check for check, body in report["checks"].items() if body.get("status") == "fail"]
+        opened = [check for check, body in report["checks"].items() if body.get("status") == "open"]
         rows.append([name, f"{figure(report, 'period_clk_core_ns') * 1000:.0f} ps", report["verdict"],
-                     " ".join(failed) or "none"])
-    out += ["Verdicts", "--------", "", table(["configuration", "clk_core", "verdict", "failed"], rows), ""]
+                     " ".join(failed) or "none", " ".join(opened) or "none"])
+    out += ["Verdicts", "--------", "",
+            "A check is open where every item that failed stands on the pending list (tb/pending).", "",
+            table(["configuration", "clk_core", "verdict", "failed", "open"], rows), ""]
 
     # Timing
     rows = []

@@ -4,22 +4,21 @@ Badenite-PFC is the stride-and-stream prefetching page cache slice of the emulat
 emulated DRAM through one tag pipeline. Pages of 256 bytes live in 128 frames of on-block SRAM and are filled from board
 memory over a 128-bit AXI4 master, and a stride detector per port fetches up to four pages ahead of a confirmed stream. The
 block is built flat in ASAP7 at 1.0 GHz (`clk_core`), with an asynchronous 800 MHz memory clock (`clk_mem`) and scan on
-`scan_clk`. It holds 14 SRAM macros and about 63,000 standard cells from synthesis (69,898 in the routed layout of r21).
-The next layout is to be signed off at two grades of the same silicon: the specification's 1.0 GHz (`signoff/pfc.toml`) and
-a 1.1 GHz grade with `clk_core` at 909 ps (`signoff/pfc_fast.toml`), and it carries about 1% of spare cells for changes in
-metal only (`doc/plan.rst`, Speed grade and Spare cells).
+`scan_clk`. It holds 14 SRAM macros and about 63,000 standard cells from synthesis (72,050 in the routed layout of r22).
+Main's layout is built for two grades of the same silicon, the specification's 1.0 GHz (`signoff/pfc.toml`) and a 1.1 GHz
+grade with `clk_core` at 909 ps (`signoff/pfc_fast.toml`), and carries about 1% of spare cells for changes in metal only
+(`doc/plan.rst`, Speed grade and Spare cells). `signoff` passes it at 1.0 GHz, the project's clock check does not, and the
+1.1 GHz grade stands open (see Releases).
 
-![Routed layout, run r21](runs/layout.png)
+![Routed layout of run r22, spare groups framed in magenta](runs/layout.png)
 
-![Placement of run r22 with its spare groups framed in magenta](runs/placed.png)
-
-The routed strip (run r21, release 1.1): banks 0 to 3 and 4 to 7 in facing pairs at the ends, the tag, stream and prefetch RAMs in the
-middle, the pipeline (blue) under the ports on the north edge, the frame store's channels (orange) between the banks, and the
-fill engine (green) over the AXI pins on the south edge. The `clk_core` trunk (dark red) runs east along the middle row from
-the controller at the west edge, with branches to three taps in each logic column, and the `clk_mem` trunk runs below it to
-the fill engine; the thin grey wires are the clock nets below the taps. The second picture is run r22's placement, the
-first built for both grades, with each of its 24 spare groups framed in magenta: eight along the port band, four in the middle band, four over
-the fill engine and two in each bank channel.
+The routed strip (run r22, main's layout for both grades): banks 0 to 3 and 4 to 7 in facing pairs at the ends, the tag,
+stream and prefetch RAMs in the middle, the pipeline (blue) under the ports on the north edge, the frame store's channels
+(orange) between the banks, and the fill engine (green) over the AXI pins on the south edge. The `clk_core` trunk (dark
+red) runs east along the middle row from the controller at the west edge, with branches to three taps in each logic
+column, and the `clk_mem` trunk runs below it to the fill engine; the thin grey wires are the clock nets below the taps.
+Each of the 24 spare groups is framed in magenta: eight along the port band, four in the middle band, four over the fill
+engine and two in each bank channel. `runs/placed.png` is the same run's placement.
 
 The specification is in `doc/`: `plan.rst` (the design, floorplan and clocking), `interface.rst` (what is seen at the ports
 and registers), `design_review.rst` (review findings and the tests that cover them) and `integration.rst` (what the chip top
@@ -27,11 +26,15 @@ needs to place, connect, time and test a slice).
 
 ## Releases
 
-Release 1.2 is not made yet. It is to be the commit whose clean-checkout `make signoff` gives SIGNOFF PASS for `pfc` and
-`pfc_fast` on one layout with spare cells, and whose `--release` runs pass for both. Main now builds that layout: the flow
-works to 909 ps, places 696 spare cells before the tree and adds M5 straps beside the register files. Its first run, r22,
-went through detailed routing into the ECO stage, which stopped in its second pass at -35.24 ps of setup at 909 ps
-(`runs/r22-tree-trials.rst`); it has no final database, and neither configuration has signed it off (see Status).
+Release 1.2 is not made. It is to be the commit whose clean-checkout `make signoff` gives SIGNOFF PASS for `pfc` and
+`pfc_fast` on one layout with spare cells, and whose `--release` runs pass for both. Main's head builds that layout, run
+r22 (`runs/r22-tree-trials.rst`; generated figures in `runs/r22-grades.rst`). At commit 207f5d3 `signoff` gave SIGNOFF
+PASS for `pfc` on it (setup +41.8 ps, the `clk_core` paths +96.0 ps) and SIGNOFF OPEN for `pfc_fast`: every timing and
+physical check passes at 909 ps (setup +5.01 ps, hold +4.24 ps), but the bench's test `reset_both` fails at 909 ps, so
+bench, coverage, mutants and gatesim stand open in `tb/pending` (see Status). Two things keep r22 from being release 1.2:
+that open grade, and the project's clock check, which reads 351.5 ps of `clk_core` insertion at SS against 350 ps. r22
+was built and signed off in the build folder, not from a clean checkout (a clean-checkout run stopped when the machine ran
+out of memory in its detailed route), and no `--release` run was made on it.
 With the 1.1 GHz grade's limits locked, a `--release` run at release 1.1's commit 816ca2e now fails `lock`, since that
 commit predates them; its `make signoff` still builds release 1.1's layout from its own files.
 
@@ -57,47 +60,50 @@ every failing endpoint, which closed that path in r21.
 
 ## Targets
 
-RTL figures come from the frozen RTL, commit d331103, which release 1.2's work has not changed. Layout figures come from
-run r21, the clean checkout of commit 7251a7e that is release 1.1's layout; `runs/signoff.csv` holds its recorded figures.
-The 1.1 GHz column times the same layout with the fast grade's constraints and limits, without a new layout: `signoff run
-signoff/pfc_fast.toml --only timing` and `--only power,ir` with `-D layout=` r21's build, at commit 8f53d6c
-(`runs/r21-grade-fast.rst`). Every figure on SRAM paths rests on the macros' typical-only views with a 10% derate and is an
-estimate, as are the power and IR figures, which rest on the specification's macro power.
+RTL figures come from the frozen RTL, commit d331103, which release 1.2's work has not changed. The two r22 columns are
+the sign-off runs of commit 207f5d3 on run r22's final layout, one per configuration (`signoff run signoff/pfc.toml` and
+`signoff/pfc_fast.toml`, `-j 4 --record`, in the build folder; `runs/signoff.csv` holds their recorded figures and
+`runs/r22-grades.rst` the generated tables), and the project's own checks run by hand on the same layout. The last
+column is release 1.1's layout, r21, the clean checkout of commit 7251a7e (`runs/r21-clean-checkout.rst`). Every figure
+on SRAM paths rests on the macros' typical-only views with a 10% derate and is an estimate, as are the power and IR
+figures, which rest on the specification's macro power.
 
-| Target | Limit | 1.0 GHz (r21, release 1.1) | 1.1 GHz (r21 timed at 909 ps) |
-|---|---|---|---|
-| Setup, every mode, SS, TT and FF | no violation | met, worst +0.33 ps at SS in every mode (port 2's `wait_quarter[0]_reg` to `state[5]_reg`); 10 endpoints under 10 ps at SS | missed at SS: -90.7 ps, 1,413 endpoints in func and capture, 1,360 in shift, none beyond -100 ps; met at TT (+105.8 ps) and FF (+205.4 ps) |
-| Hold, every mode, SS, TT and FF | no violation | met, worst +9.92 ps at FF | met, the same (+9.92 ps at FF) |
-| Crossings bounded in every mode (`constrained`) | pass | pass, 26 of 26 | pass, 26 of 26, with the one-period bounds at 909 ps |
-| Timing exceptions and constraints (`exceptions`, `sdc`) | pass | pass | pass |
-| Clock insertion per domain, func and capture, SS | 350 ps | 347.1 ps `clk_core` (r13, release 1.0: 361.9, missed), 287.2 ps `clk_mem`; within it at TT (285.5) and FF (254.6) | the same tree: 347.1 ps |
-| Clock skew per domain, func and capture, SS | 80 ps | 73.7 ps `clk_core`, 37.4 ps `clk_mem` | the same tree: 73.7 ps |
-| Clock-pin slew, TT | 60 ps (sign-off, ASAP7) | met (`clocks`, 33 of 33), worst 28.2 ps | met (`clocks`, 33 of 33), 28.2 ps |
-| Data slew and capacitance, every corner | Liberty's limits (320 ps) | met (`electrical`, 19 of 19), worst 308.5 ps | met (`electrical`, 19 of 19) |
-| SLVT share | 28% of cells | 3.34% | the same layout |
-| Die area and outline | 43,868 um2; 435.46 x 100.44 um at 1.1 GHz | 43,737 um2, 435.46 x 100.44 um (`goals`) | the same layout |
-| Router markers, routing rules, DRC | none | none; `routing` and `drc` pass (97 of 484 windows judged) | the same layout |
-| LVS, equivalence with synthesis, crossings, structure, size, grid, placement, macros | pass | pass (`signoff`) | the same layout, not rerun at 909 ps |
-| Match with the RTL (`rtl`) | pass | pass, 7 of 7 | not rerun at 909 ps |
-| RTL and routed netlist side by side, functional mode | no mismatch | none in 17,057 `clk_core` cycles (`rtl-sim`) | cycle-based, the same |
-| Scan shift, sixteen chains (13 `clk_core`, 3 `clk_mem`) | every bit out after its chain's length | pass on the routed netlist, 1,906 shift cycles | the same netlist |
-| Controller pulses per capture | the loaded count, none in shift | pass on the routed netlist, counts 0 to 3 | the same netlist |
-| No control output unknown after reset | none | pass on the routed netlist (`scan_out` left out) | the same netlist |
-| Static IR drop per rail | 2.5% | 2.31% VDD, 2.43% VSS | missed: 2.53% VDD, 2.66% VSS (3.3 and 0.66 mW per macro); 1.95% and 2.16% with two M5 pairs beside the stream table and tag RAMs added by hand |
-| Power on the workload | reported | 103.5 mW (`signoff`'s power check passes) | 112.97 mW (the workload with `clk_core` at 0.91 ns, as the bench runs 0.909 ns) |
-| Gate-level simulation, synthesis and routed netlists | every run from three random starts and all ones | pass, 24 of 24 | not run at 0.909 ns |
-| Mutants | the specification's share caught | pass | RTL unchanged |
-| Pipeline rate, `accesses_per_kcycle` | 990 or more | 993.9 | not run at 0.909 ns |
-| Fill rate, `fill_mem_cycles_per_frame` at 120 ns | 16.0 or less | 16.0 | not run at 0.909 ns |
-| Stall decision / hit data latency | 6 / 8 core cycles | 6 / 7 | RTL unchanged; not run at 0.909 ns |
-| Latency coverage at 8 trackers (140 ns) | full rate | 16.0 cycles per frame | not run at 0.909 ns |
-| Line and branch coverage | 90% | 100% and 100%, two exclusions | RTL unchanged |
-| Spare cells | about 1% of the cells | none (release 1.1 has none) | none |
-| Cells | about 50,000 planned | 62,583 synthesized, 69,898 in the final layout (r10: 77,145) | the same layout |
+| Target | Limit | 1.0 GHz, r22 (`pfc`) | 1.1 GHz, r22 (`pfc_fast`) | 1.0 GHz, r21 (release 1.1) |
+|---|---|---|---|---|
+| Setup, every mode, SS, TT and FF | no violation | met: +41.8 ps at SS in func and capture (`axi_rvalid` into the prefetch queue, `clk_mem`); `clk_core` paths +96.0 ps (bank 6's RAM through the read crossbar to `p0_rsp_rdata[63]_reg`); no endpoint under 10 ps | met: +5.01 ps at SS in every mode (the same read crossbar path), 1 endpoint under 10 ps; +151.6 ps at TT, +213.3 ps at FF | met, +0.33 ps at SS, 10 endpoints under 10 ps |
+| Hold, every mode, SS, TT and FF | no violation | met, +4.24 ps at FF (bank 5's merge slot into its RAM) | met, +4.24 ps at FF | met, +9.92 ps at FF |
+| Crossings bounded in every mode (`constrained`) | pass | pass, 26 of 26 | pass, 26 of 26, the one-period bounds at 909 ps | pass, 26 of 26 |
+| Timing exceptions and constraints (`exceptions`, `sdc`) | pass | pass | pass | pass |
+| Clock insertion per domain, func and capture, SS | 350 ps | missed: `clk_core` 351.5 ps, 29 registers of ports 0 to 3 over 350 ps (`clock-check`); `clk_mem` 283.8 ps; 287.3 and 256.2 ps at TT and FF | the same tree | 347.1 ps `clk_core`, 287.2 ps `clk_mem` |
+| Clock skew per domain, func and capture, SS | 80 ps | 69.3 ps `clk_core`, 32.6 ps `clk_mem` | the same tree | 73.7 ps, 37.4 ps |
+| Clock-pin slew, TT | 60 ps (sign-off, ASAP7) | met (`clocks`, 33 of 33), worst 30.4 ps | met (`clocks`, 33 of 33), 30.4 ps | 28.2 ps |
+| Data slew and capacitance, every corner | Liberty's limits (320 ps) | met (`electrical`, 19 of 19), worst 300.1 ps | met (`electrical`, 19 of 19) | 308.5 ps |
+| SLVT share | 28% of cells | 4.79% (`check-cells`) | the same layout | 3.34% |
+| Die area and outline | 43,868 um2; 435.46 x 100.44 um | 43,737 um2, 435.46 x 100.44 um (`goals`); the abstract's 1,968 pin shapes and die size equal release 1.1's (`check-pins`) | the same layout; `goals` pass (7 of 7) | 43,737 um2 |
+| Router markers, routing rules, DRC | none | none; `routing` and `drc` pass | the same layout, `routing` and `drc` pass | none |
+| LVS, equivalence with synthesis, crossings, structure, size, grid, placement, macros | pass | pass | pass | pass |
+| Match with the RTL (`rtl`) | pass | pass, 7 of 7 | pass, 7 of 7 | pass, 7 of 7 |
+| RTL and routed netlist side by side, functional mode | no mismatch | none in 17,057 `clk_core` cycles (`rtl-sim`), every spare output open | cycle-based, the same | none |
+| Scan shift, sixteen chains (13 `clk_core`, 3 `clk_mem`) | every bit out after its chain's length | pass on the routed netlist; the 144 spare flops in no chain, SE and SI tied low | the same netlist | pass |
+| Controller pulses per capture | the loaded count, none in shift | pass on the routed netlist | the same netlist | pass |
+| No control output unknown after reset | none | pass on the routed netlist (`scan_out` left out) | the same netlist | pass |
+| Static IR drop per rail | 2.5% | 1.79% VDD, 1.98% VSS | 1.96% VDD, 2.17% VSS (3.3 and 0.66 mW per macro) | 2.31%, 2.43% |
+| Power on the workload | reported | 104.0 mW | 113.5 mW (the workload from the bench at 0.909 ns) | 103.5 mW |
+| Gate-level simulation, synthesis and routed netlists | every run from three random starts and all ones | pass, 24 of 24 | open: 22 of 24, test `reset_both` fails on both netlists (`tb/pending`) | pass, 24 of 24 |
+| Mutants | the specification's share caught | 100% of 30, 100% of 20 in control logic | open: not run, the mutant runs start from test `reset_both`, which fails (`tb/pending`) | pass |
+| Line and branch coverage | 90% | 100% and 100%, two exclusions | open: the coverage runs stop on test `reset_both` (`tb/pending`) | 100%, 100% |
+| Bench on the RTL | every run passes | 17 of 17 | open: 16 of 17, test `reset_both` fails at 909 ps with the bench's default draw (`tb/pending`) | 17 of 17 |
+| Pipeline rate, `accesses_per_kcycle` | 990 or more | 993.9 | 993.1 | 993.9 |
+| Fill rate, `fill_mem_cycles_per_frame` at 120 ns | 16.0 or less | 16.0 | 16.0 | 16.0 |
+| Latency coverage at 8 trackers (140 ns) | full rate | 16.0 cycles per frame | 16.0 cycles per frame | 16.0 |
+| Stall decision / hit data latency | 6 / 8 core cycles | the bench's latency test passes (6 / 7 measured on release 1.1, RTL unchanged) | the latency test passes at 909 ps | 6 / 7 |
+| Spare cells | about 1% of the cells | 696 in 24 groups (0.97% of the 72,050 standard cells) with 24 tie cells | the same layout | none |
+| Cells | about 64,000 planned | 62,583 synthesized, 72,050 in the final layout | the same layout | 62,583, 69,898 |
 
-The worst setup and hold path of each mode is in `runs/r21-paths/`, and the clock tree check's reports in `runs/r21-clock/`
-(earlier runs' in `runs/r8-*` to `runs/r20-*`). `runs/routed.png` is the GDS of r21 and `runs/congestion.png` its global
-router's congestion map, hottest under the port pins on the north edge.
+The worst setup and hold path of each mode is in `runs/r22-paths/` (1.0 GHz) and `runs/r22-paths-fast/` (1.1 GHz), and
+the clock tree check's reports in `runs/r22-clock/` (earlier runs' in `runs/r8-*` to `runs/r21-*`). `runs/layout.png`
+(cells by unit, spare groups framed in magenta), `runs/routed.png` (the GDS) and `runs/congestion.png` (the global
+router's congestion map) are r22's final layout; `runs/placed.png` is its placement.
 
 The planned size of about 50,000 cells was not reached by any tracker count: synthesis gave 65,118 cells at 16 trackers and
 63,722 at 8, so `TRACKERS` is 8, the count nearest, and the plan now gives about 64,000 cells. 8 trackers keep full fill rate
@@ -141,16 +147,25 @@ is no timing across a hierarchy to check.
 
 ## Status
 
+Figures below are those of run r22's final layout and the sign-off runs of commit 207f5d3 unless a line names another run.
+
 Release 1.1 (commit 816ca2e, layout r21) is signed off at the specification's 1.0 GHz: `signoff` gave SIGNOFF PASS on
 its clean-checkout `make signoff`, its `--release` run at 816ca2e passed when it was made, and every one of the project's
-own checks passed on the same layout. Main's head builds another layout (the flow of r22), which is signed off at neither
-grade. Release 1.0 (r13) was not signed off, since its `clk_core` insertion missed
-350 ps. Nothing is signed off at 1.1 GHz: release 1.1's layout misses it by 90.7 ps of setup and by 0.03 and 0.16 points of
-IR drop, and main's layout for both grades (r22) has not reached sign-off. `make ci` passes on a clean clone (commit 372de2a:
-13.7 minutes on four threads with an empty HOME; 2da7498: 14.0 minutes with r22's detailed route beside it). `make
-signoff` from a clean checkout took about four hours on eight threads for one configuration (r21: the flow 1 hour 56 minutes, sign-off 76 minutes, the project's
-checks and views 62 minutes); the two configurations now run side by side. The level is flat, so there is no timing across
-a hierarchy to check.
+own checks passed on the same layout. Release 1.0 (r13) was not signed off, since its `clk_core` insertion missed 350 ps.
+
+Main's head builds another layout, r22, with spare cells, for both grades. On it `signoff` gives SIGNOFF PASS for `pfc`
+(1.0 GHz, 28 checks) and SIGNOFF OPEN for `pfc_fast` (1.1 GHz: 24 checks pass, among them slack, clocks, electrical, ir,
+power, drc, lvs, equiv and goals; bench, coverage, mutants and gatesim are open on test `reset_both`, listed in
+`tb/pending`). Of the project's own checks, run by hand on r22 in `make signoff`'s order, every one passes and fails on its
+bad input except the clock check, which fails on `clk_core` insertion, 351.5 ps at SS against 350 ps. So nothing is
+signed off at 1.1 GHz, and r22 is not a release at either grade. r22 was built in the build folder from the committed files
+(each stage's inputs hashed by content) and was not rebuilt from a clean checkout; no `--release` run was made on it.
+
+`make ci` passes on a clean clone (commit 372de2a: 13.7 minutes on four threads with an empty HOME; 2da7498: 14.0 minutes
+with r22's detailed route beside it). `make signoff` from a clean checkout took about four hours on eight threads for one
+configuration (r21: the flow 1 hour 56 minutes, sign-off 76 minutes, the project's checks and views 62 minutes); on r22 the
+two sign-off runs, side by side on four cores each, took 55 and 56 minutes, and the project's checks 36 minutes beside
+them. The level is flat, so there is no timing across a hierarchy to check.
 
 Closed:
 - specification, interface, review table (DR-1 to DR-17, SR-1 to SR-5, PM-1 to PM-3), and the throughput limits that the
@@ -205,36 +220,54 @@ Closed:
   floorplan, cell, scan shift and co-simulation checks count them, and the early sign-off run passes `constrained` with
   them (r22's placement);
 - the pins compared with release 1.1's abstract by `make check-pins`;
-- the review rows SG-1 to SG-5 (`doc/design_review.rst`), each with the check or run that covers it.
+- the review rows SG-1 to SG-5 (`doc/design_review.rst`), each with the check or run that covers it;
+- setup and hold at 909 ps on a routed layout: r22's ECO stage ends at +5.01 ps of setup and +4.24 ps of hold after three
+  passes, and sign-off reads the same (+5.01 ps, +4.24 ps) in every mode at both grades; the stage now reads the
+  constraints again on the extracted wires, since port budgets count from the register nearest the mean clock arrival,
+  which the stage had picked on unextracted wires 13.3 ps early (`runs/r22-tree-trials.rst`, ECO stage, committed forms);
+- the 1.0 GHz grade's margin on `clk_core`: +96.0 ps at SS on r22 (the read crossbar); the block's worst path at 1.0 GHz
+  is a `clk_mem` AXI input at +41.8 ps, which the grade does not change;
+- IR drop at 1.1 GHz on the layout for both grades: 1.96% VDD and 2.17% VSS at 909 ps with the straps beside the register
+  files (r21 at 909 ps: 2.53% and 2.66%);
+- spare cells in the routed layout: 696 with 24 ties in every group, kept through the tree, routing and the ECO stage;
+  `equiv`, LVS and `constrained` pass with them at both grades, and the floorplan, cell, scan and co-simulation checks
+  count them;
+- the hold buffers by class beside r21's, at the tree stage and in the final layout (`runs/r22-grades.rst`).
 
 Open:
-- release 1.2: a layout that `signoff` passes for both `pfc` and `pfc_fast`, with its `--release` runs. Main's flow builds
-  it (909 ps repair mode, spare cells, straps beside the register files, port units under one tap), and r22, its first
-  run, routed with no router violation; its ECO stage read -45.20 ps after detailed route and -35.24 ps after its first
-  pass (hold -0.33 ps), worst on the read crossbar, and stopped in its second pass on RSZ-0074, a setup repair that reads
-  an incomplete global route. That pass run by hand without the buffer moves read -1.75 ps and +4.24 ps of hold after
-  routing and extraction, and the ECO stage now repairs so after its first pass (`runs/r22-tree-trials.rst`). No final database exists, and the 1.1 GHz grade is not signed
-  off; the targets table's 1.1 GHz column is release 1.1's layout timed at 909 ps. Of the three attempts that the grade
-  allows before the fallback, r22 is the first, and it has not failed at sign-off, so no pending row stands yet;
-- the RTL freeze for the grade is the frozen RTL, d331103, unchanged: r22's placement met 909 ps by +17.1 ps at SS (ideal
-  clocks), within 45 ps, so no class was given to the RTL. The routed run points at the read crossbar from the west bank
-  group; the hit path's spare cycle is the RTL's way out if the flow cannot close it (`doc/plan.rst`, Speed grade);
-- the tree stage's hold repair at 909 ps declines buffers whose drivers have no setup slack to give, which on r22 left two
-  skid registers of one port at -52 ps of hold at FF for the ECO stage;
-- the global route stage at 909 ps: with incremental routing open across the repair the router stops (GRT-0229), and
-  routing the whole design after the repair left the read crossbar's long nets at -218 ps; the stock flow's form
-  (incremental routing around the legalization alone) is what main now runs;
+- release 1.2, with its clean-checkout `make signoff` and `--release` runs for both configurations; r22 is the layout
+  that main builds for it (see Status);
+- the 1.1 GHz grade's bench: test `reset_both` fails at 909 ps with the bench's default draw, on the RTL and on both
+  netlists, and so the coverage and mutant runs stop on it; five rows in `tb/pending` (bench, coverage, mutants and
+  gatesim of `pfc_fast`). The bench fixes a read's expected value when the port accepts it; here a memory reset cuts the
+  response of that port's earlier write to the same word, and the refetched page brings back board memory's old value,
+  which the specification allows (`doc/interface.rst`, Resets). At 1.0 GHz the response comes before the reset and the test
+  passes; at 909 ps it passes with the bench's draws 2 to 7. The bench is fixed at its locked form, so its expectation
+  cannot change here; the other way out is for the memory domain to send such writes again after its reset, a change of
+  the specification and the RTL (`runs/r22-tree-trials.rst`, Sign-off);
+- `clk_core` insertion on r22: 351.5 ps at SS in func and capture against 350 ps, on 29 `pin_frame` and `wait_quarter`
+  registers of ports 0 to 3 that placement put beside the west bank group at the far end of tap 4n's register-side net
+  (nine leaves over 19 um, 94 ps of slew at the last leaf's input); the clock check fails on r22, and sizing the three
+  leaves on the same wires only made them later. Not tried: a tap load cap that splits that net, or keeping those
+  registers off the far end of it;
+- hold on r22 is +4.24 ps at FF in sign-off (r21: +9.92 ps); 53 memory port inputs stand among the 300 worst hold
+  endpoints of the flow's report (worst +2.4 ps on the flow's timer); met, with less left than release 1.1;
+- the flow's stages before the ECO stage read the constraints before their parasitics, so their port budgets count from
+  a register picked on other wires (13.3 ps early at SS on r22's route); the ECO stage reads them again, the tree and
+  global route stages do not;
+- `make ci` runs the bench, mutants and coverage of `pfc` only, not those of `pfc_fast`;
+- the 1.1 GHz attempts: r22 is the first, and its timing closed; the grade is held open by the bench and the clock check,
+  not by its period, so no pending row gives a best period;
 - the spare groups p0, f0 and f3 lie beside the placed logic rather than in it (`runs/placed.png`, r22's placement, each
   group framed in magenta);
-- setup margin: the worst path meets by 0.33 ps at SS in every mode (port 2's `wait_quarter[0]_reg` to `state[5]_reg`,
-  launched under tap 5m's delayed register side and captured under tap 4n, 60 ps apart, through a buffer with 78 loads
-  that the ECO stage left as it was), and 10 endpoints sit under 10 ps. Met, but with no margin for a change of layout;
-- `clk_core` insertion: 347.1 ps meets 350 ps with 2.9 ps to spare, not the 340 ps aimed at. The logic repeater's trunk
+- release 1.1's setup margin (r21): +0.33 ps at SS in every mode with 10 endpoints under 10 ps; r22 replaces that layout on
+  main, not in release 1.1;
+- `clk_core` insertion on release 1.1's layout: 347.1 ps meets 350 ps with 2.9 ps to spare, not the 340 ps aimed at. The logic repeater's trunk
   wire to the `logic_east` branch leaves its row around tap 4m and takes 32.0 ps (r19: 23.0 ps): on r20's and r21's final DEF the
   row's M6 tracks are taken by the west repeater's parallel trunk net, the `logic_west` branch and long signal wires of the
   placement's repair buffers, so the router lays the net 14 um south for 44 um and on 10 um of M2 (`doc/plan.rst`,
   Insertion delay). Keeping the row for the clock nets was not tried;
-- `clk_core` skew at SS is 73.7 ps on r21, within 80 ps but above the 60 ps aimed at;
+- `clk_core` skew at SS is 69.3 ps on r22 (r21: 73.7 ps), within 80 ps but above the 60 ps aimed at;
 - the reset simulation leaves `scan_out` out: in the functional modes it follows the last register of its chain, a data
   register without reset;
 - `pN_req_ready` is the AND of two registers, not a register;
