@@ -5,7 +5,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
 PYTHON_EXE ?= python3
-.PHONY: synth floorplan place reports cts groute droute eco final picture pictures check-cells check-cells-fault clock-check clock-check-fault scan-sim scan-sim-fault pulse-sim pulse-sim-fault reset-sim reset-sim-fault rtl-sim rtl-sim-fault check-floorplan check-floorplan-fault hold-report hold-report-fault handoff handoff-fault check-pins check-pins-fault early bench signoff ci ci-bench ci-layout FORCE
+.PHONY: synth floorplan place reports cts groute droute eco clock_eco final picture pictures check-cells check-cells-fault clock-check clock-check-fault scan-sim scan-sim-fault pulse-sim pulse-sim-fault reset-sim reset-sim-fault rtl-sim rtl-sim-fault check-floorplan check-floorplan-fault hold-report hold-report-fault handoff handoff-fault check-pins check-pins-fault early bench signoff ci ci-bench ci-layout FORCE
 
 BUILD := build/$(DESIGN)
 export FLOW_HOME ?= /opt/orfs/flow
@@ -55,7 +55,9 @@ droute_inputs := flow/droute.tcl flow/parasitics.tcl $(OPENROAD_COMMON) $(BUILD)
 droute_settings := DROUTE_END_ITERATION
 eco_inputs := flow/eco.tcl flow/eco_pass.tcl flow/eco_route.tcl flow/extract.tcl flow/hold.tcl flow/parasitics.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) $(BUILD)/droute/$(DESIGN).odb
 eco_settings := FLOW_SDC DONT_USE_CELLS HOLD_CELLS ECO_HOLD_MARGIN_PS ECO_REPAIR_TNS_PCT ECO_SETUP_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_PASSES ECO_ROUTE_ATTEMPTS DROUTE_END_ITERATION
-final_inputs := flow/finish.tcl scripts/stream_gds.py $(OPENROAD_COMMON) $(BUILD)/eco/$(DESIGN).odb
+clock_eco_inputs := flow/clock_eco.tcl $(OPENROAD_COMMON) $(BUILD)/eco/$(DESIGN).odb
+clock_eco_settings := CLOCK_PAD_CELL CLOCK_ECO_TAPS CLOCK_ECO_PAD_CELL
+final_inputs := flow/finish.tcl scripts/stream_gds.py $(OPENROAD_COMMON) $(BUILD)/clock_eco/$(DESIGN).odb
 final_settings := FILL_CELLS TAP_CELL MACROS
 
 $(BUILD)/%/inputs.sha: FORCE
@@ -73,7 +75,8 @@ $(BUILD)/cts/inputs.sha: $(BUILD)/place/$(DESIGN).odb $(BUILD)/stitch/chains.txt
 $(BUILD)/groute/inputs.sha: $(BUILD)/cts/$(DESIGN).odb
 $(BUILD)/droute/inputs.sha: $(BUILD)/groute/$(DESIGN).odb
 $(BUILD)/eco/inputs.sha: $(BUILD)/droute/$(DESIGN).odb
-$(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN).odb
+$(BUILD)/clock_eco/inputs.sha: $(BUILD)/eco/$(DESIGN).odb
+$(BUILD)/final/inputs.sha: $(BUILD)/clock_eco/$(DESIGN).odb
 
 # Stages
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
@@ -130,8 +133,13 @@ $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
 	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/droute/$(DESIGN).odb FLOW_CORNERS="ss ff" \
 	  $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl > $(@D)/eco.out 2>&1 || { tail -20 $(@D)/eco.out; exit 1; }
 
+# The clock ECO swaps cells for flavours of the same outline and routes nothing.
+$(BUILD)/clock_eco/$(DESIGN).odb: $(BUILD)/clock_eco/inputs.sha
+	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/eco/$(DESIGN).odb \
+	  $(OPENROAD) -log $(@D)/clock_eco.log flow/clock_eco.tcl > $(@D)/clock_eco.out 2>&1 || { tail -20 $(@D)/clock_eco.out; exit 1; }
+
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/inputs.sha
-	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/eco/$(DESIGN).odb FLOW_CORNERS=ss \
+	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/clock_eco/$(DESIGN).odb FLOW_CORNERS=ss \
 	  $(OPENROAD) -log $(@D)/final.log flow/finish.tcl > $(@D)/final.out 2>&1 || { tail -20 $(@D)/final.out; exit 1; }
 	$(PYTHON_EXE) scripts/stream_gds.py $(@D)/$(DESIGN).def $@
 
@@ -143,6 +151,7 @@ cts: $(BUILD)/cts/$(DESIGN).odb
 groute: $(BUILD)/groute/$(DESIGN).odb
 droute: $(BUILD)/droute/$(DESIGN).odb
 eco: $(BUILD)/eco/$(DESIGN).odb
+clock_eco: $(BUILD)/clock_eco/$(DESIGN).odb
 final: $(BUILD)/final/$(DESIGN).gds
 
 # Layout picture for runs/

@@ -116,6 +116,9 @@ export ECO_SLEW_MARGIN_PCT = 10
 export ECO_PASSES = 3
 # Routes of one ECO pass at most, each after the last stopped on a pin without access point
 export ECO_ROUTE_ATTEMPTS = 4
+# Clock ECO: taps whose delay pad becomes the faster flavour on the routed database (flow/clock_eco.tcl)
+export CLOCK_ECO_TAPS = core_tap4n_registers_3
+export CLOCK_ECO_PAD_CELL = BUFx12f_ASAP7_75t_SL
 
 # Finish
 export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
