@@ -916,7 +916,10 @@ a longer leaf wire from its tap, not another tap.
 
 On r22 the port units' registers that placement put farthest from their tap set the insertion: the ``pin_frame`` and
 ``wait_quarter`` registers of ports 0 to 3 lie beside the west bank group, at the far end of tap 4n's register-side net,
-and read 351.5 ps at SS against the 350 ps limit (``runs/r22-tree-trials.rst``, Sign-off).
+and read 351.5 ps at SS against the 350 ps limit (``runs/r22-tree-trials.rst``, Sign-off). The tap's branch runs through
+an LVT delay pad shared by the four register taps of column 4n; the clock ECO stage makes that pad SLVT on the routed
+database (same outline and pins, no wire changed), which brings the latest register to 347.1 ps. The pads are LVT so that
+the tree stage can balance with them; a pad made SLVT after routing gives up about 5 ps of that delay on its branch.
 
 IR drop at 1.1 GHz
 ~~~~~~~~~~~~~~~~~~

@@ -266,7 +266,7 @@ r10 to r13 are alike on eight threads.
      - the flow of eec3cda and its parents from release 1.1's synthesis: the repair mode at 909 ps, spare cells, straps
        beside the register files, port units under one tap; the tree stage built four times and global route three
        times, then detailed routing and the ECO stage, run in three forms (``r22-tree-trials.rst``); the final layout is
-       the ECO stage of c574891, signed off at 207f5d3 (``r22-grades.rst``)
+       the ECO stage of c574891 and the clock ECO stage of 72c56df, signed off at 72c56df (``r22-grades.rst``)
      - +5.01 at 909 ps in every mode, +41.8 at 1000 ps (``clk_core`` +96.0), sign-off; -45.20 after detailed route;
        -11.27 at global route; placement +17.1 at 909 ps and +108.1 at 1000 ps
      - 0.0

@@ -6,9 +6,10 @@ repair mode at 909 ps, the spare cells, the register-file straps and the clock u
 and synthesis settings are unchanged, so its stage did not run again). Floorplan to placement ran once; the tree stage ran
 four times and the global route stage three times, each stopped or changed for the reason below. The third global route
 went on through detailed routing into the ECO stage, which stopped in its second pass. The ECO stage then ran twice more
-from the same detailed route, in the forms of 044e4be and c574891, and the second of them made r22's final layout, which
-both configurations signed off at 207f5d3 (sections ECO stage, committed forms, and Sign-off below; the generated figures
-are in ``r22-grades.rst``).
+from the same detailed route, in the forms of 044e4be and c574891; the second of them, signed off at 207f5d3, missed the
+project's clock check by 1.5 ps, and the clock ECO stage of 72c56df, which swaps one delay pad to SLVT on the routed
+database, made r22's final layout (sections ECO stage, committed forms; Sign-off; Clock ECO below; the generated figures
+of the final layout are in ``r22-grades.rst``).
 
 Placement
 ---------
@@ -196,7 +197,7 @@ final layout.
 Sign-off
 --------
 
-Both configurations on r22's final layout at commit 207f5d3, ``signoff run ... -j 4 --record``, side by side in the
+Both configurations on the ECO stage's layout at commit 207f5d3, ``signoff run ... -j 4 --record``, side by side in the
 build folder:
 
 - ``pfc`` (1.0 GHz): SIGNOFF PASS, 28 passed. Setup +41.8 ps at SS in func and capture, on ``axi_rvalid`` into the
@@ -224,3 +225,30 @@ at (63 to 67, 18) um, at the far end of tap 4n's register-side net (its buffer a
 BUFx16f, BUFx24, BUFx10 or BUFx8 on the same wires (timed by hand) made them later, 355 to 362 ps. ``check-cells-fault``
 stopped with ODB-0368 when its bad copy swapped a spare cell, which is dont_touch; a83d9a2 clears that on the copy, and
 the target then failed as it must (67.44% SLVT).
+
+Clock ECO
+---------
+
+The three leaves cannot be made faster on their wires, but their branch can: ``core_tap4n_registers_3`` and the other three
+register taps of column 4n hang behind the delay pad ``clock_pad_10``, a BUFx12f in LVT (the tree's pad cell), which takes
+23.9 ps. Timed by hand on the final database and SPEF with that pad swapped to the SLVT flavour of the same cell (same
+outline and pins, so no cell moves and no wire changes), the latest registers read 346.5 ps at SS, and the flow's timer
+left setup at 909 ps (+5.01 ps in func and capture) and hold at FF (+4.24 ps in func and capture, +10.03 ps in shift) as
+they were.
+
+Commit 72c56df makes this a stage of the flow (``flow/clock_eco.tcl``, between the ECO stage and the final stage): for each
+tap named in ``CLOCK_ECO_TAPS`` it finds the pad that drives the tap's input, stops unless that pad is of
+``CLOCK_PAD_CELL`` and the new flavour has the same outline and pins, and swaps it. Given a leaf in place of a tap, the
+stage stopped, as it must. ``make final`` then ran the new stage and the final stage alone, since the ECO stage's inputs had
+not changed (2 minutes), and the project's clock check on the result read 347.1 ps at SS in func and capture (skew 65.0
+ps), where the latest registers are now bank 6's fill slot registers; ``clk_mem`` 283.8 ps.
+
+Sign-off of the final layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both configurations at commit 72c56df on the final layout, ``signoff run ... -j 4 --record``, side by side in the build
+folder, and the project's checks by hand beside them, as on 207f5d3: ``pfc`` SIGNOFF PASS (28 passed), ``pfc_fast``
+SIGNOFF OPEN (24 passed; bench, coverage, mutants and gatesim open on test ``reset_both``). Setup and hold are those of
+207f5d3's runs within 0.3 ps at TT and FF and equal at SS (+41.8 and +5.01 ps, +4.24 ps). Every project check passed and
+each failed on its bad input; the clock check reads 347.1 ps. The generated tables are in ``r22-grades.rst``; its hold
+buffer tables for r22 were taken on the tree stage's and the ECO stage's databases, and the clock ECO adds no cell.

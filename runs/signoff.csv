@@ -18,7 +18,7 @@ pfc,exceptions,26
 pfc,hold_slack_ns,0.004237
 pfc,max_delays_ns,16
 pfc,period_ns,1
-pfc,power_mw,103.979
+pfc,power_mw,103.98
 pfc,setup_slack_ns,0.041783
 pfc,synth_cells,62583
 pfc,timed_endpoints,94286
@@ -42,7 +42,7 @@ pfc_fast,exceptions,26
 pfc_fast,hold_slack_ns,0.004237
 pfc_fast,max_delays_ns,15.909
 pfc_fast,period_ns,0.909
-pfc_fast,power_mw,113.47
+pfc_fast,power_mw,113.471
 pfc_fast,setup_slack_ns,0.005009
 pfc_fast,synth_cells,62583
 pfc_fast,timed_endpoints,94286

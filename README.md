@@ -7,8 +7,8 @@ block is built flat in ASAP7 at 1.0 GHz (`clk_core`), with an asynchronous 800 M
 `scan_clk`. It holds 14 SRAM macros and about 63,000 standard cells from synthesis (72,050 in the routed layout of r22).
 Main's layout is built for two grades of the same silicon, the specification's 1.0 GHz (`signoff/pfc.toml`) and a 1.1 GHz
 grade with `clk_core` at 909 ps (`signoff/pfc_fast.toml`), and carries about 1% of spare cells for changes in metal only
-(`doc/plan.rst`, Speed grade and Spare cells). `signoff` passes it at 1.0 GHz, the project's clock check does not, and the
-1.1 GHz grade stands open (see Releases).
+(`doc/plan.rst`, Speed grade and Spare cells). `signoff` and every one of the project's own checks pass it at 1.0 GHz, and
+the 1.1 GHz grade stands open (see Releases).
 
 ![Routed layout of run r22, spare groups framed in magenta](runs/layout.png)
 
@@ -28,13 +28,13 @@ needs to place, connect, time and test a slice).
 
 Release 1.2 is not made. It is to be the commit whose clean-checkout `make signoff` gives SIGNOFF PASS for `pfc` and
 `pfc_fast` on one layout with spare cells, and whose `--release` runs pass for both. Main's head builds that layout, run
-r22 (`runs/r22-tree-trials.rst`; generated figures in `runs/r22-grades.rst`). At commit 207f5d3 `signoff` gave SIGNOFF
+r22 (`runs/r22-tree-trials.rst`; generated figures in `runs/r22-grades.rst`). At commit 72c56df `signoff` gave SIGNOFF
 PASS for `pfc` on it (setup +41.8 ps, the `clk_core` paths +96.0 ps) and SIGNOFF OPEN for `pfc_fast`: every timing and
 physical check passes at 909 ps (setup +5.01 ps, hold +4.24 ps), but the bench's test `reset_both` fails at 909 ps, so
-bench, coverage, mutants and gatesim stand open in `tb/pending` (see Status). Two things keep r22 from being release 1.2:
-that open grade, and the project's clock check, which reads 351.5 ps of `clk_core` insertion at SS against 350 ps. r22
+bench, coverage, mutants and gatesim stand open in `tb/pending` (see Status). Every one of the project's own checks passes
+on r22 and fails on its bad input. That open grade keeps r22 from being release 1.2, and so does the way it was made: r22
 was built and signed off in the build folder, not from a clean checkout (a clean-checkout run stopped when the machine ran
-out of memory in its detailed route), and no `--release` run was made on it.
+out of memory in its detailed route, and a second was stopped to free the machine for the last sign-off runs).
 With the 1.1 GHz grade's limits locked, a `--release` run at release 1.1's commit 816ca2e now fails `lock`, since that
 commit predates them; its `make signoff` still builds release 1.1's layout from its own files.
 
@@ -61,7 +61,7 @@ every failing endpoint, which closed that path in r21.
 ## Targets
 
 RTL figures come from the frozen RTL, commit d331103, which release 1.2's work has not changed. The two r22 columns are
-the sign-off runs of commit 207f5d3 on run r22's final layout, one per configuration (`signoff run signoff/pfc.toml` and
+the sign-off runs of commit 72c56df on run r22's final layout, one per configuration (`signoff run signoff/pfc.toml` and
 `signoff/pfc_fast.toml`, `-j 4 --record`, in the build folder; `runs/signoff.csv` holds their recorded figures and
 `runs/r22-grades.rst` the generated tables), and the project's own checks run by hand on the same layout. The last
 column is release 1.1's layout, r21, the clean checkout of commit 7251a7e (`runs/r21-clean-checkout.rst`). Every figure
@@ -70,12 +70,12 @@ figures, which rest on the specification's macro power.
 
 | Target | Limit | 1.0 GHz, r22 (`pfc`) | 1.1 GHz, r22 (`pfc_fast`) | 1.0 GHz, r21 (release 1.1) |
 |---|---|---|---|---|
-| Setup, every mode, SS, TT and FF | no violation | met: +41.8 ps at SS in func and capture (`axi_rvalid` into the prefetch queue, `clk_mem`); `clk_core` paths +96.0 ps (bank 6's RAM through the read crossbar to `p0_rsp_rdata[63]_reg`); no endpoint under 10 ps | met: +5.01 ps at SS in every mode (the same read crossbar path), 1 endpoint under 10 ps; +151.6 ps at TT, +213.3 ps at FF | met, +0.33 ps at SS, 10 endpoints under 10 ps |
+| Setup, every mode, SS, TT and FF | no violation | met: +41.8 ps at SS in func and capture (`axi_rvalid` into the prefetch queue, `clk_mem`); `clk_core` paths +96.0 ps (bank 6's RAM through the read crossbar to `p0_rsp_rdata[63]_reg`); no endpoint under 10 ps | met: +5.01 ps at SS in every mode (the same read crossbar path), 1 endpoint under 10 ps; +151.9 ps at TT, +213.2 ps at FF | met, +0.33 ps at SS, 10 endpoints under 10 ps |
 | Hold, every mode, SS, TT and FF | no violation | met, +4.24 ps at FF (bank 5's merge slot into its RAM) | met, +4.24 ps at FF | met, +9.92 ps at FF |
 | Crossings bounded in every mode (`constrained`) | pass | pass, 26 of 26 | pass, 26 of 26, the one-period bounds at 909 ps | pass, 26 of 26 |
 | Timing exceptions and constraints (`exceptions`, `sdc`) | pass | pass | pass | pass |
-| Clock insertion per domain, func and capture, SS | 350 ps | missed: `clk_core` 351.5 ps, 29 registers of ports 0 to 3 over 350 ps (`clock-check`); `clk_mem` 283.8 ps; 287.3 and 256.2 ps at TT and FF | the same tree | 347.1 ps `clk_core`, 287.2 ps `clk_mem` |
-| Clock skew per domain, func and capture, SS | 80 ps | 69.3 ps `clk_core`, 32.6 ps `clk_mem` | the same tree | 73.7 ps, 37.4 ps |
+| Clock insertion per domain, func and capture, SS | 350 ps | met: `clk_core` 347.1 ps after the clock ECO stage (351.5 ps before it, `clock-check`); `clk_mem` 283.8 ps; 287.3 and 256.2 ps at TT and FF | the same tree | 347.1 ps `clk_core`, 287.2 ps `clk_mem` |
+| Clock skew per domain, func and capture, SS | 80 ps | 65.0 ps `clk_core`, 32.6 ps `clk_mem` | the same tree | 73.7 ps, 37.4 ps |
 | Clock-pin slew, TT | 60 ps (sign-off, ASAP7) | met (`clocks`, 33 of 33), worst 30.4 ps | met (`clocks`, 33 of 33), 30.4 ps | 28.2 ps |
 | Data slew and capacitance, every corner | Liberty's limits (320 ps) | met (`electrical`, 19 of 19), worst 300.1 ps | met (`electrical`, 19 of 19) | 308.5 ps |
 | SLVT share | 28% of cells | 4.79% (`check-cells`) | the same layout | 3.34% |
@@ -118,7 +118,7 @@ review or a failing test.
 |---|---|
 | `make ci` | the test command: `signoff` on lock, design, bench, mutants and coverage, the flow through scan stitching and detailed placement, `signoff --early` on the placed database, and the floorplan and chain check |
 | `make place reports` | synthesis, floorplan, grid, global placement, scan stitching, spare cells and detailed placement, and slow-corner reports per mode at both grades (`MODE` and `MODE_fast`) |
-| `make final` | the clock tree, global and detailed route, the ECO stage, filler, and the final database, DEF, SPEF, netlist and GDS in `build/pfc/final/` |
+| `make final` | the clock tree, global and detailed route, the ECO stage, the clock ECO stage, filler, and the final database, DEF, SPEF, netlist and GDS in `build/pfc/final/` |
 | `make signoff` | everything above from the committed files, then the whole `signoff` run of both configurations, `signoff/pfc.toml` (1.0 GHz) and `signoff/pfc_fast.toml` (1.1 GHz), side by side on the one layout, and the project's own checks listed below; it fails if any fails. With `SIGNOFF_FLAGS=--record` the two runs go one after the other and write their figures to `runs/signoff.csv`, a file that only `signoff` generates |
 | `make -j2 handoff` | the hand-off views in `build/pfc/handoff/`, made from `build/pfc/final/` alone once `make final` has run: GDS, LEF abstract, a Liberty view per mode at SS, TT and FF, the routed netlist with and without filler and taps, SPEF per corner, SDC per mode at both grades (`pfc_MODE.sdc`, `pfc_MODE_fast.sdc`), and the pulse simulation's testbench and result. `scripts/check_views.py` then holds the views against each other, and `make handoff-fault` shows it failing on an abstract with one pin renamed and one moved. `make signoff` builds and checks them too |
 | `make pictures` | `runs/layout.png` (cells by unit, macros and the routed clock wires, from the final database and DEF), `runs/routed.png` from the GDS and `runs/congestion.png` from the global route |
@@ -147,7 +147,7 @@ is no timing across a hierarchy to check.
 
 ## Status
 
-Figures below are those of run r22's final layout and the sign-off runs of commit 207f5d3 unless a line names another run.
+Figures below are those of run r22's final layout and the sign-off runs of commit 72c56df unless a line names another run.
 
 Release 1.1 (commit 816ca2e, layout r21) is signed off at the specification's 1.0 GHz: `signoff` gave SIGNOFF PASS on
 its clean-checkout `make signoff`, its `--release` run at 816ca2e passed when it was made, and every one of the project's
@@ -156,15 +156,14 @@ own checks passed on the same layout. Release 1.0 (r13) was not signed off, sinc
 Main's head builds another layout, r22, with spare cells, for both grades. On it `signoff` gives SIGNOFF PASS for `pfc`
 (1.0 GHz, 28 checks) and SIGNOFF OPEN for `pfc_fast` (1.1 GHz: 24 checks pass, among them slack, clocks, electrical, ir,
 power, drc, lvs, equiv and goals; bench, coverage, mutants and gatesim are open on test `reset_both`, listed in
-`tb/pending`). Of the project's own checks, run by hand on r22 in `make signoff`'s order, every one passes and fails on its
-bad input except the clock check, which fails on `clk_core` insertion, 351.5 ps at SS against 350 ps. So nothing is
-signed off at 1.1 GHz, and r22 is not a release at either grade. r22 was built in the build folder from the committed files
-(each stage's inputs hashed by content) and was not rebuilt from a clean checkout; no `--release` run was made on it.
+`tb/pending`). The project's own checks, run by hand on r22 in `make signoff`'s order, all pass and each fails on its
+bad input. So r22 is signed off at 1.0 GHz and not at 1.1 GHz, and it is not a release: it was built in the build folder
+from the committed files (each stage's inputs hashed by content) and was not rebuilt from a clean checkout.
 
-`make ci` passes on a clean clone (commit 372de2a: 13.7 minutes on four threads with an empty HOME; 2da7498: 14.0 minutes
-with r22's detailed route beside it). `make signoff` from a clean checkout took about four hours on eight threads for one
+`make ci` passes on a clean clone with an empty HOME: commit 72c56df in 14.5 minutes and a83d9a2 in 14.3 minutes, each
+with two sign-off runs beside it (372de2a: 13.7 minutes alone). `make signoff` from a clean checkout took about four hours on eight threads for one
 configuration (r21: the flow 1 hour 56 minutes, sign-off 76 minutes, the project's checks and views 62 minutes); on r22 the
-two sign-off runs, side by side on four cores each, took 55 and 56 minutes, and the project's checks 36 minutes beside
+two sign-off runs of 207f5d3, side by side on four cores each, took 55 and 56 minutes, and the project's checks 36 minutes beside
 them. The level is flat, so there is no timing across a hierarchy to check.
 
 Closed:
@@ -232,7 +231,12 @@ Closed:
 - spare cells in the routed layout: 696 with 24 ties in every group, kept through the tree, routing and the ECO stage;
   `equiv`, LVS and `constrained` pass with them at both grades, and the floorplan, cell, scan and co-simulation checks
   count them;
-- the hold buffers by class beside r21's, at the tree stage and in the final layout (`runs/r22-grades.rst`).
+- the hold buffers by class beside r21's, at the tree stage and in the final layout (`runs/r22-grades.rst`);
+- `clk_core` insertion on r22: the ECO stage's layout read 351.5 ps at SS, on 29 `pin_frame` and `wait_quarter` registers
+  of ports 0 to 3 that placement put beside the west bank group at the far end of tap 4n's register-side net (nine leaves
+  over 19 um, 94 ps of slew at the last leaf's input); sizing those leaves only made them later. The clock ECO stage
+  (`flow/clock_eco.tcl`) swaps the LVT delay pad in front of that tap to SLVT on the routed database, the same outline and
+  pins with no wire changed, and the clock check then reads 347.1 ps (`runs/r22-tree-trials.rst`, Clock ECO).
 
 Open:
 - release 1.2, with its clean-checkout `make signoff` and `--release` runs for both configurations; r22 is the layout
@@ -245,11 +249,6 @@ Open:
   passes; at 909 ps it passes with the bench's draws 2 to 7. The bench is fixed at its locked form, so its expectation
   cannot change here; the other way out is for the memory domain to send such writes again after its reset, a change of
   the specification and the RTL (`runs/r22-tree-trials.rst`, Sign-off);
-- `clk_core` insertion on r22: 351.5 ps at SS in func and capture against 350 ps, on 29 `pin_frame` and `wait_quarter`
-  registers of ports 0 to 3 that placement put beside the west bank group at the far end of tap 4n's register-side net
-  (nine leaves over 19 um, 94 ps of slew at the last leaf's input); the clock check fails on r22, and sizing the three
-  leaves on the same wires only made them later. Not tried: a tap load cap that splits that net, or keeping those
-  registers off the far end of it;
 - hold on r22 is +4.24 ps at FF in sign-off (r21: +9.92 ps); 53 memory port inputs stand among the 300 worst hold
   endpoints of the flow's report (worst +2.4 ps on the flow's timer); met, with less left than release 1.1;
 - the flow's stages before the ECO stage read the constraints before their parasitics, so their port budgets count from
@@ -267,7 +266,7 @@ Open:
   row's M6 tracks are taken by the west repeater's parallel trunk net, the `logic_west` branch and long signal wires of the
   placement's repair buffers, so the router lays the net 14 um south for 44 um and on 10 um of M2 (`doc/plan.rst`,
   Insertion delay). Keeping the row for the clock nets was not tried;
-- `clk_core` skew at SS is 69.3 ps on r22 (r21: 73.7 ps), within 80 ps but above the 60 ps aimed at;
+- `clk_core` skew at SS is 65.0 ps on r22 (r21: 73.7 ps), within 80 ps but above the 60 ps aimed at;
 - the reset simulation leaves `scan_out` out: in the functional modes it follows the last register of its chain, a data
   register without reset;
 - `pN_req_ready` is the AND of two registers, not a register;
