@@ -252,3 +252,6 @@ SIGNOFF OPEN (24 passed; bench, coverage, mutants and gatesim open on test ``res
 207f5d3's runs within 0.3 ps at TT and FF and equal at SS (+41.8 and +5.01 ps, +4.24 ps). Every project check passed and
 each failed on its bad input; the clock check reads 347.1 ps. The generated tables are in ``r22-grades.rst``; its hold
 buffer tables for r22 were taken on the tree stage's and the ECO stage's databases, and the clock ECO adds no cell.
+
+``signoff run signoff/pfc.toml -j 12 --release`` at d29cd4c (which commits those recorded figures) on the same build:
+SIGNOFF PASS, 29 passed, among them ``lock`` and ``record`` (26 of 26), in 43 minutes.

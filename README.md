@@ -35,6 +35,8 @@ bench, coverage, mutants and gatesim stand open in `tb/pending` (see Status). Ev
 on r22 and fails on its bad input. That open grade keeps r22 from being release 1.2, and so does the way it was made: r22
 was built and signed off in the build folder, not from a clean checkout (a clean-checkout run stopped when the machine ran
 out of memory in its detailed route, and a second was stopped to free the machine for the last sign-off runs).
+`signoff run signoff/pfc.toml --release` at d29cd4c on r22's build gave SIGNOFF PASS (29 passed, among them `lock` and
+`record` against r22's recorded figures); no `--release` run of `pfc_fast` was made, since its open items fail one.
 With the 1.1 GHz grade's limits locked, a `--release` run at release 1.1's commit 816ca2e now fails `lock`, since that
 commit predates them; its `make signoff` still builds release 1.1's layout from its own files.
 
@@ -158,7 +160,8 @@ Main's head builds another layout, r22, with spare cells, for both grades. On it
 power, drc, lvs, equiv and goals; bench, coverage, mutants and gatesim are open on test `reset_both`, listed in
 `tb/pending`). The project's own checks, run by hand on r22 in `make signoff`'s order, all pass and each fails on its
 bad input. So r22 is signed off at 1.0 GHz and not at 1.1 GHz, and it is not a release: it was built in the build folder
-from the committed files (each stage's inputs hashed by content) and was not rebuilt from a clean checkout.
+from the committed files (each stage's inputs hashed by content) and was not rebuilt from a clean checkout. The
+`--release` run of `pfc` at d29cd4c on the same build passed (29 checks, 43 minutes on twelve cores).
 
 `make ci` passes on a clean clone with an empty HOME: commit 72c56df in 14.5 minutes and a83d9a2 in 14.3 minutes, each
 with two sign-off runs beside it (372de2a: 13.7 minutes alone). `make signoff` from a clean checkout took about four hours on eight threads for one
