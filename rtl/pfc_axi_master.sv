@@ -1,8 +1,8 @@
 // AXI4 address, write and response channels toward board memory.
 // A read address is loaded into the AR register when it is empty, and a write is loaded into the AW and
 // W registers together when both are empty and fewer than eight writes await their B. Every output is a
-// flop. Two counters number the writes issued and the B responses seen, and the fill fence compares
-// against the second.
+// flop, the three valids ANDed with the synchronized reset. Two counters number the writes issued and
+// the B responses seen, and the fill fence compares against the second.
 module pfc_axi_master
   import pfc_pkg::*;
 (
@@ -62,17 +62,23 @@ module pfc_axi_master
     axi_arburst <= ar_burst;
   end
 
+  // The valids are registers gated by the synchronized reset, which asserts at once, so they are
+  // low from the assertion of rst_mem_n and not only from the next edge (AXI: a master drives
+  // ARVALID, AWVALID and WVALID low during reset).
+  logic ar_pending;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      axi_arvalid <= 1'b0;
+      ar_pending <= 1'b0;
     end else if (ar_load) begin
-      axi_arvalid <= 1'b1;
+      ar_pending <= 1'b1;
     end else if (axi_arready) begin
-      axi_arvalid <= 1'b0;
+      ar_pending <= 1'b0;
     end
   end
 
-  assign ar_free = !axi_arvalid;
+  assign axi_arvalid = ar_pending & rst_n;
+  assign ar_free = !ar_pending;
 
   // write address and data
   logic aw_clk;
@@ -91,27 +97,33 @@ module pfc_axi_master
     axi_wstrb <= aw_addr[3] ? {aw_strb, 8'b0} : {8'b0, aw_strb};
   end
 
+  logic aw_pending;
+  logic w_pending;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      axi_awvalid <= 1'b0;
-      axi_wvalid <= 1'b0;
+      aw_pending <= 1'b0;
+      w_pending <= 1'b0;
     end else begin
       if (aw_load) begin
-        axi_awvalid <= 1'b1;
+        aw_pending <= 1'b1;
       end else if (axi_awready) begin
-        axi_awvalid <= 1'b0;
+        aw_pending <= 1'b0;
       end
       if (aw_load) begin
-        axi_wvalid <= 1'b1;
+        w_pending <= 1'b1;
       end else if (axi_wready) begin
-        axi_wvalid <= 1'b0;
+        w_pending <= 1'b0;
       end
     end
   end
 
+  assign axi_awvalid = aw_pending & rst_n;
+  assign axi_wvalid = w_pending & rst_n;
+
   // A write counts as awaiting from its load until its B is counted, one cycle after the handshake.
   assign awaiting = write_count - b_count;
-  assign aw_free = !axi_awvalid && !axi_wvalid && awaiting < WSEQ_BITS'(MAX_WRITES);
+  assign aw_free = !aw_pending && !w_pending && awaiting < WSEQ_BITS'(MAX_WRITES);
 
   // write response
   logic b_seen;
@@ -139,6 +151,6 @@ module pfc_axi_master
     end
   end
 
-  assign write_idle = awaiting == '0 && !axi_awvalid && !axi_wvalid && !b_seen;
+  assign write_idle = awaiting == '0 && !aw_pending && !w_pending && !b_seen;
 
 endmodule

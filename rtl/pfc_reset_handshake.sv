@@ -3,6 +3,8 @@
 // released on its own edge: mem_down in the core domain and core_down in the memory domain. After a reset
 // of either side the core raises a request and keeps the ports closed; the memory side answers once it
 // has drained every fill and write from before the reset, and only then does core_ready rise.
+// core_ready is the handshake's register gated by both reset statuses, so it falls as soon as either
+// reset is asserted, before any clock edge: no port takes a request at the first edge of a reset.
 module pfc_reset_handshake (
   input  logic clk_core,
   input  logic rst_core_n,
@@ -26,6 +28,7 @@ module pfc_reset_handshake (
   logic request_seen;
   logic acknowledge;
   logic acknowledge_seen;
+  logic handshake_done;
 
   // other domain's reset
   pfc_reset_sync u_core_down_sync (
@@ -51,12 +54,14 @@ module pfc_reset_handshake (
   always_ff @(posedge clk_core) begin
     if (!rst_core_sync_n || mem_down) begin
       request <= 1'b1;
-      core_ready <= 1'b0;
+      handshake_done <= 1'b0;
     end else if (request && acknowledge_seen) begin
       request <= 1'b0;
-      core_ready <= 1'b1;
+      handshake_done <= 1'b1;
     end
   end
+
+  assign core_ready = handshake_done & rst_core_sync_n & mem_up_seen;
 
   pfc_sync u_request_sync (
     .clk (clk_mem),
