@@ -1,7 +1,8 @@
 // Stride detector with eight streams per port. A demand access from stage A picks the stream of
-// its port whose last page lies within 16 pages (low page bits held in flops), the nearest first,
-// or else replaces the port's least recently used stream. Stride, confidence and the full last
-// page sit in the stream RAM, read two cycles after stage A and written back two cycles later.
+// its port whose last page lies within 16 pages (whole last pages held in flops), the nearest first,
+// or else replaces the port's least recently used stream. Stride and confidence sit in the stream
+// RAM, beside a copy of the last page, read two cycles after stage A and written back two cycles
+// later. The near test compares whole pages, so a stream whose page is far never takes the access.
 // A stream is confirmed by two equal non-zero steps, and its pages ahead that fall inside the
 // port's window are queued in an eight-entry probe FIFO for the arbiter.
 module pfc_stride
@@ -83,18 +84,18 @@ module pfc_stride
 
   // stream state in flops
   logic [ENTRIES-1:0] stream_valid;
-  logic [15:0]        last_page_low [ENTRIES];
+  logic [31:0]        last_page [ENTRIES];
   logic [PAIRS-1:0]   lru_order [PORTS];
 
   // stage A: gather the port's streams
   logic                     a_train;
-  logic [STREAMS-1:0][15:0] a_last_page;
+  logic [STREAMS-1:0][31:0] a_last_page;
 
   assign a_train = a_valid & ~a_probe & a_in_window & ((a_op == OP_READ) | (a_op == OP_WRITE));
 
   always_comb begin
     for (int i = 0; i < STREAMS; i++) begin
-      a_last_page[i] = last_page_low[{a_port, 3'(i)}];
+      a_last_page[i] = last_page[{a_port, 3'(i)}];
     end
   end
 
@@ -102,7 +103,7 @@ module pfc_stride
   logic [2:0]               gather_port;
   logic [31:0]              gather_page;
   logic [STREAMS-1:0]       gather_stream_valid;
-  logic [STREAMS-1:0][15:0] gather_last_page;
+  logic [STREAMS-1:0][31:0] gather_last_page;
   logic [PAIRS-1:0]         gather_order;
   logic [31:0]              gather_base;
   logic [24:0]              gather_limit;
@@ -135,7 +136,6 @@ module pfc_stride
 
   // distance to each stream of the port
   logic [STREAMS-1:0]      near;
-  logic [STREAMS-1:0]      borrow;
   logic [STREAMS-1:0][4:0] distance;
   logic [STREAMS-1:0][5:0] step;
   logic [2:0]              victim;
@@ -143,13 +143,13 @@ module pfc_stride
   logic [24:0]             window;
 
   for (genvar i = 0; i < STREAMS; i++) begin : g_distance
-    logic [15:0] difference;
+    logic [31:0] difference;
     logic        above;
     logic        below;
 
-    assign {borrow[i], difference} = {1'b0, gather_page[15:0]} - {1'b0, gather_last_page[i]};
-    assign above = (difference[15:4] == '0) | (difference == 16'd16);
-    assign below = difference[15:4] == '1;
+    assign difference = gather_page - gather_last_page[i];
+    assign above = (difference[31:4] == '0) | (difference == 32'd16);
+    assign below = difference[31:4] == '1;
     assign near[i] = gather_stream_valid[i] & (above | below);
     assign distance[i] = difference[15] ? (~difference[4:0] + 5'd1) : difference[4:0];
     assign step[i] = difference[5:0];
@@ -172,7 +172,6 @@ module pfc_stride
   logic [2:0]         choose_port;
   logic [31:0]        choose_page;
   logic [STREAMS-1:0] choose_near;
-  logic [STREAMS-1:0] choose_borrow;
   logic [STREAMS-1:0][4:0] choose_distance;
   logic [STREAMS-1:0][5:0] choose_step;
   logic [2:0]         choose_victim;
@@ -191,7 +190,6 @@ module pfc_stride
     choose_port <= gather_port;
     choose_page <= gather_page;
     choose_near <= near;
-    choose_borrow <= borrow;
     choose_distance <= distance;
     choose_step <= step;
     choose_victim <= victim;
@@ -204,8 +202,6 @@ module pfc_stride
   logic               any_near;
   logic [2:0]         chosen;
   logic [5:0]         chosen_step;
-  logic               chosen_borrow;
-  logic [15:0]        expected_high;
   logic [32:0]        up_room;
   logic [7:0]         low_offset;
   logic [7:0]         high_offset;
@@ -227,24 +223,12 @@ module pfc_stride
     any_near = |choose_near;
     chosen = choose_victim;
     chosen_step = '0;
-    chosen_borrow = 1'b0;
     for (int i = 0; i < STREAMS; i++) begin
       if (winner[i]) begin
         chosen = 3'(i);
         chosen_step = choose_step[i];
-        chosen_borrow = choose_borrow[i];
       end
     end
-  end
-
-  // The flops hold only 16 page bits, so the stream's upper page bits are checked against this
-  // value once the RAM entry is out. A mismatch means a far stream that aliased into range.
-  always_comb begin
-    case ({chosen_step[5], chosen_borrow})
-      2'b10: expected_high = choose_page[31:16] + 16'd1;
-      2'b01: expected_high = choose_page[31:16] - 16'd1;
-      default: expected_high = choose_page[31:16];
-    endcase
   end
 
   // window as an offset range around the access page
@@ -282,7 +266,6 @@ module pfc_stride
   logic [31:0] read_page;
   logic        read_fresh;
   logic [5:0]  read_step;
-  logic [15:0] read_expected_high;
   logic [7:0]  read_low_offset;
   logic [7:0]  read_high_offset;
 
@@ -300,7 +283,6 @@ module pfc_stride
     read_page <= choose_page;
     read_fresh <= ~any_near;
     read_step <= chosen_step;
-    read_expected_high <= expected_high;
     read_low_offset <= low_offset;
     read_high_offset <= high_offset;
   end
@@ -319,13 +301,13 @@ module pfc_stride
       .gclk    (page_clk)
     );
 
-    logic [15:0] stored;
+    logic [31:0] stored;
 
     always_ff @(posedge page_clk) begin
-      stored <= read_page[15:0];
+      stored <= read_page;
     end
 
-    assign last_page_low[entry] = stored;
+    assign last_page[entry] = stored;
   end
 
   for (genvar port = 0; port < PORTS; port++) begin : g_lru
@@ -380,7 +362,6 @@ module pfc_stride
   logic [31:0]   train_page;
   logic          train_fresh;
   logic [5:0]    train_step;
-  logic [15:0]   train_expected_high;
   logic [7:0]    train_low_offset;
   logic [7:0]    train_high_offset;
   stream_entry_t train_entry;
@@ -399,7 +380,6 @@ module pfc_stride
     train_page <= read_page;
     train_fresh <= read_fresh;
     train_step <= read_step;
-    train_expected_high <= read_expected_high;
     train_low_offset <= read_low_offset;
     train_high_offset <= read_high_offset;
     train_entry <= read_entry;
@@ -412,7 +392,7 @@ module pfc_stride
   logic confirm_now;
   logic continue_now;
 
-  assign restart = train_fresh | (train_entry.last_page[31:16] != train_expected_high);
+  assign restart = train_fresh;
   assign moved = train_step != '0;
   assign repeated = train_step == train_entry.stride;
 
