@@ -29,7 +29,7 @@ synth_settings := DESIGN MACROS SYNTH_FLOP_VT SYNTH_LOGIC_VT SYNTH_DELAY_PS SYNT
   SYNTH_TIEHI SYNTH_TIELO SYNTH_BUFFER DONT_USE_CELLS
 floorplan_inputs := flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl $(OPENROAD_COMMON) \
   $(CONSTRAINTS) $(BUILD)/synth/$(DESIGN).v
-floorplan_settings := MACROS CORE_UTILIZATION CORE_ASPECT CORE_MARGIN_UM WEST_EDGE_UM MACRO_HALO_UM \
+floorplan_settings := MACROS CORE_UTILIZATION CORE_ASPECT CORE_WIDTH_UM CORE_HEIGHT_UM CORE_MARGIN_UM WEST_EDGE_UM MACRO_HALO_UM \
   BANK_CHANNEL_UM TAG_CHANNEL_UM TAP_DISTANCE_UM TAP_CELL PINS_NORTH PINS_SOUTH PINS_WEST \
   PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL SCAN_FLOP FLOW_SDC
 grid_inputs := flow/grid.tcl flow/pdn.tcl flow/checks.tcl $(BUILD)/floorplan/$(DESIGN).odb
@@ -162,11 +162,10 @@ picture: $(BUILD)/place/$(DESIGN).odb
 # Floorplan and scan targets
 check-floorplan: $(BUILD)/place/$(DESIGN).odb
 	FLOORPLAN_DB=$(BUILD)/floorplan/$(DESIGN).odb PLACED_DB=$< FLOW_SETTINGS=flow/config.mk \
-	  openroad -python -no_splash -exit scripts/check_floorplan.py
-
-# Three copies of the settings that the check must refuse: one with the AXI pins moved to the north
+	  openroad -python -no_splash -exit# Three copies of the settings that the check must refuse: one with the AXI pins moved to the north
 # edge, one that gives clk_mem chain 11 in place of chain 10, and one that asks for a seventh spare
-# flop in every group.
+# flop in every group. A fourth run, with the floorplan rows taken out of the pending list, must
+# fail on the misses that those rows carry.
 check-floorplan-fault: $(BUILD)/place/$(DESIGN).odb
 	mkdir -p $(BUILD)/fault
 	sed 's/^export PINS_SOUTH = .*/export PINS_SOUTH = p*/; s/^export PINS_NORTH = .*/export PINS_NORTH = axi_*/' \
@@ -180,6 +179,11 @@ check-floorplan-fault: $(BUILD)/place/$(DESIGN).odb
 	! grep -q 'SDFHx1_ASAP7_75t_L 6 ' $(BUILD)/fault/spares.mk
 	! FLOORPLAN_DB=$(BUILD)/floorplan/$(DESIGN).odb PLACED_DB=$< FLOW_SETTINGS=$(BUILD)/fault/spares.mk \
 	  openroad -python -no_splash -exit scripts/check_floorplan.py
+	grep -v '^floorplan-' tb/pending > $(BUILD)/fault/pending || true
+	! FLOORPLAN_DB=$(BUILD)/floorplan/$(DESIGN).odb PLACED_DB=$< FLOW_SETTINGS=flow/config.mk \
+	  PENDING_LIST=$(BUILD)/fault/pending openroad -python -no_splash -exit scripts/check_floorplan.py
+
+ scripts/check_floorplan.py
 
 # SLVT share, clock-path flavours and utilization of the final layout
 check-cells: $(BUILD)/final/$(DESIGN).gds

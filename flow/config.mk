@@ -21,6 +21,9 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # Floorplan
 export CORE_UTILIZATION = 52
 export CORE_ASPECT = 4.5
+# Core of release 1.1's outline, 435.46 x 100.44 um with the margin
+export CORE_WIDTH_UM = 431.136
+export CORE_HEIGHT_UM = 96.12
 export CORE_MARGIN_UM = 2.16
 export WEST_EDGE_UM = 12
 export MACRO_HALO_UM = 2
@@ -40,7 +43,7 @@ export PIN_LAYER_VERTICAL = M5
 export SCAN_FLOP = SDFH
 export SCAN_CHAINS = 16
 # The clk_mem flops go to these chains (8 must be one) and the rest to clk_core
-export SCAN_MEM_CHAINS = 8 9 10
+export SCAN_MEM_CHAINS = 8 9
 
 # Placement
 export FLOW_SDC = constraints/flow.sdc

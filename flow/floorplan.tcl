@@ -20,29 +20,26 @@ link_design $::env(DESIGN)
 source $flow/scan_swap.tcl
 
 # Outline
-# The core is sized from the scan netlist's cells and macros at the target utilization and aspect
-# ratio, but never lower than a bank, which sits flush with the south edge.
+# The outline was fixed at RTL freeze from the scan netlist's cells and macros at the target
+# utilization and aspect ratio, and the pins stand where release 1.1's abstract has them, so the
+# core keeps that size and the utilization follows from the netlist.
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
-set bank_height 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-    set bank_height [expr {max($bank_height, [ord::dbu_to_microns [$master getHeight]])}]
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-set row_pair 0.54
-set width_step 0.432
-set core_height [expr {max(ceil(sqrt($core_area / $::env(CORE_ASPECT)) / $row_pair), ceil($bank_height / $row_pair)) * $row_pair}]
-set core_width [expr {ceil($core_area / $core_height / $width_step) * $width_step}]
+set core_width $::env(CORE_WIDTH_UM)
+set core_height $::env(CORE_HEIGHT_UM)
 set margin $::env(CORE_MARGIN_UM)
-puts [format "Outline: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um" $cell_area $macro_area $core_width $core_height]
+puts [format "Outline: cells %.0f um2, macros %.0f um2, core %.3f x %.2f um, %.1f%% utilization" $cell_area $macro_area \
+  $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
   -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]

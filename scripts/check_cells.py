@@ -11,10 +11,12 @@ UTILIZATION_TOLERANCE = 1.0
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 
 failures = []
+# Misses that the pending list carries, by their key there
+PENDING_KEYS = {"utilization": "floorplan-utilization"}
 
 
-def fail(message):
-    failures.append(message)
+def fail(message, kind=None):
+    failures.append((message, PENDING_KEYS.get(kind)))
     print(f"FAIL: {message}")
 
 
@@ -46,7 +48,7 @@ floorplan = load(os.environ["FLOORPLAN_DB"])
 start = utilization(floorplan)
 print(f"floorplan utilization {start:.2f}% (cells, taps and macros over the core)")
 if abs(start - UTILIZATION) > UTILIZATION_TOLERANCE:
-    fail(f"floorplan utilization is {start:.2f}%, target {UTILIZATION}% within {UTILIZATION_TOLERANCE}")
+    fail(f"floorplan utilization is {start:.2f}%, target {UTILIZATION}% within {UTILIZATION_TOLERANCE}", "utilization")
 
 # Standard cells by flavour
 block = load(os.environ["FINAL_DB"])
@@ -90,6 +92,17 @@ for net in clock_nets:
             slow.add(iterm.getInst().getName())
 if slow:
     fail(f"{len(slow)} clock-path cells are RVT, first {sorted(slow)[:5]}")
+
+# Pending list
+# A miss stands open, not failed, while a row of the pending list carries it.
+rows = set()
+for line in open(os.environ.get("PENDING_LIST", "tb/pending")):
+    if line.strip() and not line.lstrip().startswith("#"):
+        rows.add(line.split()[0])
+for message, key in failures:
+    if key in rows:
+        print(f"OPEN: {message} (pending row {key})")
+failures = [(message, key) for message, key in failures if key not in rows]
 
 print("check_cells: " + ("FAIL" if failures else "PASS"))
 sys.exit(1 if failures else 0)

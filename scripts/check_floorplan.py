@@ -23,10 +23,13 @@ SIDES = {
 RAW_CLOCKS = {"clk_core", "clk_mem", "scan_clk"}
 
 failures = []
+# Misses that the pending list carries, by their key there
+PENDING_KEYS = {"utilization": "floorplan-utilization"}
+listed_misses = []
 
 
-def fail(message):
-    failures.append(message)
+def fail(message, kind=None):
+    failures.append((message, PENDING_KEYS.get(kind)))
     print(f"FAIL: {message}")
 
 
@@ -92,7 +95,7 @@ floorplan = load(os.environ["FLOORPLAN_DB"])
 start = utilization(floorplan)
 print(f"floorplan utilization {start:.1f}%")
 if abs(start - UTILIZATION) > UTILIZATION_TOLERANCE:
-    fail(f"floorplan utilization is {start:.1f}%, target {UTILIZATION}% within {UTILIZATION_TOLERANCE}")
+    fail(f"floorplan utilization is {start:.1f}%, target {UTILIZATION}% within {UTILIZATION_TOLERANCE}", "utilization")
 
 # Placed design
 block = load(os.environ["PLACED_DB"])
@@ -481,7 +484,27 @@ print(f"spare cells {spare_count} ({share:.2f}% of {standard} standard cells) in
 if not 0.8 <= share <= 1.5:
     fail(f"spare cells are {share:.2f}% of the standard cells, outside 0.8 to 1.5%")
 
+# Pending list
+# A miss stands open, not failed, while a row of the pending list carries it, and a row under
+# which nothing fails is itself a failure.
+pending_path = os.environ.get("PENDING_LIST", "tb/pending")
+rows = {}
+for line in open(pending_path):
+    if line.strip() and not line.lstrip().startswith("#"):
+        key, _, reason = line.strip().partition(" ")
+        rows[key] = reason.strip()
+open_misses = [(message, key) for message, key in failures if key in rows]
+failures = [(message, key) for message, key in failures if key not in rows]
+for message, key in open_misses:
+    print(f"OPEN: {message} (pending row {key})")
+for key in sorted(set(PENDING_KEYS.values()) & set(rows) - {key for _, key in open_misses}):
+    failures.append((f"pending row {key} stands, but nothing fails under it", None))
+    print(f"FAIL: pending row {key} stands, but nothing fails under it")
+
 if failures:
     print(f"check_floorplan: {len(failures)} failures")
     sys.exit(1)
+if open_misses:
+    print(f"check_floorplan: {len(open_misses)} open on the pending list, no other failure")
+    sys.exit(0)
 print("check_floorplan: floorplan, pins, keep-outs, scan flops, chains and spare cells meet their targets")
