@@ -5,7 +5,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
 PYTHON_EXE ?= python3
-.PHONY: synth floorplan place reports cts groute droute eco clock_eco final picture pictures check-cells check-cells-fault clock-check clock-check-fault scan-sim scan-sim-fault pulse-sim pulse-sim-fault reset-sim reset-sim-fault rtl-sim rtl-sim-fault check-floorplan check-floorplan-fault hold-report hold-report-fault handoff handoff-fault check-pins check-pins-fault early bench signoff ci ci-bench ci-layout FORCE
+.PHONY: synth floorplan place reports cts groute droute eco clock_eco final picture pictures check-cells check-cells-fault clock-check clock-check-fault scan-en-check scan-en-check-fault scan-sim scan-sim-fault pulse-sim pulse-sim-fault reset-sim reset-sim-fault rtl-sim rtl-sim-fault check-floorplan check-floorplan-fault hold-report hold-report-fault handoff handoff-fault check-pins check-pins-fault early bench signoff ci ci-bench ci-layout FORCE
 
 BUILD := build/$(DESIGN)
 export FLOW_HOME ?= /opt/orfs/flow
@@ -162,7 +162,9 @@ picture: $(BUILD)/place/$(DESIGN).odb
 # Floorplan and scan targets
 check-floorplan: $(BUILD)/place/$(DESIGN).odb
 	FLOORPLAN_DB=$(BUILD)/floorplan/$(DESIGN).odb PLACED_DB=$< FLOW_SETTINGS=flow/config.mk \
-	  openroad -python -no_splash -exit# Three copies of the settings that the check must refuse: one with the AXI pins moved to the north
+	  openroad -python -no_splash -exit scripts/check_floorplan.py
+
+# Three copies of the settings that the check must refuse: one with the AXI pins moved to the north
 # edge, one that gives clk_mem chain 11 in place of chain 10, and one that asks for a seventh spare
 # flop in every group. A fourth run, with the floorplan rows taken out of the pending list, must
 # fail on the misses that those rows carry.
@@ -182,8 +184,6 @@ check-floorplan-fault: $(BUILD)/place/$(DESIGN).odb
 	grep -v '^floorplan-' tb/pending > $(BUILD)/fault/pending || true
 	! FLOORPLAN_DB=$(BUILD)/floorplan/$(DESIGN).odb PLACED_DB=$< FLOW_SETTINGS=flow/config.mk \
 	  PENDING_LIST=$(BUILD)/fault/pending openroad -python -no_splash -exit scripts/check_floorplan.py
-
- scripts/check_floorplan.py
 
 # SLVT share, clock-path flavours and utilization of the final layout
 check-cells: $(BUILD)/final/$(DESIGN).gds
@@ -212,6 +212,19 @@ clock-check: $(BUILD)/final/$(DESIGN).gds
 clock-check-fault: $(BUILD)/final/$(DESIGN).gds
 	! CLOCK_CHECK_DB=$(BUILD)/final/$(DESIGN).odb CLOCK_CHECK_SPEF=$(BUILD)/final/$(DESIGN).spef CLOCK_CHECK_MODE=func \
 	  CLOCK_CHECK_CORNER=SS CLOCK_INSERTION_LIMIT_PS=50 openroad -no_init -no_splash -exit scripts/clock_tree_check.tcl
+
+# Fall of scan_en at every SE pin on the routed layout at SS, against two PLL periods of the pin's
+# domain at the faster grade
+scan-en-check: $(BUILD)/final/$(DESIGN).gds
+	set -o pipefail; \
+	SCAN_EN_DB=$(BUILD)/final/$(DESIGN).odb SCAN_EN_SPEF=$(BUILD)/final/$(DESIGN).spef \
+	  openroad -no_init -no_splash -exit scripts/scan_en_check.tcl \
+	  | tee $(BUILD)/final/scan_en.rpt | grep -E "^(FAIL|SCAN|domain|clk_|  latest)"
+
+# The same check against a clk_core bound of 50 ps, which no scan_en tree of this block meets, must fail.
+scan-en-check-fault: $(BUILD)/final/$(DESIGN).gds
+	! SCAN_EN_DB=$(BUILD)/final/$(DESIGN).odb SCAN_EN_SPEF=$(BUILD)/final/$(DESIGN).spef SCAN_EN_CORE_LIMIT_PS=50 \
+	  openroad -no_init -no_splash -exit scripts/scan_en_check.tcl
 
 # Hold buffers by class and the worst hold endpoints, at FF, in the repair's mode and each sign-off mode.
 # HOLD_DB and HOLD_SPEF may name another layout, such as a routed one with its SPEF.
@@ -395,7 +408,7 @@ bench:
 # checks run, and the hand-off views are built and checked. All of them run, and the target fails if
 # any failed.
 SIGNOFF_CHECKS := check-floorplan check-floorplan-fault check-cells check-cells-fault clock-check clock-check-fault \
-  scan-sim scan-sim-fault pulse-sim pulse-sim-fault reset-sim reset-sim-fault rtl-sim rtl-sim-fault handoff handoff-fault check-pins check-pins-fault
+  scan-en-check scan-en-check-fault scan-sim scan-sim-fault pulse-sim pulse-sim-fault reset-sim reset-sim-fault rtl-sim rtl-sim-fault handoff handoff-fault check-pins check-pins-fault
 #
 # Both grades sign off the one layout: signoff/pfc.toml at 1.0 GHz and signoff/pfc_fast.toml at 1.1 GHz.
 # They run side by side, each on NUM_THREADS, with their output in build/signoff/NAME.log; with

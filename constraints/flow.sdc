@@ -27,10 +27,14 @@ source $constraints/ports.sdc
 source $constraints/crossings.sdc
 
 # Test pins
-# test_mode and scan_en hold still while any clock runs, and sign-off times each mode with them fixed.
-# Here they are left free for the repairs, so we give them half a scan period to reach every pin.
+# Sign-off times each mode with test_mode and scan_en fixed. Here both are left free for the repairs.
+# test_mode holds still while any clock runs, so it gets half a scan period to reach every pin.
+# scan_en falls with the PLL clocks running at the start of a capture, and the first pulse comes
+# three PLL cycles after the fall has passed u_sync_scan_en, so the fall must reach every SE pin
+# within two core periods (the shorter PLL period). The scan_en check measures it on the final layout.
 set_input_delay 0 -clock scan_clk [get_ports {test_mode scan_en}]
-set_max_delay 5000 -ignore_clock_latency -from [get_ports {test_mode scan_en}]
+set_max_delay 5000 -ignore_clock_latency -from [get_ports test_mode]
+set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports scan_en]
 # Hold has no meaning on a static pin
 set_false_path -hold -from [get_ports {test_mode scan_en}]
 

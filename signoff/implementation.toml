@@ -54,8 +54,15 @@ reason = "in test mode every reset synchronizer is bypassed so that the tester d
 # Test pins
 [[crossing]]
 scheme = "static"
-from = ["test_mode", "scan_en"]
-reason = "test_mode is set before any clock runs and scan_en changes only while scan_clk is stopped. Every mode holds both by case analysis, and the controllers take the falling scan_en into their PLL domain through u_sync_scan_en"
+from = ["test_mode"]
+reason = "test_mode is set before any clock runs and held by case analysis in every mode"
+
+# scan_en has no entry: every sign-off mode holds it by case analysis, so no crossing on it is seen
+# here. It is not static in operation. It rises only while the PLL clocks are stopped, and falls with
+# them running at the start of a capture; the controllers take the fall into their PLL domain through
+# u_sync_scan_en and pass the first pulse three PLL cycles later, so the fall must reach every SE pin
+# of that domain before then. The flow bounds it to two core periods, and the project's scan_en check
+# measures its arrival at every SE pin of the final layout against two periods of the pin's PLL clock.
 
 [[crossing]]
 scheme = "static"
