@@ -264,3 +264,54 @@ be signed off, so a row whose run is a sign-off of that layout is open until tha
        saying that the fast grade is not.
      - README and pending list at release 1.2; not reached: on r22 the fast grade's timing closed, and it is held open
        by the bench's test ``reset_both`` and by the clock check, not by its period
+
+Reset edges, far streams, IR corner and scan enable
+---------------------------------------------------
+
+Defects found in the laid-out design of r22. Each row names its fix and the test, check or run that covers it; r23 is the
+layout that carries the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RE-1
+     - ``pN_req_ready`` and the three AXI valids come from registers with a synchronous clear while the resets assert
+       asynchronously, so at the first edge of a core reset every port takes a presented request that the cleared skid
+       buffer then drops, at the first edge of a memory reset the ports take requests, the valids stay high into
+       ARESETn, and at power-up both show their power-up values for the first edges.
+     - serious
+     - ``core_ready`` is the handshake's register ANDed with both synchronized reset statuses, and each valid is its
+       register ANDed with the synchronized ``rst_mem_n``.
+     - the port checker and the AXI slave judge ready and the valids at every edge of every reset and between edges;
+       ``reset_core_edge``, ``reset_mem_edge`` and ``reset_axi_edge`` (12 reset phases each, at both grades), which fail
+       on the registered outputs; the bench from random power-up states
+   * - RE-2
+     - The stride detector's near test uses the low 16 bits of each stream's last page, so a page 65,536 k + d pages away
+       (|d| up to 16) is taken as near; the upper-bit check then restarts the near stream itself, losing it and keeping
+       the least recently used one.
+     - serious
+     - Whole 32-bit last pages are held in flops and compared, so a far access restarts the least recently used stream.
+     - ``prefetch_far`` (run inside ``prefetch``): k = 1, 2, 4, 16, 128 and -1 between the steps of a stride-1 stream,
+       which fails on the 16-bit test
+   * - RE-3
+     - Sign-off took power and IR drop at the typical corner, though the specification lists the IR drop among the SS
+       targets, and a drop at 0.70 V is a smaller share than at 0.63 V.
+     - serious
+     - The locked limits set the SS corner for power and IR drop; the documents give the corner beside each figure.
+     - ``power`` and ``ir`` at SS in both configurations on r23: 1.0 GHz meets (2.17% VDD, 2.41% VSS); 1.1 GHz misses on
+       VSS (2.63%), open on the pending list
+   * - RE-4
+     - Nothing bounds the fall of ``scan_en`` at the SE pins, which must arrive before the controllers' first capture
+       pulse, three PLL cycles after the fall passes their synchronizer; every sign-off mode holds ``scan_en`` by case
+       analysis.
+     - serious
+     - The repair mode bounds ``scan_en`` to two core periods, and the scan_en check measures its latest fall at every SE
+       pin of the final layout at SS against two PLL periods of the pin's domain; ``make signoff`` fails where it is late.
+     - ``make scan-en-check`` on r23 (856.0 ps on ``clk_core`` against 1,818 ps, 740.5 ps on ``clk_mem`` against 2,500 ps)
+       and ``make scan-en-check-fault`` (a 50 ps bound, which fails)

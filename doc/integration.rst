@@ -42,11 +42,17 @@ mean insertion (see Clocks) meets them.
      - M4
      - y = 47.6 to 47.7
      - asynchronous; the net reaches every reset synchronizer within 1 ns (5 ns in the test modes)
-   * - ``test_mode``, ``scan_en``
+   * - ``test_mode``
      - west
      - M4
-     - y = 47.8 to 47.9
+     - y = 47.8
      - static in each mode
+   * - ``scan_en``
+     - west
+     - M4
+     - y = 47.9
+     - rises only while the PLL clocks are stopped; falls with them running at the start of a capture, and reaches every
+       ``SE`` pin within two PLL periods of the pin's domain (r23 at SS: 856.0 ps on ``clk_core``, 740.5 ps on ``clk_mem``)
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - west
      - M4
@@ -153,9 +159,9 @@ Resets.
 
 At power-on both resets are held low together while the clocks start, and may be released in either order. The ports raise
 ``pN_req_ready`` once both domains are out of reset and their handshake has completed, a few cycles of the slower clock
-later. Either reset may later be asserted alone in mid-traffic. The ports then drop ready, and raise it again once the domain
-has come back and the handshake has completed. No transfer is lost at a port, since a port takes no request while it is not
-ready.
+later. Either reset may later be asserted alone in mid-traffic. The ports then drop ready as soon as the reset is asserted,
+and raise it again once the domain has come back and the handshake has completed. No transfer is lost at a port, since a
+port takes no request while it is not ready.
 
 In the test modes the synchronizers are bypassed and the reset pins drive the registers' synchronous resets directly, so the
 tester changes them only while every clock is stopped.
@@ -178,45 +184,47 @@ flop inverts, so a chain with an odd number of scan flops returns its input inve
      - Shift cycles
    * - 0
      - ``clk_core``
-     - 919 and the count register
-     - 921
-   * - 1 to 7, 11 to 15
+     - 932 and the count register
+     - 934
+   * - 1 to 7, 10
      - ``clk_core``
-     - 919
-     - 919
+     - 932
+     - 932
+   * - 11 to 15
+     - ``clk_core``
+     - 931
+     - 931
    * - 8
      - ``clk_mem``
-     - 643 and the count register
-     - 645
+     - 964 and the count register
+     - 966
    * - 9
      - ``clk_mem``
-     - 643
-     - 643
-   * - 10
-     - ``clk_mem``
-     - 642
-     - 642
+     - 964
+     - 964
 
-A full load or unload therefore takes 921 cycles of ``scan_clk``. The lengths are worked out for r10's 13,875 scan flops. The
-clock tree stage writes the final order of every chain to ``chains.txt`` in its build folder.
+A full load or unload therefore takes 966 cycles of ``scan_clk``. The lengths are those of r23's 14,971 scan flops (13,043
+``clk_core``, 1,928 ``clk_mem``). The clock tree stage writes the final order of every chain to ``chains.txt`` in its build
+folder.
 
 ``test_mode`` is static in each mode and changes only while ``scan_clk`` is low. A test runs as follows, with both PLL clocks
 running throughout.
 
 1. Set ``test_mode`` high and ``scan_en`` high with ``scan_clk`` low.
-2. Shift 921 cycles of ``scan_clk``. The last two bits into chains 0 and 8 load the pulse counts of controllers A and B (two
+2. Shift 966 cycles of ``scan_clk``. The last two bits into chains 0 and 8 load the pulse counts of controllers A and B (two
    for launch-on-capture).
 3. Hold ``scan_clk`` low and lower ``scan_en``. Each controller takes the falling edge into its PLL domain and passes exactly
    its loaded count of PLL pulses, then stops.
 4. Raise ``scan_en`` again after the last pulse, and at least 8 cycles of the slower PLL clock after it fell, which covers the
    controllers' synchronizer, the count load and three pulses.
-5. Shift 921 cycles again, which unloads the captured state and loads the next pattern.
+5. Shift 966 cycles again, which unloads the captured state and loads the next pattern.
 
 The pulse simulation in the hand-off views runs this sequence on the routed netlist for every count that the register can
 hold, and counts the pulses that reach the registers.
 
 In the functional modes each ``scan_out`` bit follows the last register of its chain, a data register without reset, so it may
-be unknown after reset until that register is first written.
+be unknown after reset until that register is first written. With ``test_mode`` and ``scan_en`` low, ``scan_clk`` may run
+and ``scan_in`` may toggle, and neither has any effect on the block.
 
 Supply
 ------
@@ -235,11 +243,12 @@ strip (y = 50.22 um), with a 1.6 um feed point at the strap's inner edge, and st
    * - VSS
      - 8.16, 51.36, 94.56, 137.76, 180.96, 224.16, 267.36, 310.56, 353.76, 396.96
 
-Static IR drop is judged by sign-off with the standard cells' power from the workload's activity and the specification's macro
-power, 3.0 mW for each of the eight banks and 0.6 mW for each of the six other macros (27.6 mW in all). On run r21 the
-block took 103.5 mW, and the worst drop was 2.31% on VDD and 2.43% on VSS against a limit of 2.5% per rail. The limit is the
-block's own, so the chip's grid down to the M9 pins must stay within its own share. Both figures rest on the macro power
-above and are estimates.
+Static IR drop is judged by sign-off at SS (0.63 V, 100 C) with the standard cells' power from the workload's activity and
+the specification's macro power, 3.0 mW for each of the eight banks and 0.6 mW for each of the six other macros (27.6 mW in
+all). On run r23 at SS the block took 102.9 mW at 1.0 GHz, and the worst drop was 2.17% on VDD and 2.41% on VSS against a
+limit of 2.5% per rail. At the 1.1 GHz grade it took 112.2 mW, and the drop was 2.37% on VDD and 2.63% on VSS, which misses
+the limit at the supply terminals of the tag RAMs (open, see the README). The limit is the block's own, so the chip's grid
+down to the M9 pins must stay within its own share. All these figures rest on the macro power above and are estimates.
 
 Hand-off views
 --------------

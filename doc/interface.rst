@@ -88,9 +88,14 @@ AXI4 master on the south edge.
      - ``clk_mem``
      - ``bvalid``, ``bready``, ``bresp[1:0]``
 
-Every output is driven from a register, except ``pN_req_ready``, which is the AND of the port's buffer-room register and the
-core-ready register, so one gate follows the registers there. The AXI signals that would be constant are not ports; ``integration.rst`` lists their
-values.
+Every output is driven from a register, except the following, in which an AND gate follows the registers:
+
+* ``pN_req_ready`` is the AND of the port's buffer-room register, the reset handshake's register and the core domain's
+  synchronized statuses of ``rst_core_n`` and ``rst_mem_n``.
+* ``axi_arvalid``, ``axi_awvalid`` and ``axi_wvalid`` are each the AND of their own register and the synchronized
+  ``rst_mem_n``.
+
+The AXI signals that would be constant are not ports; ``integration.rst`` lists their values.
 
 Memory ports
 ------------
@@ -100,11 +105,12 @@ Requests
 
 A request is transferred on a rising edge of ``clk_core`` where ``pN_req_valid`` and ``pN_req_ready`` are both high. Ready
 never depends on valid. Each port holds two requests in a skid buffer in front of its head register, and ready is high while
-the buffer has room, the core domain is out of reset and the reset handshake with the memory domain is complete.
+the buffer has room, both domains are out of reset and the reset handshake between them is complete.
 
-A request enters the port's head register in the cycle after it is transferred, when the buffer is empty, or as soon as the
-request ahead of it leaves. This is cycle 0 of the access. On entry the board page and the window check are computed from the
-port's registers as they stand in that cycle:
+A request enters the port's head register at the edge that transfers it when nothing is ahead of it in the port, and
+otherwise at the edge at which the access ahead of it leaves the head. Cycle 0 of the access is the cycle that begins at
+that edge, so for a port with nothing queued, cycle 0 begins at the edge that transfers the request. On entry the board
+page and the window check are computed from the port's registers as they stand at that edge:
 
 * board page = base + ``addr[31:8]`` (modulo 2\ :sup:`32`), so the board address is {board page, ``addr[7:0]``} (40 bits);
 * the access is in the window when ``addr[31:8]`` is below the port's limit.
@@ -119,7 +125,8 @@ responses ``pN_rsp_rdata`` holds the data of the port's last response, and a cor
 configuration packets get no response. A port has at most one access in the pipeline at a time, so responses on a port return
 in request order. Requests with op 2, and op 3 on ports 1 to 7, are accepted and dropped without a response or stall.
 
-A read outside the window returns zero and does not reach board memory. A write outside the window is dropped.
+A read outside the window returns zero, does not reach board memory and never stalls. A write outside the window is
+dropped.
 
 Latency
 ~~~~~~~
@@ -171,11 +178,14 @@ An access waits in these cases, and replays through the whole pipeline when the 
 
 A replay is decided afresh, so a frame that was replaced or invalidated in the meantime is seen as a miss.
 
+A write to a page that is not held allocates no frame and waits for no fill. It goes to board memory through the write
+queue and waits only in the four-cycle cases of the table (write queue full, memory domain not ready).
+
 Configuration
 -------------
 
-A request with op 3 on port 0 is a configuration packet. ``addr[6:4]`` selects the port and ``addr[3:2]`` the register. The
-value is in ``wdata``.
+A request with op 3 on port 0 is a configuration packet. ``addr[6:4]`` selects the port and ``addr[3:2]`` the register, and
+the other address bits and ``wstrb`` are ignored. The value is in ``wdata``.
 
 .. list-table::
    :header-rows: 1
@@ -214,12 +224,16 @@ change of base or limit flushes nothing, and a page that two ports map to is sha
 Prefetch
 --------
 
-Each port has eight streams. An in-window read or write to a page other than the stream's last page trains the stream whose last
-page lies within 16 pages of the new one, the nearest if several do; otherwise the port's least recently used stream restarts
-there. A stream is confirmed when two successive page differences are equal and not zero. On confirmation the pages
-last + k x stride for k = 1 to depth are queued as candidates, and on each later access that continues the stream the one new
-page last + depth x stride. Candidates outside the port's window are dropped, and so are candidates that find the eight-entry
-candidate queue full. A candidate that finds its page present or in flight, or no free way, is dropped in the pipeline;
+Each port has eight streams. An in-window read or write to a page other than the stream's last page trains the stream whose
+last page lies within 16 pages of the new one, the nearest if several do; otherwise the port's least recently used stream
+restarts there. On a tie either stream may train. Streams hold board pages, and the distance is taken between whole board
+pages. An access to a stream's last page counts as a use of that stream and changes nothing else. A stream is confirmed when
+two successive page differences are equal and not zero. On confirmation the pages last + k x stride for k = 1 to depth are
+queued as candidates, and on each later access that continues the stream the one new page last + depth x stride. Candidates
+outside the port's window are dropped. With d the access's board page minus the port's base, modulo 2\ :sup:`32`, the
+candidate k strides ahead is in the window when d + k x stride is at least 0 and below both the limit and 2\ :sup:`24`,
+with the base and limit as they stand when the access trains the stream. A candidate that finds the eight-entry candidate
+queue full is dropped too. A candidate that finds its page present or in flight, or no free way, is dropped in the pipeline;
 otherwise it allocates a frame and fetches the page from quarter 0.
 
 Two streams interleaved on one port in regions more than 16 pages apart are both confirmed. A stream of stride 1 fetches pages
@@ -228,9 +242,11 @@ p + 1 to p + depth.
 Throughput
 ----------
 
-The pipeline takes one access per core cycle, and the fill engine moves one frame per 16 ``clk_mem`` cycles. The testbench
-holds the design to the rates below. The first two are the specification's targets, and the others are the least that the
-design must keep where the specification sets no figure.
+The pipeline takes one access per core cycle, and the fill engine moves one frame per 16 ``clk_mem`` cycles. The first two
+rates below are the specification's targets, and the others are the least that the design must keep where the specification
+sets no figure. The testbench holds the design to each of them except the write case, where its merge test writes the words
+of sixteen held pages in order, with write responses after 8 ``clk_mem`` cycles, and requires at least 300 writes per 1,000
+core cycles.
 
 .. list-table::
    :header-rows: 1
@@ -240,18 +256,52 @@ design must keep where the specification sets no figure.
      - Rate
    * - Hit phase of the sustained workload, eight ports
      - at least 990 accesses per 1,000 core cycles
-   * - Fill phase of the sustained workload, 120 ns board latency
+   * - Fill phase of the sustained workload
      - at most 16.0 ``clk_mem`` cycles per frame
    * - Fills at 112 ``clk_mem`` cycles of board latency, the longest that 8 trackers cover
      - at most 16.05 ``clk_mem`` cycles per frame
    * - Fills beside one port's write stream, or with AXI writes interleaved
      - at most 16.5 ``clk_mem`` cycles per frame
-   * - Two ports writing beside a full-rate fill
-     - at least 300 writes per 1,000 core cycles
+   * - Two ports writing random words of eight held pages, prefetch off on those ports, beside a full-rate fill
+     - at least 280 writes per 1,000 core cycles
    * - Eight ports streaming at stride 1 with prefetch depth 4
      - at least 90% of the stream's pages fetched ahead of demand
-   * - A demand fill while other ports read its bank in every cycle
+   * - A demand fill while six other ports read one bank in every cycle
      - answered at most 64 core cycles later than without those reads
+
+In every case below, requests are presented back to back, so a port's ``pN_req_valid`` is high again in the cycle after
+each transfer.
+
+The sustained workload runs in two phases. In the hit phase each of the eight ports has its own board region with prefetch
+off, and holds pages 0 to 7 of its window, fetched before the phase. Every port then presents reads and writes, each to a
+random word of a random one of its eight pages. Each request is a write of all eight bytes with a chance of one in eight,
+and a read otherwise. Write responses come 8 ``clk_mem`` cycles after the write. The rate counts the requests that the
+eight ports accept over 16,000 core cycles, starting 400 cycles after the first request, and no fill is issued in this
+phase.
+
+In the fill phase each port keeps its own region, has prefetch depth 4 and reads pages 64 to 111 of its window at stride 1,
+none of them held. It reads four words of each page, one in each quarter, and the ports start 3 cycles apart. Board memory
+gives the first R beat 96 ``clk_mem`` cycles (120 ns) after the AR handshake, holds ``arready`` high in every cycle, and
+returns the sixteen beats of a burst back to back, one burst at a time in the order of their ARs. The rate is taken from the
+last beat of the phase's 33rd fill to the last beat of its 48th fill from the end, divided by the number of fills between
+them.
+
+In the write case two ports write random words of eight held pages, with prefetch off on those two ports. Six other ports
+each read a stream at stride 1 with prefetch depth 4, which keeps the fills at 16.0 ``clk_mem`` cycles per frame. Board
+latency is 96 ``clk_mem`` cycles, and each write response comes 4 ``clk_mem`` cycles after its write. The rate counts the
+writes that the two ports accept together.
+
+In the streaming case each port has its own board region and prefetch depth 4, and reads pages 1000 to 1031 of its window at
+stride 1. It reads eight words of each page, every fourth word, and the ports start 40 core cycles apart. Board latency is
+48 ``clk_mem`` cycles. A page counts as fetched ahead when its fill is a prefetch fill (an INCR burst) and not a demand
+fill, even if the read that needs it still waits for the data. The share is taken over pages 1008 to 1031 of every port,
+192 pages in all, and each of them must be fetched.
+
+In the bank case six ports each read words 0, 1, 16 and 17 of a held page of their own in turn, so bank 0 is read in every
+cycle. A seventh port then reads word 8 (quarter 1, in bank 4) of a page that is not held, with 32 ``clk_mem`` cycles of
+board latency, and two of the sixteen beats of its demand fill go to bank 0. The read is answered when its response is
+seen at the port, and its time from transfer to response is compared with that of the same read without the other ports'
+reads.
 
 Where requests meet
 -------------------
@@ -305,9 +355,11 @@ reset, alone or with the other, is 8 cycles of ``clk_core`` and 8 cycles of ``cl
        of reset and the handshake between them has completed.
    * - ``rst_core_n`` alone
      - The core domain restarts empty: all frames and streams invalid, all ports not ready. The memory domain stops taking
-       entries from the queues, completes every AXI transaction already issued, discards read data of fills issued before the
-       reset, and waits for every outstanding write response. Writes that were still queued on the core side are lost. Ports
-       become ready once the memory domain reports that it is idle.
+       entries from the queues. An AR or AW can still be issued at the first ``clk_mem`` edge after ``rst_core_n`` falls, and
+       such a write is performed, while such a fill's data is discarded. The memory domain completes every AXI transaction
+       already issued, discards read data of fills issued before the reset, and waits for every outstanding write response.
+       Writes that were still queued on the core side are lost. Ports become ready once the memory domain reports that it is
+       idle.
    * - ``rst_mem_n`` alone
      - Both ends of AXI reset. Every fill in flight is abandoned: its frame becomes invalid and ports waiting on it wake and
        replay, so their reads miss and fetch the page again. Writes that had not received their response may or may not have
@@ -317,9 +369,16 @@ reset, alone or with the other, is 8 cycles of ``clk_core`` and 8 cycles of ``cl
 A word whose write was lost to a reset reads as its old or its new value until it is written again. After a memory reset
 the frame and board memory can disagree on such a word, and a later fill of the page brings back board memory's value.
 
-No port accepts a transfer while the logic behind it is in reset. The first access after a reset is accepted in the first cycle
-in which ready is high, and is decided exactly as in normal operation. Both crossing directions are emptied from both sides
-before either side uses them again, so a reset never brings back an old queue entry.
+No port accepts a transfer while the logic behind it is in reset. ``pN_req_ready`` goes low as soon as ``rst_core_n`` or
+``rst_mem_n`` is asserted, without waiting for an edge of ``clk_core``, so no port accepts a transfer at the first edge of a
+reset. In the same way ``axi_arvalid``, ``axi_awvalid`` and ``axi_wvalid`` are low from the assertion of ``rst_mem_n``, as
+the AMBA AXI protocol specification asks of a master in reset (section A3.1.2). ``pN_rsp_valid``, ``pN_stall`` and
+``pN_rsp_rdata`` take their reset values (low, and zero for the data) within two edges of ``clk_core`` after ``rst_core_n``
+is asserted, and keep them while it stays asserted.
+
+The first access after a reset is accepted in the first cycle in which ready is high, and is decided exactly as in normal
+operation. Both crossing directions are emptied from both sides before either side uses them again, so a reset never brings
+back an old queue entry.
 
 AXI4 master
 -----------

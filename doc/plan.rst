@@ -295,6 +295,12 @@ frozen design and the outline that it gives are these.
 The core is sized from the scan netlist because scan flops are what is placed, and utilization counts placed cells, taps and
 macros. The die area of 43,867 um\ :sup:`2` is the outline goal.
 
+The outline has since been held at release 1.1's die of 435.46 x 100.44 um (core 431.136 x 96.12 um, set by
+``CORE_WIDTH_UM`` and ``CORE_HEIGHT_UM``), so that the pins stay where that release's abstract has them; the floorplan no
+longer sizes the core from the netlist. Since the stride detector holds whole last pages in flops (r23), the scan netlist
+takes 10,266 um\ :sup:`2` of cells, and cells, taps and macros fill 54.1% of the core at the floorplan, outside 52% within one
+point. The floorplan and cell checks report the miss as open while the pending list carries it.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 22 60
@@ -685,7 +691,8 @@ part of tap 5m's gate side, compares as follows:
 
 The clean checkout of the flow with this tree (r19, ``runs/r19-clean-checkout.rst``) gives 353.8 ps after detailed route
 and 353.7 ps on its final database, at the same register. It also shows a cost of the side-by-side tap buffers: static IR
-drop of 3.04% VDD and 3.27% VSS against 2.5% at tap 4m, where six BUFx24 tap buffers stand on one input (r13: 2.37% and 2.39%).
+drop of 3.04% VDD and 3.27% VSS at the typical corner against 2.5% at tap 4m, where six BUFx24 tap buffers stand on one
+input (r13: 2.37% and 2.39%).
 
 So on the routed layout the floor of the fourth design is held by the wires of the branch and tap nets on the clock
 layers: the part of tap 5m's gate side sits at the tap, west of the leaves it drives (5 to 20 um east of it), and the
@@ -773,7 +780,7 @@ inverters to its controller's output, and a flop reached from neither controller
 feeds controller A's count register from ``scan_in[0]`` and controller B's from ``scan_in[8]``, and the lowest chain of each
 domain continues from its count register, so chain 0 must stay with ``clk_core`` and chain 8 with ``clk_mem``.
 
-The longest chain sets the shift time, so the sixteen chains are shared out by flop count. r10 has 11,947 ``clk_core`` and
+The longest chain sets the shift time, so the sixteen chains are shared out by flop count. r23 has 13,043 ``clk_core`` and
 1,928 ``clk_mem`` scan flops, which gives these longest chains in scan flops:
 
 .. list-table::
@@ -785,24 +792,24 @@ The longest chain sets the shift time, so the sixteen chains are shared out by f
      - Longest ``clk_mem`` chain
    * - 8
      - 8
-     - 1,494
+     - 1,631
      - 241
    * - 12
      - 4
-     - 996
+     - 1,087
      - 482
    * - 13
      - 3
-     - 919
+     - 1,004
      - 643
    * - 14
      - 2
-     - 854
+     - 932
      - 964
 
-We use 13 and 3, with chains 8 to 10 on ``clk_mem``. The longest chain drops from 1,494 scan flops to 919, so a full load
-takes about 38% fewer shift cycles. With eight chains each, the ``clk_mem`` chains sat idle for five sixths of every load.
-Stitching warns and the floorplan check fails when another split would give a shorter longest chain, which can happen once
+We use 14 and 2, with chains 8 and 9 on ``clk_mem``. The longest chain drops from 1,631 scan flops to 964, so a full load
+takes about 41% fewer shift cycles than with eight chains each, where the ``clk_mem`` chains would sit idle for most of every
+load. Stitching warns and the floorplan check fails when another split would give a shorter longest chain, which can happen once
 the flop counts change. The integration notes list each chain with its domain and length.
 
 Each domain is cut into horizontal bands of equal flop count, one per chain with the lowest chain number in the lowest band,
@@ -921,17 +928,20 @@ an LVT delay pad shared by the four register taps of column 4n; the clock ECO st
 database (same outline and pins, no wire changed), which brings the latest register to 347.1 ps. The pads are LVT so that
 the tree stage can balance with them; a pad made SLVT after routing gives up about 5 ps of that delay on its branch.
 
-IR drop at 1.1 GHz
-~~~~~~~~~~~~~~~~~~
+IR drop at SS
+~~~~~~~~~~~~~
 
-Switching power rises with the clock: on r21's layout sign-off's power check gives 112.97 mW at 909 ps against 103.5 mW at
-1000 ps, and the drop reached 2.53% on VDD and 2.66% on VSS, against 2.5%. The map put the worst of both rails in the rows
-between the stream table RAM's east halo and the next M5 strap pair, 5.2 um away (18.6 mV at x 192.9, y 50.8 on VSS), and the
-rows west of the tag RAMs came next: rows that end at a register file's halo reach the grid from one side only. The grid
-therefore puts one more M5 pair just outside the halo of each register-file edge whose nearest core pair is more than half a
-pitch (2.7 um) away; the rest of the grid is unchanged. Added by hand to r21's layout at x 192.1 and 206.8 um, two such pairs
-gave 1.95% on VDD and 2.16% on VSS at 909 ps (sign-off's power and IR checks). The grid stage adds four: east and west of the
-stream table RAM, west of the tag RAMs and west of the prefetch queue RAM.
+The specification's static IR drop of 2.5% per rail is an SS target, so sign-off takes power and IR drop at SS (0.63 V,
+100 C), where the same current gives a larger share of the supply than at the typical corner's 0.70 V. Switching power rises
+with the clock, so the 1.1 GHz grade draws more. Rows that end at a register file's halo reach the grid from one side only, and
+the worst drops lie beside the register files. The grid therefore puts one more M5 pair just outside the halo of each
+register-file edge whose nearest core pair is more than half a pitch (2.7 um) away: east and west of the stream table RAM,
+west of the tag RAMs and west of the prefetch queue RAM.
+
+On r23 at SS the drop is 2.17% on VDD and 2.41% on VSS at 1000 ps, and 2.37% and 2.63% at 909 ps (sign-off's power and IR
+checks). At 909 ps VSS misses 2.5%: the worst points are the supply terminals of the register files themselves, the tag RAMs
+of ways 0 and 2 (16.6 and 16.2 mV) and the prefetch queue RAM (15.6 mV), so the grid at those macros is where a change is
+due. Every IR figure rests on the specification's macro power and is an estimate.
 
 Spare cells
 -----------
