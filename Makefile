@@ -165,7 +165,7 @@ check-floorplan: $(BUILD)/place/$(DESIGN).odb
 	  openroad -python -no_splash -exit scripts/check_floorplan.py
 
 # Three copies of the settings that the check must refuse: one with the AXI pins moved to the north
-# edge, one that gives clk_mem chain 11 in place of chain 10, and one that asks for a seventh spare
+# edge, one that gives clk_mem a third chain, 11, and one that asks for a seventh spare
 # flop in every group. A fourth run, with the floorplan rows taken out of the pending list, must
 # fail on the misses that those rows carry.
 check-floorplan-fault: $(BUILD)/place/$(DESIGN).odb

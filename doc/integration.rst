@@ -3,8 +3,9 @@ Integration notes
 
 The block is a strip of 435.46 x 100.44 um with its memory ports on the north edge, the AXI4 master on the south edge and
 clocks, resets and test pins on the west edge. The chip places sixteen of them, one per board-memory channel. This page gives
-what the chip top needs to place, connect, time and test one slice. Figures come from run r21, the release 1.1 run from a
-clean checkout, and every figure on an SRAM path is an estimate, since the macros have a typical view only.
+what the chip top needs to place, connect, time and test one slice. Figures come from run r23, the layout that main builds,
+which is not signed off (its ``clk_core`` insertion misses 350 ps, see Open items); release 1.1's figures are in its own
+commit. Every figure on an SRAM path is an estimate, since the macros have a typical view only.
 
 Pins
 ----
@@ -96,7 +97,7 @@ Clocks
 ------
 
 ``clk_core`` and ``clk_mem`` enter at the west edge and pass through the block's own controllers before their trees, so the
-chip top sees each as an input pin with the insertion below. The figures are the project's clock check on run r21's routed
+chip top sees each as an input pin with the insertion below. The figures are the project's clock check on run r23's routed
 and extracted layout, late arrivals with the 5% derate, from the clock pin to the register and macro clock pins. The
 functional and capture modes give the same figures, since both pass the PLL clock through the controller's PLL leg.
 
@@ -110,42 +111,42 @@ functional and capture modes give the same figures, since both pass the PLL cloc
      - Skew (ps)
    * - ``clk_core``
      - SS
-     - 273.4
-     - 347.1
-     - 73.7
+     - 304.7
+     - 358.8
+     - 54.1
    * - ``clk_core``
      - TT
-     - 218.3
-     - 285.5
-     - 67.2
+     - 239.8
+     - 300.8
+     - 61.0
    * - ``clk_core``
      - FF
-     - 188.9
-     - 254.6
-     - 65.6
+     - 199.2
+     - 271.6
+     - 72.4
    * - ``clk_mem``
      - SS
-     - 249.8
-     - 287.2
-     - 37.4
+     - 254.0
+     - 285.6
+     - 31.6
    * - ``clk_mem``
      - TT
-     - 199.0
-     - 233.4
-     - 34.4
+     - 202.2
+     - 229.4
+     - 27.1
    * - ``clk_mem``
      - FF
-     - 171.8
-     - 205.7
-     - 33.9
+     - 174.4
+     - 199.8
+     - 25.4
 
-Both domains are within the specification's 350 ps at every corner; ``clk_core`` at SS has 2.9 ps to spare. The port
-budgets count from each domain's mean arrival at the port registers, as the mode SDCs state, so a top that balances the
-sixteen slices should do so at the mean rather than at the latest figure. Sign-off measured that mean at SS as 295.0 ps for
-``clk_core`` and 251.0 ps for ``clk_mem``, with every port register within 24.7 ps and 18.9 ps of it.
+``clk_core`` at SS misses the specification's 350 ps by 8.8 ps on r23, on registers of the east logic taps; the other
+figures are within it. The port budgets count from each domain's mean arrival at the port registers, as the mode SDCs state,
+so a top that balances the sixteen slices should do so at the mean rather than at the latest figure. Sign-off measured that
+mean at SS as 305.2 ps for ``clk_core`` and 251.9 ps for ``clk_mem``, with every port register within 30.1 ps of it.
 ``scan_clk`` reaches the same trees through each controller's scan leg in the shift mode. Its insertion was not measured
 on its own, since the specification sets no insertion limit for the 10 ns shift clock. Sign-off measured its mean arrival at
-the port registers at SS as 296.8 ps in ``clk_core``'s tree and 251.7 ps in ``clk_mem``'s, within 1.8 ps of the PLL legs'
+the port registers at SS as 307.1 ps in ``clk_core``'s tree and 253.0 ps in ``clk_mem``'s, within 1.9 ps of the PLL legs'
 figures.
 
 Resets
@@ -307,8 +308,10 @@ The timing models serve the chip top's modes as follows.
 Setup at the top is checked with the SS views and hold with the FF views, each with the mode's SDC.
 
 Each timing model comes from OpenSTA's ``write_timing_model`` in a run of its own, with one corner's Liberty and the final SPEF
-loaded. With several corners in one session the fast model would take the slow clock-to-output. In r21's models the clock to
-``axi_arvalid`` takes 352 ps at SS and 223 ps at FF (1.44 fF load). Setup, hold and clock-to-output figures count the clock
+loaded. With several corners in one session the fast model would take the slow clock-to-output. In r23's models the clock to
+``axi_arvalid`` takes 460.9 ps at SS and 301.6 ps at FF (1.44 fF load, rising; r21: 352 and 223 ps): its slowest arc now runs
+from the memory domain's reset synchronizer through the reset's buffer tree into the valid's AND gate, which carries the
+synchronized reset's release. Setup, hold and clock-to-output figures count the clock
 tree from the block's clock pin, without derates. The models leave out the port budgets, the driving cell and the OCV
 derates, so the top applies its own 5% derate. The SRAM macros have a typical view only, so their
 paths in every model rest on it.
@@ -353,8 +356,9 @@ and are estimates as well.
 Open items
 ----------
 
-The block is signed off at release 1.1: on run r21 ``signoff`` gives SIGNOFF PASS and the project's own checks pass. What a
-top should know of the margins:
+The block is signed off at release 1.1 (run r21). On run r23, the layout that main builds, ``signoff`` gives SIGNOFF PASS at
+1.0 GHz, but the project's clock check fails on ``clk_core`` insertion, so r23 is not signed off. What a top should know of
+r23's margins:
 
 .. list-table::
    :header-rows: 1
@@ -363,13 +367,23 @@ top should know of the margins:
    * - Item
      - Figure
      - Cause
-   * - Setup at SS, every mode
-     - +0.33 ps; 10 endpoints under 10 ps
-     - The worst path runs inside port 2 between tap 5m's delayed register side and tap 4n (60 ps apart). The port
-       address inputs, on their 400 ps budget, meet by 14.1 ps at their base adders, so that budget has little room.
    * - ``clk_core`` insertion at SS
-     - 347.1 ps against 350 ps
-     - Met with 2.9 ps to spare; the trunk's wire to the east logic branch detours off its row.
+     - 358.8 ps against 350 ps
+     - Missed: 613 registers of the east logic taps arrive after 350 ps. The tree stage balanced too late, and a pad swap
+       cannot reach the taps that have no delay pad; a new tree is needed.
+   * - Setup at SS, every mode, 1.0 GHz
+     - +30.8 ps
+     - The worst path is ``axi_rvalid`` into a tracker's clock gate on its 560 ps budget; ``clk_core`` paths meet by
+       80.0 ps.
+   * - Setup at SS, 1.1 GHz
+     - -10.97 ps on 2 endpoints
+     - Missed: bank 0's read crossbar register to ``p0_rsp_rdata[22]`` and ``p1_rsp_rdata[22]``.
+   * - Hold at FF
+     - +1.69 ps
+     - Met with little left, on a port's write-strobe input into its skid buffer.
+   * - Static IR drop at SS, 1.1 GHz
+     - 2.63% on VSS against 2.5%
+     - Missed at the supply terminals of the tag RAMs and the prefetch queue RAM; 1.0 GHz meets (2.41%).
    * - ``clk_core`` skew at SS
-     - 73.7 ps against 80 ps
+     - 54.1 ps against 80 ps
      - Met; it lies inside the block, and the top sees only the insertion and the port registers' spread above.

@@ -273,8 +273,10 @@ the core can be as low as 84.3 um. The outline is fixed at RTL freeze from the s
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit d331103. After freeze an RTL change needs a reason from a report, a review or a failing test. The
-frozen design and the outline that it gives are these.
+The RTL is frozen at commit d331103. After freeze an RTL change needs a reason from a report, a review or a failing test. Two
+have been made, each with a test that fails without it (``design_review.rst``, RE-1 and RE-2): ``pN_req_ready`` and the AXI
+valids gated by the synchronized resets (a8ef80f), and whole last pages in the stride detector (c3e4372). The frozen design
+and the outline that it gives are these.
 
 .. list-table::
    :header-rows: 1

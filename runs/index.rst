@@ -276,3 +276,17 @@ r10 to r13 are alike on eight threads.
      - 72,050
      - 56.0%
      - ``r22-tree-trials.rst``, ``r22-grades.rst``
+   * - r23
+     - c3e4372
+     - the flow of d273d48 from synthesis: reset-gated ready and AXI valids, whole last pages in the stride detector
+       (1,024 more flops), release 1.1's outline held, two ``clk_mem`` chains; each stage once on its final inputs, then
+       ``make signoff`` at d273d48: ``pfc`` PASS, ``pfc_fast`` OPEN, the project's clock check FAIL on ``clk_core``
+       insertion (358.8 ps) (``r23-repairs.rst``, ``r23-grades.rst``)
+     - -10.97 at 909 ps in every mode, +30.8 at 1000 ps (``clk_core`` +80.0), sign-off; -3.94 at global route
+     - -16.25 at 909 ps
+     - +1.69 (FF, sign-off)
+     - 0
+     - no router marker; ``drc`` and ``routing`` pass
+     - 76,679
+     - 57.9%
+     - ``r23-repairs.rst``, ``r23-grades.rst``
