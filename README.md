@@ -162,8 +162,8 @@ and ir are open, each on rows of `tb/pending`). Of the project's own checks, the
 fails on its bad input, so `make signoff` fails and r23 is not signed off at either grade. r23 was built in the build
 folder from the committed files (each stage's inputs hashed by content), not from a clean checkout.
 
-`make ci` passes on a clean clone of d792981 with an empty HOME in 21.4 minutes, beside the sign-off runs of r23 (72c56df:
-14.5 minutes with two sign-off runs beside it). r23's flow took 2 hours 47 minutes from the end of scan stitching to GDS on
+`make ci` passes on a clean clone of 40d0dfb with an empty HOME in 21.6 minutes with nothing beside it, and on d792981 in
+21.4 minutes beside the sign-off runs of r23 (72c56df: 14.5 minutes with two sign-off runs beside it). r23's flow took 2 hours 47 minutes from the end of scan stitching to GDS on
 eight threads (the ECO stage 81 minutes of it), and its `make signoff` with `--record` 2 hours 38 minutes on eight threads:
 synthesis again for a comment (same netlist), `pfc` about 50 minutes and `pfc_fast` about 53 one after the other, then the
 project's checks and views. The level is flat, so there is no timing across a hierarchy to check.
@@ -235,7 +235,8 @@ Open:
 - hold at FF is +1.69 ps on r23 (r21: +9.92 ps), on the port inputs' skid buffers; met, with little left;
 - the flow's stages before the ECO stage read the constraints before their parasitics, so their port budgets count from
   a register picked on other wires; the ECO stage reads them again, the tree and global route stages do not;
-- `make ci` runs the bench, mutants and coverage of `pfc` only, not those of `pfc_fast`;
+- `make ci` runs the bench, mutants and coverage of `pfc` only, not those of `pfc_fast`; it now takes 21.6 minutes on a
+  clean clone (40d0dfb), over the 20 minutes aimed at (72c56df: 14.5); which part grew was not measured;
 - the repair mode's comment on the hold false path from `test_mode` and `scan_en` calls both pins static, which `scan_en`
   is not in a capture; the exception itself stands (its fall is asynchronous to the PLL clocks and only its latest arrival
   matters); the comment changes with the next layout, since the constraints are an input of every stage;
