@@ -35,7 +35,9 @@ source $constraints/crossings.sdc
 set_input_delay 0 -clock scan_clk [get_ports {test_mode scan_en}]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports test_mode]
 set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports scan_en]
-# Hold has no meaning on a static pin
+# Hold cannot bind on either pin: test_mode changes only with every clock stopped, and scan_en
+# changes only while the flops and gates that it reaches get no edge (the clock controllers pass
+# their first pulse three PLL cycles after the fall, and the tester raises it after the last pulse).
 set_false_path -hold -from [get_ports {test_mode scan_en}]
 
 # Grade

@@ -51,6 +51,19 @@ proc fail {name text} {
   error "ECO: session $name failed; see $::stage/$name.out"
 }
 
+# Best route
+# The stage keeps the best of the routes that its passes made, not the last one. On run r23 the
+# third pass changed five cells and took setup at 909 ps from -1.82 to -10.97 ps, and the stage
+# kept the third. A route is judged by its worse slack of setup and hold, and only one with no
+# slew or capacitance miss and no router marker can be kept; of equal ones the later is kept.
+proc route_score {file} {
+  if {[result_of $file slew] > 0 || [result_of $file cap] > 0} {
+    return -1e9
+  }
+  return [expr {min([result_of $file setup], [result_of $file hold])}]
+}
+set best {}
+
 set input $::env(INPUT_DB)
 set ::env(ECO_LAST_COUNTS) {- - -}
 set ::env(ECO_LAST_MARKERS) -
@@ -66,6 +79,12 @@ for {set pass 1} {$pass <= $::env(ECO_PASSES) + 1} {incr pass} {
   lassign [run_session pass$pass eco_pass.tcl] failed text
   if {$failed} {
     fail pass$pass $text
+  }
+  if {$pass > 1 && $::env(ECO_LAST_MARKERS) eq "0"} {
+    set score [route_score $::env(ECO_RESULT)]
+    if {$best eq {} || $score >= [lindex $best 0]} {
+      set best [list $score $input $::env(ECO_LAST_COUNTS) [expr {$pass - 1}]]
+    }
   }
   if {![catch {result_of $::env(ECO_RESULT) final}]} break
 
@@ -92,6 +111,23 @@ for {set pass 1} {$pass <= $::env(ECO_PASSES) + 1} {incr pass} {
   set ::env(ECO_LAST_COUNTS) [list [result_of $stage/pass$pass.result cells] \
     [result_of $stage/pass$pass.result nets] $::env(ECO_LAST_MARKERS)]
   set input $stage/routed$pass.odb
+}
+# The last session wrote its input; when an earlier pass's route was better, a session of its
+# own writes that one as the stage's result.
+if {$best ne {} && [lindex $best 1] ne $input} {
+  lassign $best score input counts best_pass
+  puts [format "ECO: the route of pass %d is kept (worse slack %.2f ps)" $best_pass $score]
+  set ::env(ECO_PASS) [expr {$best_pass + 1}]
+  set ::env(ECO_FINAL) 1
+  set ::env(ECO_INPUT_DB) $input
+  set ::env(ECO_LAST_COUNTS) $counts
+  set ::env(ECO_LAST_MARKERS) [lindex $counts 2]
+  set ::env(ECO_RESULT) $stage/best.result
+  file delete -force $::env(ECO_FINAL_DB) $::env(ECO_RESULT)
+  lassign [run_session best eco_pass.tcl] failed text
+  if {$failed} {
+    fail best $text
+  }
 }
 if {![file exists $::env(ECO_FINAL_DB)]} {
   error "ECO: no database written"

@@ -65,6 +65,9 @@ report_pass [expr {$pass - 1}] $figures {*}$::env(ECO_LAST_COUNTS)
 set clean [expr {[timing_clean $figures] && $::env(ECO_LAST_MARKERS) in {0 -}}]
 set result [open $::env(ECO_RESULT) w]
 puts $result "clean $clean"
+dict for {key value} $figures {
+  puts $result "$key $value"
+}
 
 # The last pass's input, or a clean one after the first pass, is the stage's result. Its route
 # must be clean, since no later stage routes.

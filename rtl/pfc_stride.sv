@@ -315,15 +315,21 @@ module pfc_stride
 
     pfc_clock_gate u_gate (
       .clk     (clk),
-      .enable  (read_valid & (read_port == 3'(port))),
+      .enable  ((read_valid & (read_port == 3'(port))) | !rst_n),
       .scan_en (scan_en),
       .gclk    (order_clk)
     );
 
     logic [PAIRS-1:0] stored;
 
+    // Reset to a whole order (stream 0 least recently used, stream 7 most), so that the victim
+    // that a new stream replaces is defined from the first access after reset.
     always_ff @(posedge order_clk) begin
-      stored <= touch(stored, read_stream);
+      if (!rst_n) begin
+        stored <= '1;
+      end else begin
+        stored <= touch(stored, read_stream);
+      end
     end
 
     assign lru_order[port] = stored;
