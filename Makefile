@@ -55,8 +55,9 @@ droute_inputs := flow/droute.tcl flow/parasitics.tcl $(OPENROAD_COMMON) $(BUILD)
 droute_settings := DROUTE_END_ITERATION
 eco_inputs := flow/eco.tcl flow/eco_pass.tcl flow/eco_route.tcl flow/extract.tcl flow/hold.tcl flow/parasitics.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) $(BUILD)/droute/$(DESIGN).odb
 eco_settings := FLOW_SDC DONT_USE_CELLS HOLD_CELLS ECO_HOLD_MARGIN_PS ECO_REPAIR_TNS_PCT ECO_SETUP_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_PASSES ECO_ROUTE_ATTEMPTS DROUTE_END_ITERATION
-clock_eco_inputs := flow/clock_eco.tcl $(OPENROAD_COMMON) $(BUILD)/eco/$(DESIGN).odb
-clock_eco_settings := CLOCK_PAD_CELL CLOCK_ECO_TAPS CLOCK_ECO_PAD_CELL
+clock_eco_inputs := flow/clock_eco.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) $(BUILD)/eco/$(DESIGN).odb \
+  $(BUILD)/eco/routed.spef
+clock_eco_settings := CLOCK_PAD_CELL CLOCK_ECO_LIMIT_PS CLOCK_ECO_PAD_CELL
 final_inputs := flow/finish.tcl scripts/stream_gds.py $(OPENROAD_COMMON) $(BUILD)/clock_eco/$(DESIGN).odb
 final_settings := FILL_CELLS TAP_CELL MACROS
 
@@ -135,8 +136,8 @@ $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
 
 # The clock ECO swaps cells for flavours of the same outline and routes nothing.
 $(BUILD)/clock_eco/$(DESIGN).odb: $(BUILD)/clock_eco/inputs.sha
-	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/eco/$(DESIGN).odb \
-	  $(OPENROAD) -log $(@D)/clock_eco.log flow/clock_eco.tcl > $(@D)/clock_eco.out 2>&1 || { tail -20 $(@D)/clock_eco.out; exit 1; }
+	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/eco/$(DESIGN).odb FLOW_CORNERS="ss ff" CLOCK_ECO_SDC=constraints/func.sdc \
+	  CLOCK_ECO_SPEF=$(BUILD)/eco/routed.spef $(OPENROAD) -log $(@D)/clock_eco.log flow/clock_eco.tcl > $(@D)/clock_eco.out 2>&1 || { tail -20 $(@D)/clock_eco.out; exit 1; }
 
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/inputs.sha
 	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/clock_eco/$(DESIGN).odb FLOW_CORNERS=ss \

@@ -1,19 +1,22 @@
-# Clock ECO on the routed database: the delay pad in front of each named tap becomes another
-# flavour of the same cell.
+# Clock ECO on the routed database: delay pads on the clock paths of the latest sinks become the
+# faster flavour of the same cell.
 #
 # A flavour of a cell has the same outline and pins, so the swap moves no cell and changes no wire,
-# and the stage routes nothing. On run r22 the latest clk_core registers, the pin_frame and
-# wait_quarter registers of ports 0 to 3 beside the west bank group, read 351.5 ps at SS against
-# the 350 ps insertion limit; they hang at the far end of tap core_tap4n_registers_3, whose branch
-# runs through the LVT pad clock_pad_10 that also feeds the other three register taps of column 4n.
-# Timed by hand on r22's final database and SPEF, that pad as SLVT took those registers to 346.5 ps
-# and left setup at 909 ps (+5.01 ps) and hold at FF (+4.24 ps) in func, shift and capture as they
-# were (runs/r22-tree-trials.rst, Clock ECO). A tap named here whose input is not driven by a pad of
-# CLOCK_PAD_CELL stops the stage, so a changed tree cannot take the swap on another cell unseen.
+# and the stage routes nothing. Each clock sink of clk_core and clk_mem whose late arrival at SS,
+# with the derates of func mode and the ECO stage's extracted wires, exceeds CLOCK_ECO_LIMIT_PS
+# has its clock path walked back to the controller, and every delay pad of CLOCK_PAD_CELL on it
+# becomes CLOCK_ECO_PAD_CELL. On run r22 one such pad (in front of the register taps of column 4n)
+# took its latest registers from 351.5 to 346.5 ps at SS and left setup and hold as they were;
+# r23's latest registers hung behind pads too (tap 5n's register side, taps 5m and 6m). A sink
+# whose path has no pad keeps its arrival, and the stage says how many such sinks stay over the
+# limit; the project's clock check judges the result. A faster pad brings its sinks' clock earlier,
+# which only helps setup into them and hold out of them can lose: where the worst hold slack at FF
+# falls below zero after the swaps, every swap is taken back and the stage says so.
 
 set flow [file dirname [info script]]
 source $flow/checks.tcl
 read_db $::env(INPUT_DB)
+source $flow/libraries.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -31,41 +34,106 @@ foreach mterm [$pad_master getMTerms] {
   }
 }
 
-set swapped {}
-foreach tap $::env(CLOCK_ECO_TAPS) {
-  set inst [$block findInst $tap]
-  if {$inst eq "NULL"} {
-    error "clock ECO: no tap $tap"
+set ::clock_tree_built 1
+read_constraints $::env(CLOCK_ECO_SDC) 0
+if {![file exists $::env(CLOCK_ECO_SPEF)]} {
+  error "clock ECO: no extracted wires in $::env(CLOCK_ECO_SPEF)"
+}
+foreach corner {ss ff} {
+  read_spef -corner $corner $::env(CLOCK_ECO_SPEF)
+}
+
+proc driver_of {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return NULL
   }
-  set input [$inst findITerm A]
-  set net [$input getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-    error "clock ECO: the input of $tap is not on a clock net"
-  }
-  set drivers {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend drivers [$iterm getInst]
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
     }
   }
-  if {[llength $drivers] != 1} {
-    error "clock ECO: the input net of $tap has [llength $drivers] drivers"
+  return NULL
+}
+
+# Clock sinks: the clock pins of the registers and clock gates of both domains
+set sinks {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {![sta::is_clock $pin]} continue
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival]} continue
+  lappend sinks [list $pin $arrival]
+}
+if {![llength $sinks]} {
+  error "clock ECO: no clock sink has an arrival"
+}
+proc latest_sink {sinks} {
+  set latest 0.0
+  set name -
+  foreach sink $sinks {
+    set arrival [get_property [lindex $sink 0] arrival_max_rise]
+    if {$arrival > $latest} {
+      set latest $arrival
+      set name [get_full_name [lindex $sink 0]]
+    }
   }
-  set pad [lindex $drivers 0]
-  set name [$pad getName]
-  if {$name in $swapped} continue
-  if {[[$pad getMaster] getName] ne $::env(CLOCK_PAD_CELL)} {
-    error "clock ECO: $tap is driven by $name, a [[$pad getMaster] getName], not a pad of $::env(CLOCK_PAD_CELL)"
+  return [list $latest $name]
+}
+
+lassign [latest_sink $sinks] before before_name
+set hold_before [worst_slack -min]
+puts [format "clock ECO: latest clock sink %.1f ps at %s; worst hold %.2f ps" $before $before_name $hold_before]
+
+set pads {}
+set late 0
+set late_without_pad 0
+foreach sink $sinks {
+  lassign $sink pin arrival
+  if {$arrival <= $::env(CLOCK_ECO_LIMIT_PS)} continue
+  incr late
+  set found 0
+  set iterm [sta::sta_to_db_pin $pin]
+  for {set depth 0} {$depth < 24} {incr depth} {
+    set driver [driver_of $iterm]
+    if {$driver eq "NULL"} break
+    if {[[$driver getMaster] getName] eq $::env(CLOCK_PAD_CELL)} {
+      dict set pads [$driver getName] $driver
+      set found 1
+    }
+    set iterm [$driver findITerm A]
+    if {$iterm eq "NULL"} {
+      set iterm [$driver findITerm CLK]
+    }
+    if {$iterm eq "NULL"} break
   }
+  if {!$found} {
+    incr late_without_pad
+  }
+}
+puts "clock ECO: $late clock sinks over $::env(CLOCK_ECO_LIMIT_PS) ps, $late_without_pad of them with no delay pad on their path"
+
+dict for {name pad} $pads {
   set touch [$pad isDoNotTouch]
   $pad setDoNotTouch 0
   if {![$pad swapMaster $new_master]} {
     error "clock ECO: $name did not take $::env(CLOCK_ECO_PAD_CELL)"
   }
   $pad setDoNotTouch $touch
-  lappend swapped $name
-  puts "clock ECO: $name in front of $tap is now $::env(CLOCK_ECO_PAD_CELL)"
+  puts "clock ECO: $name is now $::env(CLOCK_ECO_PAD_CELL)"
 }
-puts "clock ECO: [llength $swapped] pads swapped"
+
+lassign [latest_sink $sinks] after after_name
+set hold_after [worst_slack -min]
+puts [format "clock ECO: %d pads swapped; latest clock sink %.1f ps at %s; worst hold %.2f ps" \
+  [dict size $pads] $after $after_name $hold_after]
+if {$hold_after < 0 && $hold_after < $hold_before} {
+  dict for {name pad} $pads {
+    set touch [$pad isDoNotTouch]
+    $pad setDoNotTouch 0
+    $pad swapMaster $pad_master
+    $pad setDoNotTouch $touch
+  }
+  puts "clock ECO: every swap taken back, since hold at FF fell below zero"
+}
 check_supplies
 write_db $::env(STAGE_DIR)/$::env(DESIGN).odb

@@ -119,8 +119,10 @@ export ECO_SLEW_MARGIN_PCT = 10
 export ECO_PASSES = 3
 # Routes of one ECO pass at most, each after the last stopped on a pin without access point
 export ECO_ROUTE_ATTEMPTS = 4
-# Clock ECO: taps whose delay pad becomes the faster flavour on the routed database (flow/clock_eco.tcl)
-export CLOCK_ECO_TAPS = core_tap4n_registers_3
+# Clock ECO: delay pads on the paths of clock sinks later than the limit at SS become the faster
+# flavour on the routed database (flow/clock_eco.tcl). The limit leaves 4 ps under the
+# specification's 350 ps of insertion.
+export CLOCK_ECO_LIMIT_PS = 346
 export CLOCK_ECO_PAD_CELL = BUFx12f_ASAP7_75t_SL
 
 # Finish
