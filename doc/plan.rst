@@ -926,9 +926,13 @@ a longer leaf wire from its tap, not another tap.
 On r22 the port units' registers that placement put farthest from their tap set the insertion: the ``pin_frame`` and
 ``wait_quarter`` registers of ports 0 to 3 lie beside the west bank group, at the far end of tap 4n's register-side net,
 and read 351.5 ps at SS against the 350 ps limit (``runs/r22-tree-trials.rst``, Sign-off). The tap's branch runs through
-an LVT delay pad shared by the four register taps of column 4n; the clock ECO stage makes that pad SLVT on the routed
-database (same outline and pins, no wire changed), which brings the latest register to 347.1 ps. The pads are LVT so that
-the tree stage can balance with them; a pad made SLVT after routing gives up about 5 ps of that delay on its branch.
+an LVT delay pad shared by the four register taps of column 4n; making that pad SLVT on the routed database (same
+outline and pins, no wire changed) brought the latest register to 347.1 ps. The pads are LVT so that the tree stage can
+balance with them; a pad made SLVT after routing gives up about 5 ps of that delay on its branch. The clock ECO stage now
+finds such pads by arrival: it times the routed database with the ECO stage's extracted wires in func mode at SS, walks
+back the clock path of every sink later than ``CLOCK_ECO_LIMIT_PS`` (346 ps) and swaps every LVT pad on those paths, and
+it takes every swap back where the worst hold at FF falls below zero through them. A late sink with no pad on its path
+keeps its arrival: on r23 1,185 of the 1,866 sinks over 346 ps had none.
 
 IR drop at SS
 ~~~~~~~~~~~~~

@@ -77,6 +77,13 @@ for {set pass 1} {$pass <= $::env(ECO_PASSES) + 1} {incr pass} {
   set ::env(ECO_RESULT) $stage/pass$pass.result
   file delete -force $::env(ECO_RESULT)
   lassign [run_session pass$pass eco_pass.tcl] failed text
+  # On run r24 the third pass's slew repair stopped on RSZ-0074 (no tree from the global routes of a
+  # net that the second pass had cloned and routed). A later pass that stops so ends the passes,
+  # and the stage keeps the best route it has.
+  if {$failed && $pass > 1 && $best ne {} && [regexp {RSZ-0074} $text]} {
+    puts "ECO: pass $pass stopped on RSZ-0074; the passes end here"
+    break
+  }
   if {$failed} {
     fail pass$pass $text
   }
