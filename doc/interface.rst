@@ -291,9 +291,10 @@ each read a stream at stride 1 with prefetch depth 4, which keeps the fills at 1
 latency is 96 ``clk_mem`` cycles, and each write response comes 4 ``clk_mem`` cycles after its write. The rate counts the
 writes that the two ports accept together.
 
-In the streaming case each port has its own board region and prefetch depth 4, and reads pages 1000 to 1031 of its window at
-stride 1. It reads eight words of each page, every fourth word, and the ports start 40 core cycles apart. Board latency is
-48 ``clk_mem`` cycles. A page counts as fetched ahead when its fill is a prefetch fill (an INCR burst) and not a demand
+In the streaming case each port has its own board region, and port p's base puts page 1000 of its window in set 4p
+(base + 1000 = 4p modulo 32). Each port has prefetch depth 4 and reads pages 1000 to 1031 of its window at stride 1. It
+reads eight words of each page, every fourth word, and the ports start 40 core cycles apart. Board latency is 48
+``clk_mem`` cycles. A page counts as fetched ahead when its fill is a prefetch fill (an INCR burst) and not a demand
 fill, even if the read that needs it still waits for the data. The share is taken over pages 1008 to 1031 of every port,
 192 pages in all, and each of them must be fetched.
 
