@@ -49,7 +49,7 @@ cts_inputs := flow/cts.tcl flow/cts_repair.tcl flow/hold.tcl flow/clock_trunk.tc
   $(CONSTRAINTS) $(BUILD)/place/$(DESIGN).odb $(BUILD)/stitch/chains.txt
 cts_settings := FLOW_SDC DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS CLOCK_TRUNK_WIDTHS CTS_SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS CLOCK_CONTROLLER_CELLS CLOCK_TRUNK_CELL CLOCK_TAP_CELL \
   CLOCK_LEAF_CELL CLOCK_LEAF_GATES CLOCK_LEAF_REGISTERS CLOCK_UNITS CLOCK_TAP_LOAD_FF CLOCK_BRANCH_LOAD_FF CLOCK_WIRE_FF_PER_UM CLOCK_LOGIC_ROWS CLOCK_CLUSTER_DIAMETER_UM CLOCK_GATE_FANOUT CLOCK_GATE_SPAN_UM CLOCK_GATE_CELL CLOCK_MACRO_CELL CLOCK_PAD_CELL CLOCK_PAD_PS SCAN_FLOP SCAN_CHAINS
-groute_inputs := flow/groute.tcl flow/parasitics.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) $(BUILD)/cts/$(DESIGN).odb
+groute_inputs := flow/groute.tcl flow/trunk_route.tcl flow/trunk_corridors.tcl flow/parasitics.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) $(BUILD)/cts/$(DESIGN).odb
 groute_settings := FLOW_SDC DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENTS SETUP_MARGIN_PS
 droute_inputs := flow/droute.tcl flow/parasitics.tcl $(OPENROAD_COMMON) $(BUILD)/groute/$(DESIGN).odb
 droute_settings := DROUTE_END_ITERATION
@@ -122,7 +122,11 @@ $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
 	STAGE_DIR=$(@D) FLOW_CORNERS="ss ff" \
 	  $(OPENROAD) -log $(@D)/cts_repair.log flow/cts_repair.tcl > $(@D)/cts_repair.out 2>&1 || { tail -20 $(@D)/cts_repair.out; exit 1; }
 
+# The clock trunks are routed alone first, and their corridors kept from the signals in the second
+# session.
 $(BUILD)/groute/$(DESIGN).odb: $(BUILD)/groute/inputs.sha
+	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/cts/$(DESIGN).odb FLOW_CORNERS=ss \
+	  $(OPENROAD) -log $(@D)/trunk_route.log flow/trunk_route.tcl > $(@D)/trunk_route.out 2>&1 || { tail -20 $(@D)/trunk_route.out; exit 1; }
 	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/cts/$(DESIGN).odb FLOW_CORNERS=ss \
 	  $(OPENROAD) -log $(@D)/groute.log flow/groute.tcl > $(@D)/groute.out 2>&1 || { tail -20 $(@D)/groute.out; exit 1; }
 

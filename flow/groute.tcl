@@ -15,6 +15,29 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Clock trunk corridors
+# The stage's first session (flow/trunk_route.tcl) routed the trunk nets alone and wrote their
+# guides. Their tracks are kept from the signals here, the trunks are left out of this route, and
+# they get their corridors back as guides before the database is written, so that the detailed
+# router lays each trunk on its shortest path.
+source $flow/trunk_corridors.tcl
+set corridors [read_corridors $::env(STAGE_DIR)/corridors.txt]
+set trunks [dict create]
+foreach net [trunk_nets] {
+  dict set trunks [$net getName] 1
+}
+if {[lsort [dict keys $trunks]] ne [lsort [dict keys $corridors]]} {
+  error "the corridors' nets are not the block's trunk nets"
+}
+reserve_corridors $corridors
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[dict exists $trunks [$net getName]] || [$net getSigType] in {POWER GROUND}} continue
+  grt::add_net_to_route $net
+  incr routed
+}
+puts "Nets routed around the corridors: $routed"
+
 # Global route
 global_route -congestion_iterations 50 -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -verbose
 
@@ -40,6 +63,15 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_design_area
+
+# Trunk guides
+restore_corridors $corridors
+foreach net [trunk_nets] {
+  set guides [llength [$net getGuides]]
+  if {$guides != [llength [dict get $corridors [$net getName]]]} {
+    error "trunk net [$net getName] has $guides guides against its corridor's"
+  }
+}
 
 check_supplies
 write_guides $::env(STAGE_DIR)/$::env(DESIGN).guide
