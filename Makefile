@@ -409,9 +409,9 @@ bench:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/$(DESIGN).bench
 
 # Whole sign-off
-# Every result is rebuilt from the committed files up to GDS, then the command and the project's own
-# checks run, and the hand-off views are built and checked. All of them run, and the target fails if
-# any failed.
+# Every result is rebuilt from the committed files up to GDS, then the command runs, and then the
+# project's own checks, NUM_THREADS at a time, with the hand-off views built and checked. All of
+# them run, and the target fails if any failed.
 SIGNOFF_CHECKS := check-floorplan check-floorplan-fault check-cells check-cells-fault clock-check clock-check-fault \
   scan-en-check scan-en-check-fault scan-sim scan-sim-fault pulse-sim pulse-sim-fault reset-sim reset-sim-fault rtl-sim rtl-sim-fault handoff handoff-fault check-pins check-pins-fault
 #
@@ -434,9 +434,7 @@ signoff: $(BUILD)/final/$(DESIGN).gds
 	  for pid in $${pids[@]}; do wait $$pid || status=1; done; \
 	  for config in $(SIGNOFF_CONFIGS); do echo "== signoff/$$config.toml"; cat build/signoff/$$config.log; done; \
 	fi; \
-	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
-	done; \
+	$(MAKE) --no-print-directory -k -j$(NUM_THREADS) $(SIGNOFF_CHECKS) || { echo "own checks: at least one failed (make's errors above name each)"; status=1; }; \
 	exit $$status
 
 # The bench, mutant and coverage run needs no layout, so it runs beside synthesis, placement and

@@ -138,13 +138,14 @@ SS, with the derates:
 
 On r23 the logic repeater's output came at 147.8 ps, so 34.4 ps of the miss lie on the one net from the trunk driver to the
 logic repeater. Its extracted wire has 3.0 kOhm to the repeater and an Elmore delay of 37.6 ps. The driver sits at x =
-2.5 um and the repeater at 35.7 um, both on the trunk's row, but the net leaves that row on M7 at x = 8.2 um, runs about 10 um
-north through M6 and M7 jogs to y = 22.5 um, and comes back down at x = 21.1 um, with 17 M6 to M7 vias where a straight run
-needs a few. The guide that global route wrote for the net already takes this detour. Between x = 9 and 22 um, M6 at the
-trunk's rows (y = 12.3 to 13.5 um) carries 42 signal wires, so the
-router found no room for the trunk's double-width rule there. A change of the clock ECO stage cannot move that wire: the
-trunk needs its corridor on M6 kept free before signals are routed, which means a new layout from global route on. It was
-not run in this round.
+9.8 um and the repeater at 142.8 um, both on the trunk's row, but the net leaves that row on M7 at x = 32.8 um, runs
+about 40 um north through M6 and M7 jogs to y = 90 um, and comes back down at x = 84.4 um, with 17 M6 to M7 vias where a
+straight run needs a few. The guide that global route wrote for the net already takes this detour. Between x = 36 and 88
+um, M6 at the trunk's rows (y = 49.2 to 54.0 um) carries 42 signal wires, so the router found no room for the trunk's
+double-width rule there. A change of the clock ECO stage cannot move that wire: the trunk needs its corridor on M6 kept
+free before signals are routed, which means a new layout from global route on. It was not run in this round. (The
+coordinates in this paragraph were first given at a quarter of their size, read in the wrong database unit; they are
+corrected here from the same placement, rebuilt for run r25.)
 
 Tree trials
 -----------

@@ -126,7 +126,7 @@ review or a failing test; the three changes of a8ef80f, c3e4372 and 0224382 each
 | `make ci` | the test command: `signoff` on lock, design, bench, mutants and coverage, the flow through scan stitching and detailed placement, `signoff --early` on the placed database, and the floorplan and chain check |
 | `make place reports` | synthesis, floorplan, grid, global placement, scan stitching, spare cells and detailed placement, and slow-corner reports per mode at both grades (`MODE` and `MODE_fast`) |
 | `make final` | the clock tree, global and detailed route, the ECO stage, the clock ECO stage, filler, and the final database, DEF, SPEF, netlist and GDS in `build/pfc/final/` |
-| `make signoff` | everything above from the committed files, then the whole `signoff` run of both configurations, `signoff/pfc.toml` (1.0 GHz) and `signoff/pfc_fast.toml` (1.1 GHz), side by side on the one layout, and the project's own checks listed below; it fails if any fails. With `SIGNOFF_FLAGS=--record` the two runs go one after the other and write their figures to `runs/signoff.csv`, a file that only `signoff` generates |
+| `make signoff` | everything above from the committed files, then the whole `signoff` run of both configurations, `signoff/pfc.toml` (1.0 GHz) and `signoff/pfc_fast.toml` (1.1 GHz), side by side on the one layout, and then the project's own checks listed below, `NUM_THREADS` at a time; it fails if any fails. With `SIGNOFF_FLAGS=--record` the two runs go one after the other and write their figures to `runs/signoff.csv`, a file that only `signoff` generates |
 | `make -j2 handoff` | the hand-off views in `build/pfc/handoff/`, made from `build/pfc/final/` alone once `make final` has run: GDS, LEF abstract, a Liberty view per mode at SS, TT and FF, the routed netlist with and without filler and taps, SPEF per corner, SDC per mode at both grades (`pfc_MODE.sdc`, `pfc_MODE_fast.sdc`), and the pulse simulation's testbench and result. `scripts/check_views.py` then holds the views against each other, and `make handoff-fault` shows it failing on an abstract with one pin renamed and one moved. `make signoff` builds and checks them too |
 | `make pictures` | `runs/layout.png` (cells by unit, macros and the routed clock wires, from the final database and DEF), `runs/routed.png` from the GDS and `runs/congestion.png` from the global route |
 | `make model` | the two rumur protocol models (outside CI); `make model-faults` shows each catching a broken rule |
