@@ -364,8 +364,15 @@ trunk delays all that lies beyond it:
 The four logic columns hold five sixths of the registers, so each has three taps, one for each third of the strip's height,
 while each bank channel has one. Trunk nets route on M6 and M7, the layers of least resistance below the grid's, 0.16 um wide
 (the first wide width of those layers' width tables) at 72 nm spacing, the figure that the layers' spacing tables give for
-that width. The extraction rules hold one width a layer, so no figure counts the wider wire. ``clk_mem`` clocks only the south band of the logic region: its driver runs to a repeater just
-east of the west banks and on to a split between two taps.
+that width. The extraction rules hold one width a layer, so no figure counts the wider wire. ``clk_mem`` clocks only the
+south band of the logic region: its driver runs to a repeater just east of the west banks and on to a split between two
+taps.
+
+Signal wires must not push a trunk off its path, since every um of detour on a 0.16 um trunk net delays all the taps beyond
+it. Global route therefore routes the eleven trunk nets of both clocks first and alone, on the empty grid, where each takes
+its shortest path (``flow/trunk_route.tcl``). In every routing cell along a trunk's M6 or M7 run, the tracks that the trunk's
+rule covers, its width and a spacing on each side, and one more are then kept from the signal nets, which are routed
+around those corridors, and the trunks get their corridors back as guides for the detailed router (``flow/groute.tcl``).
 
 Each tap is a pair of BUFx24 buffers. The first drives the clock gates of its region, and the second, driven by the first,
 drives the ungated registers, so those come a buffer later, about as late as the gated registers come after their gate. Below
