@@ -69,7 +69,24 @@ set ::env(ECO_LAST_COUNTS) {- - -}
 set ::env(ECO_LAST_MARKERS) -
 set ::env(ECO_FINAL_DB) $stage/$::env(DESIGN).odb
 file delete -force $::env(ECO_FINAL_DB)
-for {set pass 1} {$pass <= $::env(ECO_PASSES) + 1} {incr pass} {
+# Resuming by hand
+# ECO_RESUME_PASS=N starts at pass N from the routed checkpoint and results that pass N - 1 of an
+# earlier run of this stage left in the stage folder, for a pass script changed only after pass
+# N - 1. The make target never sets it, so a stage run by make always runs every pass.
+set first_pass 1
+if {[info exists ::env(ECO_RESUME_PASS)] && $::env(ECO_RESUME_PASS) > 1} {
+  set first_pass $::env(ECO_RESUME_PASS)
+  set last [expr {$first_pass - 1}]
+  set input $stage/routed$last.odb
+  if {![file exists $input]} {
+    error "ECO: no routed checkpoint of pass $last to resume from"
+  }
+  set ::env(ECO_LAST_MARKERS) [result_of $stage/route$last.result markers]
+  set ::env(ECO_LAST_COUNTS) [list [result_of $stage/pass$last.result cells] \
+    [result_of $stage/pass$last.result nets] $::env(ECO_LAST_MARKERS)]
+  puts "ECO: resumed at pass $first_pass from $input"
+}
+for {set pass $first_pass} {$pass <= $::env(ECO_PASSES) + 1} {incr pass} {
   set ::env(ECO_PASS) $pass
   set ::env(ECO_FINAL) [expr {$pass > $::env(ECO_PASSES)}]
   set ::env(ECO_INPUT_DB) $input

@@ -146,8 +146,68 @@ if {$pass == 1 || [dict get $figures setup] < 0} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -sequence $moves \
     -repair_tns $::env(ECO_REPAIR_TNS_PCT)
 }
+# In a later pass repair_design can stop before it repairs anything, on RSZ-0074 for a net whose
+# global route the previous pass's routing left incomplete (run r25: the net of place14047/Y, which
+# met its limits, while one other pin read 323.4 ps against 320). The pass then sizes up the
+# driver of each pin over its slew limit instead, to the next drive of the same cell family.
+proc size_up_slew_drivers {} {
+  tee -quiet -variable report {report_check_types -max_slew -violators -digits 2}
+  set block [ord::get_db_block]
+  set sized 0
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> pin_name]} continue
+    set slash [string last / $pin_name]
+    set inst_name [string map {/ \\/ [ \\[ ] \\]} [string range $pin_name 0 [expr {$slash - 1}]]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "slew violator $pin_name names no instance"
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "slew violator $pin_name has no net"
+    }
+    set driver {}
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other getIoType] eq "OUTPUT"} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq {}} {
+      error "slew violator $pin_name has no driving cell"
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(.+)x(\d+)(?:p(\d+))?(f?)_(ASAP7_\S+)$} $master -> base whole part flavour suffix]} {
+      error "no drive family for $master"
+    }
+    set drive [expr {$whole + ($part eq "" ? 0 : "0.$part")}]
+    set best {}
+    foreach cell [get_lib_cells */${base}x*_$suffix] {
+      set name [get_name $cell]
+      if {![regexp "^[string map {[ \\[ ] \\]} $base]x(\\d+)(?:p(\\d+))?(f?)_$suffix\$" $name -> w p f]} continue
+      if {[lsearch -exact [lmap pattern $::env(DONT_USE_CELLS) {string match $pattern $name}] 1] >= 0} continue
+      set d [expr {$w + ($p eq "" ? 0 : "0.$p")}]
+      if {$d > $drive && ($best eq {} || $d < [lindex $best 0])} {
+        set best [list $d $name]
+      }
+    }
+    if {$best eq {}} {
+      error "no larger drive than $master for $pin_name"
+    }
+    set new_master [[ord::get_db] findMaster [lindex $best 1]]
+    $driver swapMaster $new_master
+    puts "ECO: [$driver getName] $master -> [lindex $best 1] for $pin_name"
+    incr sized
+  }
+  puts "ECO: $sized drivers sized up for slew"
+}
 if {$pass > 1 && $repair_slew} {
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_SLEW_MARGIN_PCT)
+  if {[catch {repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_SLEW_MARGIN_PCT)} message]} {
+    if {![string match *RSZ-0074* $message] && ![string match *RSZ-0074* $::errorInfo]} {
+      error $message $::errorInfo
+    }
+    puts "ECO: pass $pass slew repair stopped on RSZ-0074; drivers are sized up instead"
+    size_up_slew_drivers
+  }
 }
 
 # Legalization
