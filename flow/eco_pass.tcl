@@ -274,7 +274,10 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
+# Congestion is allowed here: on r25's second pass the incremental route of the nets of 24 moved
+# cells ended with GRT-0116 and no database. The detailed router judges the result, and a route
+# with router markers is never kept.
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
 puts $result "cells $changed"
 puts $result "nets [dict size $touched]"
 close $result
