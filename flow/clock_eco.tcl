@@ -135,5 +135,63 @@ if {$hold_after < 0 && $hold_after < $hold_before} {
   }
   puts "clock ECO: every swap taken back, since hold at FF fell below zero"
 }
+# Data slew
+# The ECO stage keeps a route with a pin over its slew limit only where every pass left one: on r25
+# its later passes' repair_design stopped on RSZ-0074, and place16764/A read 323.4 ps at SS against
+# 320 after every route. The driver of each pin over its limit here, on the same wires, takes the
+# SLVT flavour of its cell, which has the same outline and pins. Where a pin stays over its limit,
+# or hold at FF falls below zero and below its figure before, every such swap is taken back and
+# the stage says so; the sign-off's electrical check judges the result.
+proc slew_violators {} {
+  tee -quiet -variable report {report_check_types -max_slew -violators -digits 2}
+  set pins {}
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> pin_name]} {
+      lappend pins $pin_name
+    }
+  }
+  if {[llength $pins] != [sta::max_slew_violation_count]} {
+    error "clock ECO: read [llength $pins] slew violators where the timer counts [sta::max_slew_violation_count]"
+  }
+  return $pins
+}
+set violators [slew_violators]
+set swapped {}
+set hold_before [worst_slack -min]
+foreach pin_name $violators {
+  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  set driver [driver_of $iterm]
+  if {$driver eq "NULL"} {
+    error "clock ECO: no driver for slew violator $pin_name"
+  }
+  set master [[$driver getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavour] || $flavour eq "SL"} {
+    puts "clock ECO: the driver of $pin_name, [$driver getName] ($master), has no faster flavour"
+    continue
+  }
+  set faster [$db findMaster ${stem}SL]
+  if {$faster eq "NULL" || [$faster getWidth] != [[$driver getMaster] getWidth]} {
+    puts "clock ECO: no SLVT twin of the same outline for $master"
+    continue
+  }
+  dict set swapped [$driver getName] [list $driver [$driver getMaster]]
+  $driver swapMaster $faster
+  puts "clock ECO: [$driver getName] $master -> ${stem}SL for the slew at $pin_name"
+}
+if {[dict size $swapped]} {
+  set left [slew_violators]
+  set hold_after [worst_slack -min]
+  puts [format "clock ECO: %d slew drivers swapped; %d pins over their slew limit; worst hold %.2f ps" \
+    [dict size $swapped] [llength $left] $hold_after]
+  if {[llength $left] || ($hold_after < 0 && $hold_after < $hold_before)} {
+    dict for {name entry} $swapped {
+      [lindex $entry 0] swapMaster [lindex $entry 1]
+    }
+    puts "clock ECO: every slew swap taken back"
+  }
+} else {
+  puts "clock ECO: [llength $violators] pins over their slew limit"
+}
+
 check_supplies
 write_db $::env(STAGE_DIR)/$::env(DESIGN).odb
