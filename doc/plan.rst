@@ -215,10 +215,12 @@ reserves the bank for the next cycle, and T3 sends an access that needs a reserv
 at T4, merges data and strobes into the newest copy at T5 (the pending merged word if it holds that row), and leaves the result
 in the pending slot until the bank is free. A read at T5 takes the pending copy of its word.
 
-The fill writer moves one beat per cycle from the fill data queue into the target bank's fill slot. It keeps, per tracker,
-the frame and a mask of the beats written to their banks. A quarter lands when all four of its beats are written, never when
-they are merely queued, and the fill completes when all sixteen are written. A port that waits for a quarter watches the level
-of its quarter bit, so a landing in any cycle after its check wakes it.
+The fill writer moves one beat per cycle from the fill data queue into the target bank's fill slot. It keeps, per
+tracker, the frame and a mask of the beats written to their banks. A quarter lands when all four of its beats are
+written, never when they are merely queued, and the fill completes when all sixteen are written. A core reset empties
+both slots of every bank channel and every tracker's mask, so no beat from before the reset is written afterwards or
+counts towards a later fill. A port that waits for a quarter watches the level of its quarter bit, so a landing in any
+cycle after its check wakes it.
 
 Fill engine
 -----------

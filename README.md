@@ -37,7 +37,8 @@ corridors from the nets it repairs and routes each trunk again on its corridor, 
 the ECO stage swap threshold flavours. On r26 setup meets at 909 ps (+2.8 ps at SS in every mode), but the project's
 clock check still fails (`clk_core` 351.4 ps at SS), `signoff`'s match with the RTL (`rtl`) fails on r26 where it passed
 on r25, and the `make signoff` run was stopped before either sign-off run had ended or any own check had run in it, so r26
-has no verdict. Main's head differs from cd719c2 only in documents, records and the pending list.
+has no verdict. Main's head differs from cd719c2 only in documents, records, the pending list and the bench (test
+`reset_core_beats`), none of which the layout reads.
 
 Run r25 (`runs/r25-corridors.rst`), the layout of commit 464e3ff, gave SIGNOFF PASS for `pfc`, SIGNOFF OPEN for `pfc_fast`
 (setup -18.72 ps at 909 ps) and a clock check failing at 351.6 ps; run r24 (`runs/r24-repairs.rst`), of commit 1ab3388,
@@ -196,6 +197,10 @@ Closed:
   `rst_mem_n`, at power-up too; the port checker and the AXI slave judge every edge of every reset and between edges, and
   tests `reset_core_edge`, `reset_mem_edge` and `reset_axi_edge` fail on the registered outputs and pass on main's RTL at
   1.0 and 0.909 ns;
+- a core reset while a fill beat waits in its bank: test `reset_core_beats` (run inside `reset_core`) resets the core on
+  24 successive edges of a fill's burst, then holds the next fill before the last beat of each quarter while ports wait on
+  those words; it fails at 1.0 and 0.909 ns when a bank channel's pending-fill flag keeps its state through the reset (a
+  quarter is reported a beat early and read before it lands) and passes on main's RTL at both periods;
 - far streams: the stride detector compares whole last pages, and test `prefetch_far` fails on the 16-bit near test and
   passes on main's RTL at both periods;
 - the stride detector's LRU order registers reset to a whole order; the RTL co-simulation (`rtl-sim`) on r24's routed
