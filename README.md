@@ -181,8 +181,8 @@ r25; r26's sign-off runs were stopped before their verdicts. On r25 `signoff` ga
 for `pfc_fast`, with the clock check failing at 351.6 ps. None of these misses is a known fault of data or protocol; each
 is listed under Open.
 
-`make ci` passed on a clean clone of 8cc4dd5 with an empty HOME in 46 minutes, beside the flow's run on eight threads, and
-on b50b087 alone in 19.3 minutes. r26's flow took about 4.6 hours from synthesis to GDS, a detailed route of 52 minutes
+`make ci` passed on a clean clone of e2dc714 with an empty HOME in 29 minutes, beside a `make bench` run on ten threads,
+on 8cc4dd5 in 46 minutes beside the flow's run on eight threads, and on b50b087 alone in 19.3 minutes. r26's flow took about 4.6 hours from synthesis to GDS, a detailed route of 52 minutes
 that stopped before writing its database included; r25's two sign-off runs took about 50 minutes side by side on seven
 threads each, and r26's had not ended after 96 minutes.
 The level is flat, so there is no timing across a hierarchy to check.
