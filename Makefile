@@ -5,7 +5,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
 PYTHON_EXE ?= python3
-.PHONY: synth floorplan place reports cts groute droute eco clock_eco final picture pictures check-cells check-cells-fault clock-check clock-check-fault scan-en-check scan-en-check-fault scan-sim scan-sim-fault pulse-sim pulse-sim-fault reset-sim reset-sim-fault rtl-sim rtl-sim-fault check-floorplan check-floorplan-fault hold-report hold-report-fault handoff handoff-fault check-pins check-pins-fault early bench signoff ci ci-bench ci-layout FORCE
+.PHONY: synth floorplan place reports cts groute droute eco clock_eco final picture pictures check-cells check-cells-fault clock-check clock-check-fault scan-en-check scan-en-check-fault trunk-clearance trunk-clearance-fault scan-sim scan-sim-fault pulse-sim pulse-sim-fault reset-sim reset-sim-fault rtl-sim rtl-sim-fault check-floorplan check-floorplan-fault hold-report hold-report-fault handoff handoff-fault check-pins check-pins-fault early bench signoff ci ci-bench ci-layout FORCE
 
 BUILD := build/$(DESIGN)
 export FLOW_HOME ?= /opt/orfs/flow
@@ -53,7 +53,7 @@ groute_inputs := flow/groute.tcl flow/trunk_route.tcl flow/trunk_corridors.tcl f
 groute_settings := FLOW_SDC DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENTS SETUP_MARGIN_PS
 droute_inputs := flow/droute.tcl flow/parasitics.tcl $(OPENROAD_COMMON) $(BUILD)/groute/$(DESIGN).odb
 droute_settings := DROUTE_END_ITERATION
-eco_inputs := flow/eco.tcl flow/eco_pass.tcl flow/eco_route.tcl flow/trunk_corridors.tcl flow/extract.tcl flow/hold.tcl flow/parasitics.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) $(BUILD)/droute/$(DESIGN).odb $(BUILD)/groute/corridors.txt
+eco_inputs := flow/eco.tcl flow/eco_pass.tcl flow/eco_route.tcl flow/trunk_corridors.tcl flow/trunk_clearance.tcl flow/extract.tcl flow/hold.tcl flow/parasitics.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) $(BUILD)/droute/$(DESIGN).odb $(BUILD)/groute/corridors.txt
 eco_settings := FLOW_SDC DONT_USE_CELLS ROUTE_ADJUSTMENTS HOLD_CELLS ECO_HOLD_MARGIN_PS ECO_REPAIR_TNS_PCT ECO_SETUP_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_PASSES ECO_ROUTE_ATTEMPTS DROUTE_END_ITERATION
 clock_eco_inputs := flow/clock_eco.tcl $(OPENROAD_COMMON) $(CONSTRAINTS) $(BUILD)/eco/$(DESIGN).odb \
   $(BUILD)/eco/routed.spef
@@ -217,6 +217,16 @@ clock-check: $(BUILD)/final/$(DESIGN).gds
 clock-check-fault: $(BUILD)/final/$(DESIGN).gds
 	! CLOCK_CHECK_DB=$(BUILD)/final/$(DESIGN).odb CLOCK_CHECK_SPEF=$(BUILD)/final/$(DESIGN).spef CLOCK_CHECK_MODE=func \
 	  CLOCK_CHECK_CORNER=SS CLOCK_INSERTION_LIMIT_PS=50 openroad -no_init -no_splash -exit scripts/clock_tree_check.tcl
+
+# No M6 or M7 shape of another net within the trunk rule's 72 nm of a clock trunk's wide wire on the
+# routed layout, which the ECO route checks after every route that kept the trunks' wires
+trunk-clearance: $(BUILD)/final/$(DESIGN).gds
+	CLEARANCE_DB=$(BUILD)/final/$(DESIGN).odb openroad -no_init -no_splash -exit scripts/trunk_clearance_check.tcl
+
+# A signal wire drawn 50 nm beside the longest trunk wire in a copy: the check must refuse it.
+trunk-clearance-fault: $(BUILD)/final/$(DESIGN).gds
+	! CLEARANCE_DB=$(BUILD)/final/$(DESIGN).odb CLEARANCE_FAULT_NM=50 \
+	  openroad -no_init -no_splash -exit scripts/trunk_clearance_check.tcl
 
 # Fall of scan_en at every SE pin on the routed layout at SS, against two PLL periods of the pin's
 # domain at the faster grade
@@ -413,7 +423,7 @@ bench:
 # project's own checks, NUM_THREADS at a time, with the hand-off views built and checked. All of
 # them run, and the target fails if any failed.
 SIGNOFF_CHECKS := check-floorplan check-floorplan-fault check-cells check-cells-fault clock-check clock-check-fault \
-  scan-en-check scan-en-check-fault scan-sim scan-sim-fault pulse-sim pulse-sim-fault reset-sim reset-sim-fault rtl-sim rtl-sim-fault handoff handoff-fault check-pins check-pins-fault
+  scan-en-check scan-en-check-fault trunk-clearance trunk-clearance-fault scan-sim scan-sim-fault pulse-sim pulse-sim-fault reset-sim reset-sim-fault rtl-sim rtl-sim-fault handoff handoff-fault check-pins check-pins-fault
 #
 # Both grades sign off the one layout: signoff/pfc.toml at 1.0 GHz and signoff/pfc_fast.toml at 1.1 GHz.
 # They run side by side, each on NUM_THREADS, with their output in build/signoff/NAME.log; with

@@ -375,8 +375,12 @@ it. Global route therefore routes the eleven trunk nets of both clocks first and
 its shortest path (``flow/trunk_route.tcl``). In every routing cell along a trunk's M6 or M7 run, the tracks that the trunk's
 rule covers, its width and a spacing on each side, and one more are then kept from the signal nets, which are routed
 around those corridors, and the trunks get their corridors back as guides for the detailed router (``flow/groute.tcl``).
-The ECO stage keeps the same corridors from the nets that each pass repairs, and routes every trunk net again on its
-corridor when it routes those nets (``flow/eco_pass.tcl``, ``flow/eco_route.tcl``).
+The ECO stage keeps the same corridors from the nets that each pass repairs, and each pass's route keeps the trunk nets'
+detailed-route wires. Since the router does not hold the trunks' 72 nm against the wires it adds beside a kept trunk wire,
+the route is then checked for every M6 or M7 shape of another net nearer than that to a trunk's wide wire
+(``flow/trunk_clearance.tcl``); where one is found, the pass is routed again with the trunk nets' wires taken off and laid
+again on their corridors with the rest, where the router holds the spacing itself (``flow/eco.tcl``,
+``flow/eco_route.tcl``).
 
 Each tap is a pair of BUFx24 buffers. The first drives the clock gates of its region, and the second, driven by the first,
 drives the ungated registers, so those come a buffer later, about as late as the gated registers come after their gate. Below

@@ -117,14 +117,25 @@ for {set pass $first_pass} {$pass <= $::env(ECO_PASSES) + 1} {incr pass} {
   set ::env(ECO_OUTPUT_DB) $stage/routed$pass.odb
   set ::env(ECO_RESULT) $stage/route$pass.result
   set ::env(ECO_REROUTE_PINS) {}
+  # Each pass routes first with the trunks' wires kept, and again with them relaid where that
+  # route leaves another net's shape within a trunk's spacing (eco_route.tcl). An attempt that
+  # relays the trunks does not count against ECO_ROUTE_ATTEMPTS.
+  set ::env(ECO_TRUNKS) keep
+  set relaid 0
   for {set attempt 1} {1} {incr attempt} {
     file delete -force $::env(ECO_RESULT)
     lassign [run_session route$pass.$attempt eco_route.tcl] failed text
+    if {!$failed && $::env(ECO_TRUNKS) eq "keep" && [result_of $::env(ECO_RESULT) clearance] > 0} {
+      puts "ECO: pass $pass route attempt $attempt kept the trunks' wires and left [result_of $::env(ECO_RESULT) clearance] shapes within their spacing; routed again with the trunks relaid"
+      set ::env(ECO_TRUNKS) relay
+      incr relaid
+      continue
+    }
     if {!$failed} break
     if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
       fail route$pass.$attempt $text
     }
-    if {$pin in $::env(ECO_REROUTE_PINS) || $attempt >= $::env(ECO_ROUTE_ATTEMPTS)} {
+    if {$pin in $::env(ECO_REROUTE_PINS) || $attempt - $relaid >= $::env(ECO_ROUTE_ATTEMPTS)} {
       puts "ECO: pin $pin still without access point after $attempt route attempts in pass $pass"
       fail route$pass.$attempt $text
     }

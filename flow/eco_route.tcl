@@ -30,27 +30,33 @@ foreach name $::env(ECO_REROUTE_PINS) {
 }
 
 # Trunk wires
-# The trunk nets' wide wires need 72 nm from any M6 or M7 wire (the layers' spacing table), but a
-# wire that this route adds beside an unchanged trunk wire got only the layer's 32 nm on run r19,
-# with no router marker, and sign-off's rule check found it. In the full route, where the router
-# lays the trunk's wires itself, the spacing held, so the trunk nets lose their wires here too and
-# are routed again from their guides with the rest. On r19's checkpoint of its ECO pass the route
-# then ended with no marker, and no wire stood within 72 nm of a trunk wire.
+# ECO_TRUNKS=keep keeps the trunk nets' wires as detailed route laid them, and the route around
+# them is then checked for the trunks' clearance: their wide wires need 72 nm from any M6 or M7
+# metal (the layers' spacing table), and on run r19 a wire that this route added beside an
+# unchanged trunk wire got only the layer's 32 nm with no router marker, which sign-off's rule check
+# found. ECO_TRUNKS=relay takes the trunk nets' wires off and routes them again on their corridors'
+# guides with the rest; in the full route, where the router lays the trunks itself, the spacing
+# held (r19's ECO pass routed so ended with no marker and no wire within 72 nm of a trunk).
 #
-# On run r25 the trunks so routed again came back slower although their guides were still their
-# corridors: the net from core_trunk_logic_east to its gate taps read 55.6 ps against 51.3 ps at
-# detailed route, and clk_core's insertion rose from 345.6 to 351.6 ps at SS. The pass's incremental
-# global route had given the repaired nets guides through the corridors, which it did not keep
-# from them. The pass now keeps them (eco_pass.tcl), and each trunk net gets its corridor's guides
-# here, whatever guides the database holds, before it is routed again.
+# Laid again, the trunks come back different in every route, even on their corridors (run r26:
+# the trunk's first net went from 2.06 to 2.91 kOhm in the first pass's route, and clk_core's
+# insertion from 350.4 to 360.9 ps at SS). So a pass first keeps the trunks, and eco.tcl routes it
+# again with them relaid only where the kept route leaves a shape too near a trunk.
 source $flow/trunk_corridors.tcl
+source $flow/trunk_clearance.tcl
 set corridors [read_corridors $::env(CORRIDORS)]
+if {$::env(ECO_TRUNKS) ni {keep relay}} {
+  error "ECO route: ECO_TRUNKS must be keep or relay, not '$::env(ECO_TRUNKS)'"
+}
 set trunks 0
 foreach net [trunk_nets] {
   if {![dict exists $corridors [$net getName]]} {
     error "ECO route: trunk net [$net getName] has no corridor"
   }
-  if {[$net getWire] ne "NULL"} {
+  # A trunk net whose wires the pass took off is routed on its corridor in either case.
+  if {[$net getWire] eq "NULL"} {
+    puts "ECO route: trunk net [$net getName] has no wire and is routed on its corridor"
+  } elseif {$::env(ECO_TRUNKS) eq "relay"} {
     odb::dbWire_destroy [$net getWire]
   }
   incr trunks
@@ -67,13 +73,25 @@ foreach net [$block getNets] {
     incr others
   }
 }
+# The trunks get their corridors' guides, whatever guides the database holds: a relaid trunk is
+# routed on them, and a kept one needs none.
 restore_corridors $corridors
-puts "ECO route: $trunks trunk nets are routed again on their corridors, and $others other nets with a non-default rule"
+if {$::env(ECO_TRUNKS) eq "relay"} {
+  puts "ECO route: $trunks trunk nets are routed again on their corridors, and $others other nets with a non-default rule"
+} else {
+  puts "ECO route: $trunks trunk nets keep their wires; $others other nets with a non-default rule are routed again"
+}
 
 detailed_route -output_drc $::env(STAGE_DIR)/violations.rpt \
   -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
 set markers [regexp -all -line {^violation type} [read [open $::env(STAGE_DIR)/violations.rpt]]]
+set faults [trunk_clearance_faults]
+foreach fault [lrange $faults 0 19] {
+  puts "ECO route: too near a trunk: $fault"
+}
+puts "ECO route: [llength $faults] shapes within the trunks' spacing (trunks $::env(ECO_TRUNKS))"
 set result [open $::env(ECO_RESULT) w]
 puts $result "markers $markers"
+puts $result "clearance [llength $faults]"
 close $result
 write_db $::env(ECO_OUTPUT_DB)
