@@ -118,21 +118,30 @@ for {set pass $first_pass} {$pass <= $::env(ECO_PASSES) + 1} {incr pass} {
   set ::env(ECO_RESULT) $stage/route$pass.result
   set ::env(ECO_REROUTE_PINS) {}
   # Each pass routes first with the trunks' wires kept, and again with them relaid where that
-  # route leaves another net's shape within a trunk's spacing (eco_route.tcl). An attempt that
+  # route leaves another net's shape within a trunk's spacing or a router marker (eco_route.tcl). An attempt that
   # relays the trunks does not count against ECO_ROUTE_ATTEMPTS.
   set ::env(ECO_TRUNKS) keep
   set relaid 0
   for {set attempt 1} {1} {incr attempt} {
     file delete -force $::env(ECO_RESULT)
     lassign [run_session route$pass.$attempt eco_route.tcl] failed text
-    if {!$failed && $::env(ECO_TRUNKS) eq "keep" && [result_of $::env(ECO_RESULT) clearance] > 0} {
-      puts "ECO: pass $pass route attempt $attempt kept the trunks' wires and left [result_of $::env(ECO_RESULT) clearance] shapes within their spacing; routed again with the trunks relaid"
+    if {!$failed && $::env(ECO_TRUNKS) eq "keep" && ([result_of $::env(ECO_RESULT) clearance] > 0
+        || [result_of $::env(ECO_RESULT) markers] > 0)} {
+      puts "ECO: pass $pass route attempt $attempt kept the trunks' wires and left [result_of $::env(ECO_RESULT) clearance] shapes within their spacing and [result_of $::env(ECO_RESULT) markers] markers; routed again with the trunks relaid"
       set ::env(ECO_TRUNKS) relay
       incr relaid
       continue
     }
     if {!$failed} break
-    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+    set stopped [regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]
+    # A route with the trunks kept that stops on anything else is routed again with them relaid.
+    if {!$stopped && $::env(ECO_TRUNKS) eq "keep"} {
+      puts "ECO: pass $pass route attempt $attempt with the trunks' wires kept stopped; routed again with the trunks relaid"
+      set ::env(ECO_TRUNKS) relay
+      incr relaid
+      continue
+    }
+    if {!$stopped} {
       fail route$pass.$attempt $text
     }
     if {$pin in $::env(ECO_REROUTE_PINS) || $attempt - $relaid >= $::env(ECO_ROUTE_ATTEMPTS)} {

@@ -30,18 +30,18 @@ foreach name $::env(ECO_REROUTE_PINS) {
 }
 
 # Trunk wires
-# ECO_TRUNKS=keep keeps the trunk nets' wires as detailed route laid them, and the route around
-# them is then checked for the trunks' clearance: their wide wires need 72 nm from any M6 or M7
-# metal (the layers' spacing table), and on run r19 a wire that this route added beside an
-# unchanged trunk wire got only the layer's 32 nm with no router marker, which sign-off's rule check
-# found. ECO_TRUNKS=relay takes the trunk nets' wires off and routes them again on their corridors'
-# guides with the rest; in the full route, where the router lays the trunks itself, the spacing
-# held (r19's ECO pass routed so ended with no marker and no wire within 72 nm of a trunk).
+# ECO_TRUNKS=keep keeps the trunk nets' wires as detailed route laid them. Their wide wires need
+# 72 nm from any M6 or M7 metal (the layers' spacing table), but the router lays a wire that it adds
+# beside a kept trunk wire at the layer's 32 nm with no marker (run r19, which sign-off's rule check
+# found; on r27 two nets of the first pass). So the route runs with fences beside the trunks, and
+# is then checked for the trunks' clearance. ECO_TRUNKS=relay takes the trunk nets' wires off and
+# routes them again on their corridors' guides with the rest; where the router lays the trunks
+# itself, it holds their spacing (r19's ECO pass so routed ended with no wire within 72 nm).
 #
 # Laid again, the trunks come back different in every route, even on their corridors (run r26:
 # the trunk's first net went from 2.06 to 2.91 kOhm in the first pass's route, and clk_core's
 # insertion from 350.4 to 360.9 ps at SS). So a pass first keeps the trunks, and eco.tcl routes it
-# again with them relaid only where the kept route leaves a shape too near a trunk.
+# again with them relaid only where the kept route leaves a shape too near a trunk or a marker.
 source $flow/trunk_corridors.tcl
 source $flow/trunk_clearance.tcl
 set corridors [read_corridors $::env(CORRIDORS)]
@@ -82,12 +82,44 @@ if {$::env(ECO_TRUNKS) eq "relay"} {
   puts "ECO route: $trunks trunk nets keep their wires; $others other nets with a non-default rule are routed again"
 }
 
-detailed_route -output_drc $::env(STAGE_DIR)/violations.rpt \
-  -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
-set markers [regexp -all -line {^violation type} [read [open $::env(STAGE_DIR)/violations.rpt]]]
-set faults [trunk_clearance_faults]
-foreach fault [lrange $faults 0 19] {
-  puts "ECO route: too near a trunk: $fault"
+proc route_and_check {} {
+  detailed_route -output_drc $::env(STAGE_DIR)/violations.rpt \
+    -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
+  set channel [open $::env(STAGE_DIR)/violations.rpt]
+  set markers [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+  set faults [trunk_clearance_faults]
+  foreach fault [lrange $faults 0 19] {
+    puts "ECO route: too near a trunk: [fault_text $fault]"
+  }
+  return [list $markers $faults]
+}
+lassign [route_and_check] markers faults
+# Where a route with the trunks kept leaves shapes too near them, the nets of those shapes lose
+# their wires and are routed again in the same session, with fences (flow/trunk_clearance.tcl)
+# beside the trunks within 2 um of each such shape, which come off before the check and the
+# database.
+if {$::env(ECO_TRUNKS) eq "keep" && [llength $faults]} {
+  set nets {}
+  set windows {}
+  set reach [ord::microns_to_dbu 2.0]
+  foreach fault $faults {
+    lassign $fault name layer gap box
+    dict set nets $name 1
+    lassign $box xl yl xh yh
+    lappend windows [list $layer [expr {$xl - $reach}] [expr {$yl - $reach}] [expr {$xh + $reach}] [expr {$yh + $reach}]]
+  }
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "ECO route: net $name of a shape too near a trunk has no wire"
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+  set fences [trunk_fences $windows]
+  puts "ECO route: [dict size $nets] nets with shapes too near a trunk are routed again beside [llength $fences] fences"
+  lassign [route_and_check] markers faults
+  remove_fences $fences
 }
 puts "ECO route: [llength $faults] shapes within the trunks' spacing (trunks $::env(ECO_TRUNKS))"
 set result [open $::env(ECO_RESULT) w]

@@ -16,7 +16,8 @@ proc trunk_wide_shapes {trunks} {
     set rule [$net getNonDefaultRule]
     foreach {box layer} [wire_boxes $net] {
       set layer_rule [$rule getLayerRule $layer]
-      if {$layer_rule eq "NULL"} continue
+      # Only layers where the rule widens the wire (M6 and M7) have wide trunk wires.
+      if {$layer_rule eq "NULL" || [$layer_rule getWidth] <= [$layer getWidth]} continue
       lassign $box xl yl xh yh
       if {min($xh - $xl, $yh - $yl) < [$layer_rule getWidth]} continue
       dict lappend wide [$layer getName] [list [$net getName] $xl $yl $xh $yh]
@@ -91,6 +92,15 @@ proc box_gap {a b} {
   return [expr {max($dx, $dy)}]
 }
 
+# A fault as a line: the net, the layer, the gap in nm and both boxes in um
+proc fault_text {fault} {
+  lassign $fault net layer gap box trunk trunk_box
+  format "%s %s %.0f nm: (%s) against trunk %s (%s)" $net $layer \
+    [expr {1000.0 * [ord::dbu_to_microns [expr {round($gap)}]]}] \
+    [join [lmap v $box {format %.3f [ord::dbu_to_microns $v]}]] $trunk \
+    [join [lmap v $trunk_box {format %.3f [ord::dbu_to_microns $v]}]]
+}
+
 proc trunk_clearance_faults {} {
   set block [ord::get_db_block]
   set trunks [trunk_nets]
@@ -128,10 +138,7 @@ proc trunk_clearance_faults {} {
           dict set seen $shape 1
           set gap [box_gap $box [lrange $shape 1 4]]
           if {$gap >= 0 && $gap < $reach} {
-            lappend faults [format "%s %s %.0f nm: (%s) against trunk %s (%s)" [$net getName] $layer_name \
-              [expr {1000.0 * [ord::dbu_to_microns [expr {round($gap)}]]}] \
-              [join [lmap v $box {format %.3f [ord::dbu_to_microns $v]}]] [lindex $shape 0] \
-              [join [lmap v [lrange $shape 1 4] {format %.3f [ord::dbu_to_microns $v]}]]]
+            lappend faults [list [$net getName] $layer_name $gap $box [lindex $shape 0] [lrange $shape 1 4]]
           }
         }
       }
@@ -142,4 +149,118 @@ proc trunk_clearance_faults {} {
   }
   puts "Trunk clearance: [llength $trunks] trunk nets, $checked routed nets checked, [llength $faults] shapes too near"
   return $faults
+}
+
+# Fences
+# Where the trunks keep their wires, the router lays the other nets at the layer's 32 nm from them.
+# A fence is a routing obstruction, as thin as the rule's spacing less twice the layer's spacing
+# (8 nm on M6 and M7), that runs along each side of every wide trunk shape at the layer's spacing
+# from it: no wire fits between fence and trunk, and a wire beyond the fence keeps the layer's
+# spacing from it and so the rule's from the trunk. A wire that keeps the rule's spacing, as every
+# wire of the detailed route does, stays clear of the fences. Each fence leaves out, along its
+# length, the reach of every trunk shape of the layer and the layer's spacing around it, so that no
+# fence touches a trunk. proc trunk_fences returns the obstructions, only their parts inside the
+# given windows where it is given any; they are taken off before the database is written. Fences
+# along every trunk held the first pass of run r27 at about 140 markers after ten rounds of the
+# router, where the same route without them ended clean in four, so the ECO route puts them only
+# where a route without them came too near.
+proc cut_interval {pieces lo hi} {
+  set out {}
+  foreach piece $pieces {
+    lassign $piece a b
+    if {$hi <= $a || $lo >= $b} {
+      lappend out $piece
+      continue
+    }
+    if {$lo > $a} { lappend out [list $a $lo] }
+    if {$hi < $b} { lappend out [list $hi $b] }
+  }
+  return $out
+}
+
+proc trunk_fences {{windows {}}} {
+  set tech [ord::get_db_tech]
+  set block [ord::get_db_block]
+  set trunks [trunk_nets]
+  lassign [trunk_wide_shapes $trunks] wide spacing
+  # Every shape of the trunk nets by layer, for the cuts
+  set all {}
+  foreach net $trunks {
+    foreach {box layer} [wire_boxes $net] {
+      dict lappend all [$layer getName] $box
+    }
+  }
+  set fences {}
+  dict for {layer_name shapes} $wide {
+    set layer [$tech findLayer $layer_name]
+    set near [$layer getSpacing]
+    set thickness [expr {[dict get $spacing $layer_name] - 2 * $near}]
+    if {$thickness <= 0} {
+      error "trunk fences: the rule's spacing on $layer_name is not above twice the layer's"
+    }
+    foreach shape $shapes {
+      lassign $shape name xl yl xh yh
+      # Sides: the fence's box across its length, its length's axis and span
+      set sides [list \
+        [list x $xl $xh [expr {$yh + $near}] [expr {$yh + $near + $thickness}]] \
+        [list x $xl $xh [expr {$yl - $near - $thickness}] [expr {$yl - $near}]] \
+        [list y $yl $yh [expr {$xh + $near}] [expr {$xh + $near + $thickness}]] \
+        [list y $yl $yh [expr {$xl - $near - $thickness}] [expr {$xl - $near}]]]
+      foreach side $sides {
+        lassign $side axis lo hi across_lo across_hi
+        set pieces [list [list $lo $hi]]
+        foreach box [dict get $all $layer_name] {
+          lassign $box bxl byl bxh byh
+          set bxl [expr {$bxl - $near}]
+          set byl [expr {$byl - $near}]
+          set bxh [expr {$bxh + $near}]
+          set byh [expr {$byh + $near}]
+          if {$axis eq "x"} {
+            if {$byh <= $across_lo || $byl >= $across_hi} continue
+            set pieces [cut_interval $pieces $bxl $bxh]
+          } else {
+            if {$bxh <= $across_lo || $bxl >= $across_hi} continue
+            set pieces [cut_interval $pieces $byl $byh]
+          }
+        }
+        foreach piece $pieces {
+          lassign $piece a b
+          if {$b - $a <= 0} continue
+          if {$axis eq "x"} {
+            set boxes [list [list $a $across_lo $b $across_hi]]
+          } else {
+            set boxes [list [list $across_lo $a $across_hi $b]]
+          }
+          # With windows, only the parts of a fence inside one of them stand.
+          if {[llength $windows]} {
+            set inside {}
+            foreach window $windows {
+              lassign $window window_layer wxl wyl wxh wyh
+              if {$window_layer ne $layer_name} continue
+              lassign [lindex $boxes 0] fxl fyl fxh fyh
+              set ixl [expr {max($fxl, $wxl)}]
+              set iyl [expr {max($fyl, $wyl)}]
+              set ixh [expr {min($fxh, $wxh)}]
+              set iyh [expr {min($fyh, $wyh)}]
+              if {$ixl < $ixh && $iyl < $iyh} {
+                lappend inside [list $ixl $iyl $ixh $iyh]
+              }
+            }
+            set boxes $inside
+          }
+          foreach box $boxes {
+            lappend fences [odb::dbObstruction_create $block $layer {*}$box]
+          }
+        }
+      }
+    }
+  }
+  puts "Trunk fences: [llength $fences] obstructions beside the wide trunk wires"
+  return $fences
+}
+
+proc remove_fences {fences} {
+  foreach fence $fences {
+    odb::dbObstruction_destroy $fence
+  }
 }

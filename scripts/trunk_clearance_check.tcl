@@ -58,7 +58,7 @@ if {[info exists ::env(CLEARANCE_FAULT_NM)]} {
 
 set faults [trunk_clearance_faults]
 foreach fault $faults {
-  puts "FAIL too near a trunk: $fault"
+  puts "FAIL too near a trunk: [fault_text $fault]"
 }
 if {[llength $faults]} {
   puts "TRUNK CLEARANCE FAIL: [llength $faults] shapes"
