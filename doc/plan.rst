@@ -378,9 +378,11 @@ around those corridors, and the trunks get their corridors back as guides for th
 The ECO stage keeps the same corridors from the nets that each pass repairs, and each pass's route keeps the trunk nets'
 detailed-route wires. Since the router does not hold the trunks' 72 nm against the wires it adds beside a kept trunk wire,
 the route is then checked for every M6 or M7 shape of another net nearer than that to a trunk's wide wire
-(``flow/trunk_clearance.tcl``); where one is found, the pass is routed again with the trunk nets' wires taken off and laid
-again on their corridors with the rest, where the router holds the spacing itself (``flow/eco.tcl``,
-``flow/eco_route.tcl``).
+(``flow/trunk_clearance.tcl``). The nets of such shapes are routed again in the same session beside fences, thin routing
+obstructions at the layer's 32 nm beside the trunk within 2 um of each shape; where a shape is still too near, the pass is
+routed again with the trunk nets' wires taken off and laid again on their corridors with the rest, where the router holds
+the spacing itself (``flow/eco.tcl``, ``flow/eco_route.tcl``). On run r27 the second route in the session gave the two
+nets too near a trunk the same shapes, so the first pass relaid the trunks, and the second pass kept those relaid wires.
 
 Each tap is a pair of BUFx24 buffers. The first drives the clock gates of its region, and the second, driven by the first,
 drives the ungated registers, so those come a buffer later, about as late as the gated registers come after their gate. Below

@@ -332,3 +332,17 @@ r10 to r13 are alike on eight threads.
      - 76,391 standard cells
      - 57.84%
      - ``r26-eco-corridors.rst``
+   * - r27
+     - 0224382
+     - the flow of 3aa6412 from synthesis on fourteen threads in a clean clone: the ECO passes route first with the trunk
+       wires kept and check their 72 nm clearance; pass 1 relaid them after two nets came 32 nm beside a trunk, pass 2
+       kept the relaid wires; ``rtl`` PASS on the final layout, the project's clock check FAIL on ``clk_core`` insertion
+       (359.8 ps) (``r27-trunks-kept.rst``)
+     - +2.70 at 909 ps, the ECO stage's extraction; -16.62 at global route
+     - 0 at 909 ps
+     - +10.01 (FF, the ECO stage's extraction)
+     - 0
+     - no router marker
+     - not counted
+     - not counted
+     - ``r27-trunks-kept.rst``

@@ -7,12 +7,12 @@ block is built flat in ASAP7 at 1.0 GHz (`clk_core`), with an asynchronous 800 M
 `scan_clk`. It holds 14 SRAM macros and about 67,000 standard cells from synthesis. Main's layout is built for two grades
 of the same silicon, the specification's 1.0 GHz (`signoff/pfc.toml`) and a 1.1 GHz grade with `clk_core` at 909 ps
 (`signoff/pfc_fast.toml`), and carries about 1% of spare cells for changes in metal only (`doc/plan.rst`, Speed grade and
-Spare cells). Main's last layout, r26 of commit cd719c2, is not signed off: the project's clock check fails on `clk_core`
-insertion (351.4 ps at SS against 350 ps), and the 1.1 GHz grade stands open (see Status).
+Spare cells). Main's last layout, r27 of commit 3aa6412, is not signed off: the project's clock check fails on `clk_core`
+insertion (359.8 ps at SS against 350 ps), and its sign-off runs had not ended when this README was written (see Status).
 
-![Routed layout of run r26, spare groups framed in magenta](runs/layout.png)
+![Routed layout of run r27, spare groups framed in magenta](runs/layout.png)
 
-The routed strip (run r26): banks 0 to 3 and 4 to 7 in facing pairs at the ends, the tag, stream and prefetch RAMs in the
+The routed strip (run r27): banks 0 to 3 and 4 to 7 in facing pairs at the ends, the tag, stream and prefetch RAMs in the
 middle, the pipeline (blue) under the ports on the north edge, the frame store's channels (orange) between the banks, and
 the fill engine (green) over the AXI pins on the south edge. The `clk_core` trunk (dark red) runs straight east along the
 middle row from the controller at the west edge, with branches to three taps in each logic column, and the `clk_mem` trunk
@@ -30,15 +30,19 @@ Release 1.2 is not made. It is to be the commit whose clean-checkout `make signo
 `pfc_fast` on one layout with spare cells, with every one of the project's own checks passing, and whose `--release` runs
 pass for both.
 
-Main's last layout is run r26 (`runs/r26-eco-corridors.rst`; generated figures in `runs/r26-grades.rst`), the layout of
-commit cd719c2, built in the build folder from the committed files, with detailed route and later stages on fourteen
-threads (the record says how). Global route keeps each clock trunk on a corridor of its own, the ECO stage keeps those
-corridors from the nets it repairs and routes each trunk again on its corridor, and the setup repairs of global route and
-the ECO stage swap threshold flavours. On r26 setup meets at 909 ps (+2.8 ps at SS in every mode), but the project's
-clock check still fails (`clk_core` 351.4 ps at SS), `signoff`'s match with the RTL (`rtl`) fails on r26 where it passed
-on r25, and the `make signoff` run was stopped before either sign-off run had ended or any own check had run in it, so r26
-has no verdict. Main's head differs from cd719c2 only in documents, records, the pending list and the bench (test
-`reset_core_beats`), none of which the layout reads.
+Main's last layout is run r27 (`runs/r27-trunks-kept.rst`), the layout of commit 3aa6412, built by `make` from the
+committed files in a clean clone with an empty build folder, on fourteen threads; main's head differs from 3aa6412 only in
+documents, records and the pending list, none of which the layout reads. Its ECO passes first route with the clock trunks'
+detailed-route wires kept and check the trunks' 72 nm clearance after each route. On r27 the first pass's kept-trunk route
+laid two nets 32 nm beside a trunk, so that pass relaid the trunks as r26's had, and the second pass kept those relaid wires:
+`clk_core` insertion reads 359.8 ps at SS (r26: 351.4 ps), and the clock check fails. `signoff`'s `rtl` check, which failed on
+r26, passes on r27's final layout (7 of 7, `signoff run signoff/pfc.toml --only rtl`). Setup meets at 909 ps on the ECO
+stage's extraction (+2.70 ps at SS) and hold at +10.01 ps at FF. `make signoff NUM_THREADS=6` ran in the project's folder
+at dd0cdb1 (clean work tree; the build folder held r27's stages, so no stage ran again); its two sign-off runs had not
+ended when this README was written, and the project's own checks, which it runs after them, had not started.
+
+Run r26 (`runs/r26-eco-corridors.rst`), the layout of commit cd719c2, read 351.4 ps on the clock check and failed `rtl`;
+its sign-off runs were stopped before their verdicts.
 
 Run r25 (`runs/r25-corridors.rst`), the layout of commit 464e3ff, gave SIGNOFF PASS for `pfc`, SIGNOFF OPEN for `pfc_fast`
 (setup -18.72 ps at 909 ps) and a clock check failing at 351.6 ps; run r24 (`runs/r24-repairs.rst`), of commit 1ab3388,
@@ -63,7 +67,7 @@ signed off. It is still built by its own commit.
 ## Targets
 
 RTL figures come from the RTL at commit 0224382, which has three changes after the freeze (`doc/plan.rst`, RTL freeze). The
-table is r25's, the last layout whose sign-off ended; r26's figures follow it. The two r25 columns are the sign-off runs on run r25's final layout (commit 464e3ff), one per configuration (`runs/r25-grades.rst`
+table is r25's, the last layout whose sign-off ended; r27's figures, main's last layout, follow it. The two r25 columns are the sign-off runs on run r25's final layout (commit 464e3ff), one per configuration (`runs/r25-grades.rst`
 holds the generated tables; `runs/signoff.csv` still holds r24's recorded figures, since r25's runs did not record), and the
 four own checks run on the same layout, as `runs/r25-corridors.rst` describes; rows of checks not run on r25 give r24's
 figure and say so. The last column is release 1.1's layout, r21, the clean checkout of commit 7251a7e
@@ -104,26 +108,22 @@ an estimate, as are the power and IR figures, which rest on the specification's 
 | Spare cells | about 1% of the cells | 696 in 24 groups with 24 tie cells (0.91% of the final layout's standard cells, `check-cells`) | the same layout | none |
 | Cells | about 64,000 planned | 66,684 synthesized, 76,613 placed in the final layout | the same layout | 62,583, 69,898 |
 
-Run r26, main's last layout (commit cd719c2, `runs/r26-eco-corridors.rst`), measured so far; its sign-off runs were
-stopped before their verdicts, and the rest of its figures were not taken:
+Run r27, main's last layout (commit 3aa6412, `runs/r27-trunks-kept.rst`), measured so far; its sign-off runs had not ended
+when this README was written, and the rest of its figures were not taken:
 
-| Target | Limit | 1.0 GHz, r26 (`pfc`) | 1.1 GHz, r26 (`pfc_fast`) |
-|---|---|---|---|
-| Setup, every mode, SS, TT and FF | no violation | met: +19.8 ps at SS in func and capture, +93.8 ps in shift | met: +2.8 ps at SS in every mode (port 0's `issue_valid_reg`), +143.5 ps at TT, +196.5 ps at FF |
-| Hold, every mode, SS, TT and FF | no violation | met, +7.1 ps at FF | met, +7.1 ps at FF |
-| Clock insertion, func, SS | 350 ps | missed: `clk_core` 351.4 ps at the write queue's `entry[93]_reg` (`clock-check`; `tb/pending`); `clk_mem` 288.8 ps | the same tree |
-| Clock skew, func, SS | 80 ps | 60.3 ps `clk_core`, 36.7 ps `clk_mem` (`clk_core` 55.8 ps at TT, 64.2 ps at FF) | the same tree |
-| Fall of `scan_en` at every SE pin, SS | 1,818 ps `clk_core`, 2,500 ps `clk_mem` | met: 866.3 ps (14,448 SE pins), 802.4 ps (2,160) (`scan-en-check`) | the same layout |
-| Match with the RTL (`rtl`) | pass | **fails**: 3,434 of 15,053 registers and 39 macro inputs differ from the RTL; cause not found (`runs/r26-eco-corridors.rst`, Sign-off) | fails alike |
-| Equivalence with synthesis, gate-level runs | pass | pass, `equiv` 6 of 6, `gatesim` 24 of 24 | `equiv` passes; `gatesim` open on test `reset_both` as on r25 |
-| Static IR drop per rail, SS | 2.5% | `ir` passes | open: VSS 2.62% (`tb/pending`) |
-| Electrical, routing, DRC, LVS | pass | pass | pass |
-| SLVT share | 28% of cells | 5.01% (`check-cells`) | the same layout |
+| Target | Limit | r27, 1.0 and 1.1 GHz |
+|---|---|---|
+| Setup at 909 ps, SS, the flow's repair mode | no violation | met on the ECO stage's extraction, +2.70 ps, TNS 0 |
+| Hold, FF, the flow's repair mode | no violation | met on the ECO stage's extraction, +10.01 ps; +0.75 ps after the clock ECO stage's three pad swaps |
+| Clock insertion, func, SS | 350 ps | **missed**: `clk_core` 359.8 ps at the write queue's `entry[93]_reg` (`clock-check`; `tb/pending`), skew 59.3 ps; `clk_mem` 290.2 ps; at FF `clk_core` 270.9 ps, skew 72.5 ps |
+| Match with the RTL (`rtl`) | pass | pass, 7 of 7 (`signoff run signoff/pfc.toml --only rtl` on the final layout) |
+| `lock`, `size`, `structure`, `design`, `crossings`, `equiv`, `placement`, `lvs`; `grid` at 1.1 GHz | pass | pass in the running sign-off runs, as far as they had reported |
+| Trunk clearance, 72 nm beside the trunks' wide wires | none nearer | none on the detailed route (77,640 nets); the ECO's first kept-trunk route laid 9 shapes at 32 nm, and the pass relaid the trunks |
 
 The worst setup and hold path of each mode on r25 is in `runs/r25-paths/` (1.0 GHz) and `runs/r25-paths-fast/` (1.1 GHz),
 and the clock tree check's reports in `runs/r25-clock/` (earlier runs' in `runs/r8-*` to `runs/r24-*`). `runs/layout.png`
 (cells by unit, spare groups framed in magenta), `runs/routed.png` (the GDS) and `runs/congestion.png` (the global
-router's congestion map) are r26's final layout; `runs/placed.png` is r25's placement, which r26 shares.
+router's congestion map) are r27's final layout; `runs/placed.png` is r25's placement, which r26 and r27 share.
 
 The planned size of about 50,000 cells was not reached by any tracker count: synthesis gave 65,118 cells at 16 trackers and
 63,722 at 8, so `TRACKERS` is 8, the count nearest, and the plan gives about 64,000 cells. The stride detector's whole last
@@ -152,6 +152,7 @@ The project's own checks, each with a run on a bad input that must fail (the `-f
 | SLVT share, clock-path flavours, utilization at the floorplan (a miss on the pending list prints as open), spare share of the final layout | `check-cells` | every RVT cell swapped to SLVT |
 | every pin shape and the die size of the new abstract against release 1.1's (`signoff/release-1.1-pins.txt`, written by `scripts/pin_list.py`) | `check-pins` | `axi_rlast` moved 2 um east in a copy of the list |
 | clock insertion, skew and clock-path slew per mode and corner | `clock-check` | an insertion limit of 50 ps |
+| no M6 or M7 shape of another net within the trunk rule's 72 nm of a clock trunk's wide wire | `trunk-clearance` | a signal wire drawn 50 nm beside the longest trunk wire |
 | latest fall of `scan_en` at every SE pin of a scan flop or clock gate, per capture clock, at SS with derates, against two PLL periods of the domain at 909 ps; every load of `scan_en` and every SE pin accounted for | `scan-en-check` | a `clk_core` bound of 50 ps |
 | scan shift through all sixteen chains, spare flops in no chain with SE and SI tied (Icarus) | `scan-sim` | two scan inputs of chain 5 swapped |
 | controller pulses per capture across shift, capture, shift (Icarus) | `pulse-sim` | a count register bit tied low |
@@ -168,23 +169,22 @@ is no timing across a hierarchy to check.
 
 ## Status
 
-Figures below are those of run r26's final layout (commit cd719c2) where a line says so, and otherwise those of run r25
+Figures below are those of run r27's final layout (commit 3aa6412) where a line says so, and otherwise those of run r25
 (commit 464e3ff), the last layout whose sign-off runs ended.
 
 Release 1.1 (commit 816ca2e, layout r21) is signed off at the specification's 1.0 GHz: `signoff` gave SIGNOFF PASS on
 its clean-checkout `make signoff`, its `--release` run at 816ca2e passed when it was made, and every one of the project's
 own checks passed on the same layout. Release 1.0 (r13) was not signed off, since its `clk_core` insertion missed 350 ps.
 
-Main is not signed off. On r26's final layout setup meets at both grades, but the project's clock check fails on
-`clk_core` insertion (351.4 ps at SS against 350 ps) and `signoff`'s `rtl` check fails at both grades, where it passed on
-r25; r26's sign-off runs were stopped before their verdicts. On r25 `signoff` gave SIGNOFF PASS for `pfc` and SIGNOFF OPEN
-for `pfc_fast`, with the clock check failing at 351.6 ps. None of these misses is a known fault of data or protocol; each
-is listed under Open.
+Main is not signed off. On r27's final layout the project's clock check fails on `clk_core` insertion (359.8 ps at SS
+against 350 ps), and its sign-off runs had not ended when this README was written; `rtl`, which failed on r26, passes on
+r27. On r25 `signoff` gave SIGNOFF PASS for `pfc` and SIGNOFF OPEN for `pfc_fast`, with the clock check failing at
+351.6 ps. None of these misses is a known fault of data or protocol; each is listed under Open.
 
 `make ci` passed on a clean clone of e2dc714 with an empty HOME in 29 minutes, beside a `make bench` run on ten threads,
-on 8cc4dd5 in 46 minutes beside the flow's run on eight threads, and on b50b087 alone in 19.3 minutes. r26's flow took about 4.6 hours from synthesis to GDS, a detailed route of 52 minutes
-that stopped before writing its database included; r25's two sign-off runs took about 50 minutes side by side on seven
-threads each, and r26's had not ended after 96 minutes.
+on 8cc4dd5 in 46 minutes beside the flow's run on eight threads, and on b50b087 alone in 19.3 minutes. r27's flow on fourteen threads took 10 minutes from synthesis to
+placement, 31 minutes for the tree, 8 for global route, 30 for detailed route and 89 for the ECO stage (three routes in its first pass);
+r25's two sign-off runs took about 50 minutes side by side on seven threads each, and r26's had not ended after 96 minutes.
 The level is flat, so there is no timing across a hierarchy to check.
 
 Closed:
@@ -220,8 +220,11 @@ Closed:
   passes), skew within 80 ps in both domains at SS, and on r26 at TT and FF too (`clk_core` 55.8 and 64.2 ps);
 - clock trunk corridors: global route routes the eleven trunk nets of both clocks alone first and keeps their tracks on M6
   and M7 from the signal nets, so the trunks reach detailed route on their shortest paths (on r26's detailed route the
-  latest `clk_core` sink came at 350.4 ps, on r25's at 345.6 ps, against 385.0 ps on r24's final layout); the ECO stage
-  keeps the corridors from the nets it repairs and routes each trunk again from its corridor's guides;
+  latest `clk_core` sink came at 350.4 ps on r26's and r27's detailed route, at 345.6 ps on r25's, against 385.0 ps on
+  r24's final layout); the ECO stage keeps the corridors from the nets it repairs;
+- the trunks' clearance: `make trunk-clearance` finds any M6 or M7 shape of another net facing a trunk's wide wire across
+  less than 72 nm (none on r27's detailed route), and fails with a wire drawn 50 nm beside a trunk
+  (`make trunk-clearance-fault`, seen failing on r27's detailed route); each ECO route runs it;
 - the clock ECO stage finds the LVT delay pads on the paths of late sinks by their arrival on the routed database, swaps
   them to SLVT and takes every swap back where hold at FF falls below zero (on r26 it kept its three swaps, with hold at
   +2.06 ps on the flow's extraction), and it swaps the driver of each pin over its slew limit to SLVT (on r26 none was
@@ -235,7 +238,10 @@ Closed:
 - setup and hold at 1.0 GHz in every mode and corner on r26 (+19.8 ps at SS, +7.1 ps at FF) and on r25;
 - setup at 1.1 GHz in every mode and corner on r26 (+2.8 ps at SS), after the repairs' threshold swaps (r25: -18.72 ps);
 - routing rules: the trunk's non-default rule keeps the spacing tables' 72 nm beside its wide wires;
-- the match with the RTL (`rtl`) passes 7 of 7 with the default draw;
+- the match with the RTL (`rtl`) passes 7 of 7 on r27's final layout, and on the database of every stage of r27 before it
+  (placement, tree, global and detailed route, the ECO stage's first repair); on r26 it failed. The SLVT reset
+  synchronizer flop that r26's ECO chose is not the cause: the check passes on a netlist with every cell swapped to SLVT.
+  What made r26 fail was not found (`runs/r27-trunks-kept.rst`, Match with the RTL);
 - hand-off views by `make handoff`, built and checked on r24's final results;
 - `make ci`: the bench, mutant and coverage run runs beside synthesis, placement and the early run; it passed on a clean
   clone of b50b087 with an empty HOME in 19.3 minutes;
@@ -247,29 +253,26 @@ Closed:
 - release 1.1: the clean-checkout `make signoff` (r21) and its `--release` run at 816ca2e.
 
 Open:
-- `clk_core` insertion on r26: 351.4 ps at SS in func and capture against 350 ps (`clock-check` fails; `tb/pending`).
-  The detailed route read 350.4 ps. The ECO stage keeps the trunks' corridors from the nets it repairs and gives each trunk
-  its corridor's guides, but each of its routes still lays the trunk nets again, each time differently: the trunk's first
-  net had 2.06 kOhm at detailed route, 2.91 after pass 1's route and 2.09 on the final layout, and the clock check read
-  360.9 ps on pass 1's route (`runs/r26-eco-corridors.rst`, Clock insertion). The last 1.4 ps lie on tap 5s's gated branch,
-  whose cells are all SLVT. Keeping the detailed route's trunk wires through the ECO stage, with their spacing held against
-  the nets routed beside them, is not in the flow;
-- release 1.2, with its clean-checkout `make signoff` and `--release` runs for both configurations; r26 was built in the
-  build folder with detailed route and later stages on fourteen threads, and its `make signoff` ran in a clean checkout
-  whose build folder held those results (no stage ran again there), as `runs/r26-eco-corridors.rst` says;
+- `clk_core` insertion on r27: 359.8 ps at SS in func and capture against 350 ps (`clock-check` fails; `tb/pending`).
+  On r27's detailed route, with the clock ECO stage's three pad swaps, the latest sink reads 346.1 ps (the clock ECO script
+  run by hand on that route), so the loss lies in the ECO stage's routes. Each ECO pass now routes first with the trunks'
+  detailed-route wires kept, but the router laid two nets 32 nm beside a kept trunk wire in the first pass, so that pass
+  relaid the trunks (as on r26, 360.9 ps on that route), and the second pass kept the relaid wires. Routing those nets again
+  in the same session beside fences gave them the same shapes. A pass that relays the trunks should leave the next pass
+  to relay them too, or the nets too near a trunk need a route of their own behind fences; neither was run;
+- release 1.2, with its clean-checkout `make signoff` and `--release` runs for both configurations; r27 was built by
+  `make` in a clean clone in four calls (`make cts`, `make droute`, `make final` twice, the first stopped in the ECO
+  stage), and `make signoff` then found every stage current;
 - the ECO stage's sizing of slew violators' drivers, which stands in where a later pass's slew repair stops on RSZ-0074,
   found no violator on r25 on the repair's own estimates; r26 left no slew miss, so it was not exercised;
-- `signoff`'s `rtl` check fails on r26 at both grades: 3,434 of 15,053 registers' next states and 39 macro inputs differ
-  from the RTL, while `equiv` and the gate-level runs pass and r25 passed `rtl` on the same RTL and synthesis; the cause
-  was not found (`runs/r26-eco-corridors.rst`, Sign-off);
-- r26's sign-off runs were stopped before `clocks`, `sdc`, `exceptions`, `constrained`, `goals` and `record` reported,
-  and the project's own checks other than `clock-check`, `check-cells`, `scan-en-check` and `check-pins` were not run on
-  it;
+- r27's sign-off runs had not ended when this README was written; `clocks`, `slack`, `electrical`, `ir`, `power`,
+  `drc`, `routing`, `gatesim`, `bench`, `coverage`, `mutants` and the rest had not reported, and the project's own checks
+  other than `clock-check` had not run on r27;
 - the 1.1 GHz grade, open items, each a row of `tb/pending`: the bench's test `reset_both` fails at 909 ps with
   the bench's default draw, on the RTL and on both netlists, and so the coverage and mutant runs stop on it (the
   specification allows the old value that the test reads after a memory reset cuts a write's response; at 1.0 GHz the
   response comes first); the static IR drop on VSS is 2.62% at SS on r25 and r26
-  against 2.5%, worst at the supply terminals of the tag RAMs, and the grid there has not been changed;
+  (not measured on r27) against 2.5%, worst at the supply terminals of the tag RAMs, and the grid there has not been changed;
 - utilization at the floorplan: 54.1% against 52% within one point (`tb/pending`), since the outline stays at release 1.1's
   and the stride detector's whole last pages add 1,024 flops;
 - the clock ECO stage's hold rule uses the flow's extraction, which read hold at FF at -0.29 ps on r25 before its one swap
