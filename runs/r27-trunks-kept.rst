@@ -155,8 +155,15 @@ Own checks and sign-off
   298.4 ps at TT and 270.9 ps at FF; ``clk_mem`` 290.2 ps at SS (``r27-clock/``).
 - ``signoff run signoff/pfc.toml --only rtl`` on the final layout, beside them: PASS, 7 of 7 (15,166 registers, 11 of 48,006
   compare points on 64 random runs, as at every earlier stage).
-- ``make signoff NUM_THREADS=6`` started at 10:03. By 10:16 ``lock``, ``size``, ``structure``, ``placement``, ``design``,
-  ``crossings``, ``equiv`` and ``lvs`` had passed for both configurations and ``grid`` for ``pfc_fast``.
+- ``make -j2 handoff``, beside the sign-off runs: the views of ``pfc`` checked against each other, pass.
+- ``make signoff NUM_THREADS=6`` started at 10:03 and was stopped at 10:53, so neither sign-off run gave a verdict and the
+  project's own checks that it runs after them did not run in it. By then, for ``pfc`` (1.0 GHz): ``lock``, ``size``,
+  ``structure``, ``placement``, ``design``, ``crossings``, ``equiv``, ``lvs``, ``grid``, ``bench`` (17 of 17),
+  ``parasitics``, ``electrical`` (19 of 19), ``slack`` (63 of 63), ``corners``, ``power``, ``coverage`` (5 of 5), ``ir``
+  (2 of 2), ``rtl`` (7 of 7), ``macros``, ``routing``, ``gatesim`` (24 of 24), ``drc`` and ``mutants`` (2 of 2) passed.
+  For ``pfc_fast`` (1.1 GHz) the same passed, ``slack`` 63 of 63 and ``rtl`` 7 of 7 among them, except ``bench`` (16 of
+  17), ``coverage``, ``mutants``, ``gatesim`` (22 of 24) and ``ir`` (1 of 2), open on their pending rows. ``clocks``,
+  ``sdc``, ``exceptions``, ``constrained``, ``goals``, ``record`` and ``faults`` had not reported in either run.
 
 What was not run
 ----------------

@@ -8,7 +8,7 @@ block is built flat in ASAP7 at 1.0 GHz (`clk_core`), with an asynchronous 800 M
 of the same silicon, the specification's 1.0 GHz (`signoff/pfc.toml`) and a 1.1 GHz grade with `clk_core` at 909 ps
 (`signoff/pfc_fast.toml`), and carries about 1% of spare cells for changes in metal only (`doc/plan.rst`, Speed grade and
 Spare cells). Main's last layout, r27 of commit 3aa6412, is not signed off: the project's clock check fails on `clk_core`
-insertion (359.8 ps at SS against 350 ps), and its sign-off runs had not ended when this README was written (see Status).
+insertion (359.8 ps at SS against 350 ps), and its sign-off runs were stopped before their verdicts (see Status).
 
 ![Routed layout of run r27, spare groups framed in magenta](runs/layout.png)
 
@@ -38,8 +38,10 @@ laid two nets 32 nm beside a trunk, so that pass relaid the trunks as r26's had,
 `clk_core` insertion reads 359.8 ps at SS (r26: 351.4 ps), and the clock check fails. `signoff`'s `rtl` check, which failed on
 r26, passes on r27's final layout (7 of 7, `signoff run signoff/pfc.toml --only rtl`). Setup meets at 909 ps on the ECO
 stage's extraction (+2.70 ps at SS) and hold at +10.01 ps at FF. `make signoff NUM_THREADS=6` ran in the project's folder
-at dd0cdb1 (clean work tree; the build folder held r27's stages, so no stage ran again); its two sign-off runs had not
-ended when this README was written, and the project's own checks, which it runs after them, had not started.
+at dd0cdb1 (clean work tree; the build folder held r27's stages, so no stage ran again). Its two sign-off runs were
+stopped after 50 minutes, with every check passed or open on the pending list at both grades except `clocks`, `sdc`,
+`exceptions`, `constrained`, `goals`, `record` and `faults`, which had not reported, so r27 has no verdict; the project's
+own checks, which it runs after them, did not run in it.
 
 Run r26 (`runs/r26-eco-corridors.rst`), the layout of commit cd719c2, read 351.4 ps on the clock check and failed `rtl`;
 its sign-off runs were stopped before their verdicts.
@@ -108,8 +110,8 @@ an estimate, as are the power and IR figures, which rest on the specification's 
 | Spare cells | about 1% of the cells | 696 in 24 groups with 24 tie cells (0.91% of the final layout's standard cells, `check-cells`) | the same layout | none |
 | Cells | about 64,000 planned | 66,684 synthesized, 76,613 placed in the final layout | the same layout | 62,583, 69,898 |
 
-Run r27, main's last layout (commit 3aa6412, `runs/r27-trunks-kept.rst`), measured so far; its sign-off runs had not ended
-when this README was written, and the rest of its figures were not taken:
+Run r27, main's last layout (commit 3aa6412, `runs/r27-trunks-kept.rst`), measured so far; its sign-off runs were stopped
+50 minutes in, before their verdicts, and the rest of its figures were not taken:
 
 | Target | Limit | r27, 1.0 and 1.1 GHz |
 |---|---|---|
@@ -117,7 +119,10 @@ when this README was written, and the rest of its figures were not taken:
 | Hold, FF, the flow's repair mode | no violation | met on the ECO stage's extraction, +10.01 ps; +0.75 ps after the clock ECO stage's three pad swaps |
 | Clock insertion, func, SS | 350 ps | **missed**: `clk_core` 359.8 ps at the write queue's `entry[93]_reg` (`clock-check`; `tb/pending`), skew 59.3 ps; `clk_mem` 290.2 ps; at FF `clk_core` 270.9 ps, skew 72.5 ps |
 | Match with the RTL (`rtl`) | pass | pass, 7 of 7 (`signoff run signoff/pfc.toml --only rtl` on the final layout) |
-| `lock`, `size`, `structure`, `design`, `crossings`, `equiv`, `placement`, `lvs`; `grid` at 1.1 GHz | pass | pass in the running sign-off runs, as far as they had reported |
+| Setup and hold, every mode and corner (`slack`) | no violation | pass, 63 of 63, at both grades (sign-off) |
+| `lock`, `size`, `structure`, `design`, `crossings`, `equiv`, `lvs`, `grid`, `placement`, `parasitics`, `electrical` (19 of 19), `corners`, `power`, `macros`, `routing`, `drc`, `rtl` | pass | pass at both grades |
+| `bench`, `coverage`, `mutants`, `gatesim`, `ir` | pass | pass at 1.0 GHz (17 of 17, 5 of 5, 2 of 2, 24 of 24, 2 of 2); open at 1.1 GHz on the pending rows (test `reset_both`, VSS drop) |
+| `clocks`, `sdc`, `exceptions`, `constrained`, `goals`, `record`, `faults` | pass | not reported: the runs were stopped at 10:53, 50 minutes in |
 | Trunk clearance, 72 nm beside the trunks' wide wires | none nearer | none on the detailed route (77,640 nets); the ECO's first kept-trunk route laid 9 shapes at 32 nm, and the pass relaid the trunks |
 
 The worst setup and hold path of each mode on r25 is in `runs/r25-paths/` (1.0 GHz) and `runs/r25-paths-fast/` (1.1 GHz),
@@ -177,8 +182,9 @@ its clean-checkout `make signoff`, its `--release` run at 816ca2e passed when it
 own checks passed on the same layout. Release 1.0 (r13) was not signed off, since its `clk_core` insertion missed 350 ps.
 
 Main is not signed off. On r27's final layout the project's clock check fails on `clk_core` insertion (359.8 ps at SS
-against 350 ps), and its sign-off runs had not ended when this README was written; `rtl`, which failed on r26, passes on
-r27. On r25 `signoff` gave SIGNOFF PASS for `pfc` and SIGNOFF OPEN for `pfc_fast`, with the clock check failing at
+against 350 ps), and its sign-off runs were stopped before `clocks`, `sdc`, `exceptions`, `constrained`, `goals`, `record`
+and `faults` reported, so it has no verdict; every other check passed at 1.0 GHz, and at 1.1 GHz passed or was open on the
+pending list, and `rtl`, which failed on r26, passes on r27 at both grades. On r25 `signoff` gave SIGNOFF PASS for `pfc` and SIGNOFF OPEN for `pfc_fast`, with the clock check failing at
 351.6 ps. None of these misses is a known fault of data or protocol; each is listed under Open.
 
 `make ci` passed on a clean clone of e2dc714 with an empty HOME in 29 minutes, beside a `make bench` run on ten threads,
@@ -265,9 +271,9 @@ Open:
   stage), and `make signoff` then found every stage current;
 - the ECO stage's sizing of slew violators' drivers, which stands in where a later pass's slew repair stops on RSZ-0074,
   found no violator on r25 on the repair's own estimates; r26 left no slew miss, so it was not exercised;
-- r27's sign-off runs had not ended when this README was written; `clocks`, `slack`, `electrical`, `ir`, `power`,
-  `drc`, `routing`, `gatesim`, `bench`, `coverage`, `mutants` and the rest had not reported, and the project's own checks
-  other than `clock-check` had not run on r27;
+- r27's sign-off runs were stopped 50 minutes in, before `clocks`, `sdc`, `exceptions`, `constrained`, `goals`,
+  `record` and `faults` reported, and the project's own checks other than `clock-check` and the hand-off views' check
+  (`make -j2 handoff`: pass) were not run on r27; the last layout with sign-off verdicts is r25 (464e3ff);
 - the 1.1 GHz grade, open items, each a row of `tb/pending`: the bench's test `reset_both` fails at 909 ps with
   the bench's default draw, on the RTL and on both netlists, and so the coverage and mutant runs stop on it (the
   specification allows the old value that the test reads after a memory reset cuts a write's response; at 1.0 GHz the
